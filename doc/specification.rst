@@ -1,0 +1,274 @@
+Pianette-DCT specification
+==========================
+
+Pianette-DCT is the detection clustering and tracking front end of a 77 GHz
+corner-radar SoC. It takes the detections of one radar frame from the
+angle-estimation block, groups them into clusters with a density-based search,
+predicts and updates 64 tracks with per-axis Kalman filters, and sends the object
+list to the SoC. It is one flat block in IHP SG13G2 with 16 SRAMs and about
+33,000 standard cells, clocked at 115.2 MHz in the base revision and at 120 MHz
+in the second revision, which is reached by timing ECO on the routed base
+database. The pins and registers are specified in the interface document; this
+page covers what happens inside.
+
+Frame processing
+----------------
+
+A frame is taken in while ingest is open. Each detection is written to the
+detection list and inserted into the range-azimuth grid. After the frame's last
+transfer the frame control runs these phases. Prediction of the 64 tracks runs
+beside the clustering phases, because it uses only the track memories.
+
+=========  ===========================================  ==============  ==================
+Phase      Work                                         Unit            Cycles, full frame
+=========  ===========================================  ==============  ==================
+count      one detection a cycle: detection-list read,  ``u_neighbor``  512 + 7
+           3 x 3 grid read, 18 compares, neighbour
+           count, core flag written to the parent table
+label      neighbour lists again, unions of core        ``u_label``     about 2,000
+           neighbours, border points attached
+resolve    final label of each detection, one           ``u_label``,    about 1,100
+           accumulator update every other cycle         ``u_accum``
+centroid   reciprocal multiply, cluster list written    ``u_accum``     about 400
+predict    64 tracks, beside count to centroid          ``u_tracker``   hidden
+gate       clusters against tracks, ``GATING_LANES``    ``u_tracker``   8,192 / lanes
+           pairs a cycle, pair costs kept in the grid
+assign     global nearest neighbour                     ``u_tracker``   about 200
+update     Kalman update, births, deletions, objects    ``u_tracker``   about 500
+trailer    trailer word                                 ``u_output``    1
+clear      grid cleared, beside update                  ``u_neighbor``  256
+=========  ===========================================  ==============  ==================
+
+The requirement is 5,000 + 8,192 / lanes cycles from the last detection to the
+trailer, which is 9,096 cycles at two lanes. The reference model counts every
+phase for a given frame, and the testbench measures the worst frame of its
+workload run. Ingest of the next frame opens when the trailer has been taken and
+the grid is clear, so each frame has its whole budget from its own last
+detection.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything but the register-port front end, which runs on
+``reg_clk``. The two are asynchronous. The crossing is a four-phase handshake:
+the request is synchronised into ``clk`` by two flip-flops, and the address,
+write data and write enable are held in ``reg_clk`` flip-flops while the
+request is high, so the ``clk`` side may sample them once the synchronised
+request has risen. The acknowledge is synchronised back the same way, and the
+read data are held in ``clk`` flip-flops while the acknowledge is high. Each reset
+is asserted asynchronously and released through a two-stage synchroniser of its
+own domain. In ``test_mode`` a clock mux gives the register-port flip-flops
+``clk``, and the synchronised resets are bypassed by ``rst_n``.
+
+Clock gates (``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper) sit on
+register banks that load rarely: the grid capture registers, the compare
+pipeline, the gating lanes' track registers, the per-track tables and the
+register file. Their test enable is ``scan_en``.
+
+Memories
+--------
+
+Every SRAM is a single-port IHP macro behind a wrapper that ties its BIST inputs
+inactive and ``A_DLY`` to 1. A read issued in cycle *t* (enable and address
+at the macro's pins at the end of *t*) gives data in a capture register at the
+end of cycle *t* + 1, so the data can be used in cycle *t* + 2. No logic sits
+between a macro's output and its capture register.
+
+=========================  ===================================  =====  ==========
+Memory                     Macro                                Count  Check
+=========================  ===================================  =====  ==========
+grid banks 0 to 8          RM_IHPSG13_1P_256x64_c2_bm_bist      9      parity per slot
+detection list             RM_IHPSG13_1P_512x64_c2_bm_bist      1      parity
+parent table               RM_IHPSG13_1P_512x16_c2_bm_bist      1      parity
+accumulator sums           RM_IHPSG13_1P_256x64_c2_bm_bist      1      parity
+accumulator extents        RM_IHPSG13_1P_256x64_c2_bm_bist      1      parity
+track state                RM_IHPSG13_1P_64x64_c2_bm_bist       1      SEC-DED
+track covariance           RM_IHPSG13_1P_64x64_c2_bm_bist       1      SEC-DED
+track gate terms           RM_IHPSG13_1P_64x64_c2_bm_bist       1      SEC-DED
+=========================  ===================================  =====  ==========
+
+Parity is even: the XOR of all bits of a checked field, parity bit included, is 0.
+The per-frame memories give up low-order bits that the design does not need to
+carry it. The track memories hold 57 data bits and 7 check bits of an extended
+Hamming code. Every memory word is written before it is read: the grid and the
+track memories by the initialisation after reset, the others within the frame.
+
+Grid
+~~~~
+
+Binning works on fine coordinates. With a shift *s* (7 to 15) the fine range is
+``range >> (s - 7)``, the range bin is ``fine >> 7`` and the in-bin offset is
+``fine & 127``, so a bin is 2^s range codes wide and the offset has 7 bits. The
+azimuth is binned the same way with its own shift. The reduced Doppler is
+``doppler[15:9]``, a signed 7-bit value. A detection whose range or azimuth bin
+is above 47 is outside the grid.
+
+Bank number is (range bin mod 3) x 3 + (azimuth bin mod 3), and the word address
+is (range bin / 3) x 16 + (azimuth bin / 3). A 3 x 3 neighbourhood therefore
+touches each bank once. Each 64-bit word holds two 32-bit slots, slot 0 in bits
+31:0 and slot 1 in bits 63:32.
+
+=======  ==================================================
+Bits     Slot field
+=======  ==================================================
+31       valid
+30:22    detection index
+21:15    range offset in the bin
+14:8     azimuth offset in the bin
+7:1      reduced Doppler
+0        parity over bits 31:0
+=======  ==================================================
+
+An insert fills slot 0 if it is empty, else slot 1. A detection that finds both
+slots full, or that lies outside the grid, is not inserted. It stays in the
+detection list as a query only, is flagged in its parent entry and is counted in
+``QUERY_ONLY``.
+
+Detection list
+~~~~~~~~~~~~~~
+
+Word *i* holds detection *i* of the frame as received, except bits 49:48 (the
+two low magnitude bits): bit 49 is the query-only flag and bit 48 the parity over
+the word.
+
+Parent table
+~~~~~~~~~~~~
+
+=======  ==================================================
+Bits     Entry field
+=======  ==================================================
+8:0      parent index during label, cluster number once labelled
+9        core
+10       query only
+11       attached (border detection linked to a core neighbour)
+12       labelled
+14:13    zero
+15       parity over bits 15:0
+=======  ==================================================
+
+Accumulator and cluster list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+During resolve the sums memory holds, for each cluster number, the sum of
+``range >> 4`` in bits 63:43, the sum of ``azimuth >> 4`` in bits 42:22 and the
+signed sum of ``doppler >>> 4`` in bits 21:1, with parity in bit 0. The extents
+memory holds the count in bits 63:54, the minimum and maximum of ``range >> 4``
+in bits 53:42 and 41:30, the minimum and maximum of ``azimuth >> 4`` in bits
+29:18 and 17:6, and parity in bit 0. The 21-bit sums cannot overflow: 512 times
+4,095 is below 2^21.
+
+The centroid phase replaces sums word *c* (for *c* below 128) with the cluster
+list word, and leaves the extents word as it is, so the tracker reads both.
+
+=======  ==================================================
+Bits     Cluster list word
+=======  ==================================================
+63:48    centroid range, detection range code
+47:32    centroid azimuth, detection azimuth code
+31:16    centroid Doppler, signed
+15:6     count
+5:1      zero
+0        parity over bits 63:0
+=======  ==================================================
+
+With *r* = floor(65,536 / count), each centroid is (sum x *r*) >> 12, an
+arithmetic shift for the Doppler, and the range and azimuth saturate at 65,535.
+
+Track memories
+~~~~~~~~~~~~~~
+
+Each track has one word in each of the three track memories, at its track
+number. A free track is all zeros, which is also a valid code word. The layouts
+of the 57 data bits are given under Tracker.
+
+Clustering
+----------
+
+Two detections are neighbours when one is in a slot of the other's 3 x 3
+neighbourhood and their fine range, fine azimuth and reduced Doppler differ by
+at most the working ``EPSILON`` values. The query is reduced to exactly the
+slot's precision before the compare, so the relation is symmetric between
+inserted detections. A detection never counts itself, candidate bins outside 0
+to 47 are masked, and a slot that fails parity is ignored (and reported). A
+detection is core when it has at least ``CORE_MIN`` neighbours among the inserted
+detections. Query-only detections are not counted by others, but their own lists
+are used both ways.
+
+The clusters are the connected components of core detections, where two core
+detections are joined when either is in the other's list. A non-core detection
+joins the cluster of the lowest-indexed core detection that is in its list or
+has it in its list. Other detections are noise. Clusters are numbered in
+increasing order of their lowest detection index, and the first 128 go to the
+tracker. The rest are counted in ``CLUSTER_DROP``.
+
+Tracker
+-------
+
+Each track has a constant-velocity Kalman filter per axis (range and azimuth)
+with its own 2 x 2 covariance. Prediction adds the velocity to the position and
+the process noise to the covariance. The gate compares each cluster with each
+live track on the normalised innovation, the sum over both axes of the squared
+innovation divided by its variance, and a pair is in the gate when this cost is
+at most ``GATE``. Assignment is global nearest neighbour: pairs are taken in
+increasing order of cost, ties by track and then cluster number, and a pair whose
+track or cluster is already taken is skipped. Assigned tracks are updated with
+the cluster's centroid, unassigned live tracks coast and are deleted after
+``TRACK_RULES`` misses, and clusters left over start tracks in the lowest free
+track numbers.
+
+Errors
+------
+
+Parity and uncorrectable errors seen from a frame's first transfer to its
+trailer clear the trailer's valid bit and set ``safety_error``. If such an error
+has been seen by the time a track would be written in the update phase, every
+track coasts for the rest of that frame, with no update, birth or deletion for
+a miss, and no miss counted. A track whose words are uncorrectable is deleted
+when they are read. The object words and trailer counts of a frame whose valid
+bit is clear, apart from the track states, are not specified.
+
+Internal interfaces
+-------------------
+
+The frame control starts each phase with a one-cycle pulse and the unit that
+ends it returns a one-cycle pulse, never in the cycle of the start.
+
+===============  ======================  ==================  ==================
+Phase            Start                   Done                From
+===============  ======================  ==================  ==================
+ingest           ``ingest_open`` (level)  ``ingest_done``    ``u_ingest``
+count            ``count_start``         ``count_done``      ``u_neighbor``
+label            ``label_start``         ``label_done``      ``u_label``
+resolve          ``resolve_start``       ``resolve_done``    ``u_accum``
+centroid         ``centroid_start``      ``centroid_done``   ``u_accum``
+predict          ``predict_start``       ``predict_done``    ``u_tracker``
+gate             ``gate_start``          ``gate_done``       ``u_tracker``
+assign           ``assign_start``        ``assign_done``     ``u_tracker``
+update           ``update_start``        ``update_done``     ``u_tracker``
+trailer          ``trailer_start``       ``trailer_done``    ``u_output``
+grid clear       ``clear_start``         ``clear_done``      ``u_neighbor``
+track init       ``track_init_start``    ``track_init_done`` ``u_tracker``
+===============  ======================  ==================  ==================
+
+``u_ingest`` also gives ``frame_first`` (a pulse in the cycle the first transfer
+of a frame is accepted), ``last_accepted`` (a pulse with the last transfer) and
+``det_count`` (detections stored). ``ingest_done`` follows once the last insert
+has been written. ``u_accum`` gives ``cluster_count`` (clusters found) and
+``cluster_list_count`` (at most 128) with ``centroid_done``. The frame control
+gives ``grid_to_tracker`` (a level from ``gate_start`` to ``assign_done``),
+which hands the nine grid banks to the tracker, and ``frame_error`` (a level,
+any error seen in the frame so far).
+
+The tracker reads the cluster list through ``u_accum``: ``cl_rd_en`` and
+``cl_rd_addr`` in cycle *t* give ``cl_rd_sums`` and ``cl_rd_extents`` in cycle
+*t* + 2. It drives the grid banks, while it holds them, with ``tg_ce``,
+``tg_we``, ``tg_addr`` and ``tg_wdata`` for each bank and reads ``tg_rdata``
+with the same timing. It sends object words to ``u_output`` on
+``obj_wr_valid``, ``obj_wr_ready`` and ``obj_wr_data``.
+
+Every unit that writes a memory applies the injection: when ``inj_armed`` is
+high and ``inj_mem`` names that memory, the next word written is XORed with
+``inj_mask``, and the unit pulses ``inj_done``. Units report ``parity_error``,
+and the tracker ``ecc_corrected`` and ``ecc_uncorrectable``, as one-cycle pulses.
+The working settings (``cfg_*``) come from ``u_regs``, which loads them on
+``frame_first``.

@@ -1,0 +1,25 @@
+// asynchronous assert, synchronised release; in test mode the test reset pin drives it
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic test_mode,
+  input  logic test_rst_n,
+  output logic rst_out_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  assign rst_out_n = test_mode ? test_rst_n : stage2;
+
+endmodule
