@@ -1,0 +1,3 @@
+# pianette, flow mode
+set ::pianette_mode flow
+source flow/constraints/pianette.sdc

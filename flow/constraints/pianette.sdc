@@ -1,0 +1,124 @@
+# Constraints shared by the func, shift and flow modes of pianette.
+# The including file sets ::pianette_mode before sourcing this one.
+
+set mode $::pianette_mode
+set shift [expr {$mode eq "shift"}]
+set clk_period [expr {$shift ? 40.0 : 8.68}]
+if {!$shift && [info exists ::env(CLK_PERIOD_NS)]} {
+  set clk_period $::env(CLK_PERIOD_NS)
+}
+set reg_clk_period 20.0
+
+# Clocks
+create_clock -name clk -period $clk_period [get_ports clk]
+set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# In shift the register-port flip-flops take clk through the test clock mux,
+# so reg_clk is left undefined there.
+if {!$shift} {
+  create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+  set_clock_uncertainty -setup [expr {0.03 * $reg_clk_period}] [get_clocks reg_clk]
+  set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+}
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Variation
+set_timing_derate -early 0.95 -cell_delay -net_delay
+set_timing_derate -late 1.05 -cell_delay -net_delay
+
+# Test controls
+# Functional use holds both test controls low, and shift holds both high. The
+# flow leaves scan_en free, so that the chains get hold repair, and keeps
+# test_mode low, so that the register port is clocked as in functional use.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+} else {
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# Port drivers and loads
+set inputs_all [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X $inputs_all
+set_load 0.020 $inputs_all
+set_load 0.020 [all_outputs]
+set_max_fanout 8 [current_design]
+
+# Port budgets count from the mean clock arrival at the registers.
+if {[info commands at_mean_arrival] eq ""} {
+  source $::env(SIGNOFF_SDC_TCL)
+}
+set clk_ref [at_mean_arrival clk]
+set reg_ref [expr {$shift ? $clk_ref : [at_mean_arrival reg_clk]}]
+set reg_period [expr {$shift ? $clk_period : $reg_clk_period}]
+
+# Detection stream, west edge
+set det_in [get_ports {det_valid det_data[*] det_last det_null}]
+set_input_delay {*}$clk_ref -max [expr {0.40 * $clk_period}] $det_in
+set_input_delay {*}$clk_ref -min 0.0 $det_in
+set_output_delay {*}$clk_ref -max [expr {0.40 * $clk_period}] [get_ports det_ready]
+set_output_delay {*}$clk_ref -min 0.0 [get_ports det_ready]
+
+# Object stream, east edge
+set obj_out [get_ports {obj_valid obj_data[*] obj_last}]
+set_input_delay {*}$clk_ref -max [expr {0.50 * $clk_period}] [get_ports obj_ready]
+set_input_delay {*}$clk_ref -min 0.0 [get_ports obj_ready]
+set_output_delay {*}$clk_ref -max [expr {0.50 * $clk_period}] $obj_out
+set_output_delay {*}$clk_ref -min 0.0 $obj_out
+
+# Safety flags, east edge
+set safety_out [get_ports {safety_error safety_corrected}]
+set_output_delay {*}$clk_ref -max [expr {0.55 * $clk_period}] $safety_out
+set_output_delay {*}$clk_ref -min 0.0 $safety_out
+
+# Register port, north edge
+set reg_in [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set reg_out [get_ports {reg_ack reg_rdata[*]}]
+set_input_delay {*}$reg_ref -max [expr {0.45 * $reg_period}] $reg_in
+set_input_delay {*}$reg_ref -min 0.0 $reg_in
+set_output_delay {*}$reg_ref -max [expr {0.45 * $reg_period}] $reg_out
+set_output_delay {*}$reg_ref -min 0.0 $reg_out
+
+# Scan ports, south edge
+# The tester drives and strobes the scan pins at 40% of the clk period of the
+# mode. In func this keeps the scan_en tree and the chain ends fit for a shift
+# at the functional clock.
+set scan_inputs [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$clk_ref -max [expr {0.40 * $clk_period}] $scan_inputs
+set_input_delay {*}$clk_ref -min 0.0 $scan_inputs
+set_output_delay {*}$clk_ref -max [expr {0.40 * $clk_period}] [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_ref -min 0.0 [get_ports {scan_out[*]}]
+
+# Asynchronous resets
+# Each reset is asserted at once and released through a synchroniser in its own
+# domain, so only a bound on its spread is needed. In shift the test reset
+# bypass makes rst_n the reset of every flip-flop.
+set reset_bound [expr {0.8 * $clk_period}]
+set_input_delay {*}$clk_ref 0.0 [get_ports rst_n]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+set reg_reset_bound [expr {0.8 * $reg_period}]
+set_input_delay {*}$reg_ref 0.0 [get_ports reg_rst_n]
+set_max_delay $reg_reset_bound -ignore_clock_latency -from [get_ports reg_rst_n]
+set_false_path -hold -from [get_ports reg_rst_n]
+
+# Register-port crossing
+# The request and acknowledge cross through two-flip-flop synchronisers, and
+# the address, write data and read data are held under them. A bound of half
+# the clk period lets the held bits settle before the synchronised request or
+# acknowledge can be seen on the other side.
+if {!$shift} {
+  set crossing_bound [expr {0.5 * $clk_period}]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+}

@@ -1,0 +1,3 @@
+# pianette, shift mode
+set ::pianette_mode shift
+source flow/constraints/pianette.sdc
