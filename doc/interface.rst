@@ -13,35 +13,35 @@ Ports
 Every input is sampled and every output is driven on the rising edge of the
 clock in the table. Resets are active low.
 
-=================  ====  =====  =========  ===========================================
-Port               Dir   Width  Clock      Function
-=================  ====  =====  =========  ===========================================
-``clk``            in    1                 main clock, 115.2 MHz (120 MHz revision)
-``rst_n``          in    1                 asynchronous reset of the ``clk`` domain
-``reg_clk``        in    1                 register-port clock, 50 MHz
-``reg_rst_n``      in    1                 asynchronous reset of the ``reg_clk`` domain
-``det_valid``      in    1      clk        detection transfer offered
-``det_ready``      out   1      clk        detection transfer accepted when high with ``det_valid``
-``det_data``       in    64     clk        detection record
-``det_last``       in    1      clk        last transfer of a frame
-``det_null``       in    1      clk        transfer carries no detection (only with ``det_last``)
-``obj_valid``      out   1      clk        object word offered
-``obj_ready``      in    1      clk        object word taken
-``obj_data``       out   64     clk        object word or trailer
-``obj_last``       out   1      clk        marks the trailer
-``safety_error``   out   1      clk        uncorrectable or parity error seen, sticky
-``safety_corrected`` out 1      clk        one-cycle pulse for each corrected track-memory error
-``reg_req``        in    1      reg_clk    register request
-``reg_ack``        out   1      reg_clk    register acknowledge
-``reg_we``         in    1      reg_clk    write when high, read when low
-``reg_addr``       in    12     reg_clk    byte address, bits 1:0 ignored
-``reg_wdata``      in    32     reg_clk    write data
-``reg_rdata``      out   32     reg_clk    read data, valid while ``reg_ack`` is high
-``scan_en``        in    1      clk        scan shift enable
-``test_mode``      in    1                 test mode, low in functional use
-``scan_in``        in    6      clk        scan chain inputs
-``scan_out``       out   6      clk        scan chain outputs
-=================  ====  =====  =========  ===========================================
+====================  ====  =====  =========  ============================================================
+Port                  Dir   Width  Clock      Function
+====================  ====  =====  =========  ============================================================
+``clk``               in    1                 main clock, 115.2 MHz (120 MHz revision)
+``rst_n``             in    1                 asynchronous reset of the ``clk`` domain
+``reg_clk``           in    1                 register-port clock, 50 MHz
+``reg_rst_n``         in    1                 asynchronous reset of the ``reg_clk`` domain
+``det_valid``         in    1      clk        detection transfer offered
+``det_ready``         out   1      clk        detection transfer accepted when high with ``det_valid``
+``det_data``          in    64     clk        detection record
+``det_last``          in    1      clk        last transfer of a frame
+``det_null``          in    1      clk        transfer carries no detection (only with ``det_last``)
+``obj_valid``         out   1      clk        object word offered
+``obj_ready``         in    1      clk        object word taken
+``obj_data``          out   64     clk        object word or trailer
+``obj_last``          out   1      clk        marks the trailer
+``safety_error``      out   1      clk        uncorrectable or parity error seen, sticky
+``safety_corrected``  out   1      clk        one-cycle pulse for each corrected track-memory error
+``reg_req``           in    1      reg_clk    register request
+``reg_ack``           out   1      reg_clk    register acknowledge
+``reg_we``            in    1      reg_clk    write when high, read when low
+``reg_addr``          in    12     reg_clk    byte address, bits 1:0 ignored
+``reg_wdata``         in    32     reg_clk    write data
+``reg_rdata``         out   32     reg_clk    read data, valid while ``reg_ack`` is high
+``scan_en``           in    1      clk        scan shift enable
+``test_mode``         in    1                 test mode, low in functional use
+``scan_in``           in    6      clk        scan chain inputs
+``scan_out``          out   6      clk        scan chain outputs
+====================  ====  =====  =========  ============================================================
 
 ``test_mode`` and ``scan_en`` must be low in functional use. The scan chains
 are stitched by the implementation flow, so in the RTL ``scan_out`` is tied low.
@@ -154,31 +154,52 @@ read as zero.
 Register map
 ~~~~~~~~~~~~
 
-=======  ==============  ======  ===============================================
-Address  Name            Access  Fields
-=======  ==============  ======  ===============================================
-0x000    ``ID``          RO      0x50444354
-0x004    ``CAPABILITY``  RO      1:0 gating lanes, 14:8 tracks (64), 23:16 cluster list (128)
-0x008    ``STATUS``      mixed   0 error (W1C), 1 init done (RO), 2 busy (RO), 7:4 phase (RO)
-0x00C    ``FRAMES``      RO      15:0 frames completed
-0x010    ``BINNING``     RW      3:0 range shift, 11:8 azimuth shift; reset 0x0909
-0x014    ``EPSILON``     RW      6:0 range, 14:8 azimuth, 22:16 Doppler; reset 0x00101010
-0x018    ``CORE_MIN``    RW      4:0 neighbours for a core detection; reset 3
-0x01C    ``GATE``        RW      14:0 gate threshold on the normalised innovation; reset 0x0400
-0x020    ``NOISE``       RW      7:0 process noise, 15:8 measurement noise; reset 0x1004
-0x024    ``TRACK_RULES`` RW      3:0 misses before deletion, 7:4 hits to confirm; reset 0x23
-0x030    ``DROPPED``     RO      15:0 detections dropped (beyond 512, or null without last)
-0x034    ``QUERY_ONLY``  RO      15:0 detections not inserted into the grid (full bin or outside it)
-0x038    ``CLUSTER_DROP`` RO     15:0 clusters beyond the 128 that go to the tracker
-0x03C    ``ERRORS``      RO      7:0 corrected, 15:8 uncorrectable, 23:16 parity
-0x040    ``INJECT``      RW      3:0 memory, 13:8 first bit, 21:16 second bit, 24 flip first,
-                                 25 flip second, 31 armed (cleared when applied)
-0x044    ``INJECT_WHERE`` RW     9:0 word address, 12 match the address, 19:16 matching
-                                 writes to let pass before the one that is changed
-=======  ==============  ======  ===============================================
+=======  ================  ======  ============================================================
+Address  Name              Access  Fields
+=======  ================  ======  ============================================================
+0x000    ``ID``            RO      0x50444354
+0x004    ``CAPABILITY``    RO      1:0 gating lanes, 14:8 tracks (64), 23:16 cluster list (128)
+0x008    ``STATUS``        mixed   0 error (W1C), 1 init done (RO), 2 busy (RO), 7:4 phase (RO)
+0x00C    ``FRAMES``        RO      15:0 frames completed
+0x010    ``BINNING``       RW      3:0 range shift, 11:8 azimuth shift; reset 0x0909
+0x014    ``EPSILON``       RW      6:0 range, 14:8 azimuth, 22:16 Doppler; reset 0x00101010
+0x018    ``CORE_MIN``      RW      4:0 neighbours for a core detection; reset 3
+0x01C    ``GATE``          RW      14:0 gate threshold on the normalised innovation; reset 0x0400
+0x020    ``NOISE``         RW      7:0 process noise, 15:8 measurement noise; reset 0x1004
+0x024    ``TRACK_RULES``   RW      3:0 misses before deletion, 7:4 hits to confirm; reset 0x23
+0x030    ``DROPPED``       RO      15:0 detections dropped (beyond 512, or null without last)
+0x034    ``QUERY_ONLY``    RO      15:0 detections not inserted into the grid (full bin or outside it)
+0x038    ``CLUSTER_DROP``  RO      15:0 clusters beyond the 128 that go to the tracker
+0x03C    ``ERRORS``        RO      7:0 corrected, 15:8 uncorrectable, 23:16 parity
+0x040    ``INJECT``        RW      3:0 memory, 13:8 first bit, 21:16 second bit, 24 flip first,
+                                   25 flip second, 31 armed (cleared when applied)
+0x044    ``INJECT_WHERE``  RW      9:0 word address, 12 match the address, 19:16 matching
+                                   writes to let pass before the one that is changed
+=======  ================  ======  ============================================================
 
-Counters saturate and are cleared by ``rst_n``. The shifts take values 7 to 15,
-and smaller values act as 7. ``CORE_MIN`` of 0 acts as 1.
+Counters saturate and are cleared by ``rst_n``. ``FRAMES`` is the exception: it
+wraps at 65,536 together with the frame number in the trailer. The shifts take
+values 7 to 15, and smaller values act as 7. ``CORE_MIN`` of 0 acts as 1. The
+registers read back as written, and the clamps apply to the working copies.
+
+``STATUS.busy`` is high from the first transfer of a frame until ingest opens
+for the next one. ``STATUS.phase`` gives the step of the frame control:
+
+=====  ====================================================
+Code   Phase
+=====  ====================================================
+0      ingest open (idle while ``busy`` is low)
+1      last transfer taken, grid inserts finishing
+2      count
+3      label
+4      resolve
+5      centroid, then waiting for the prediction
+6      gate
+7      assign
+8      update
+9      trailer, then waiting for the grid clear
+15     memory initialisation after ``rst_n``
+=====  ====================================================
 
 Memory numbers for ``INJECT``: 0 to 8 grid banks, 9 detection list, 10 parent
 table, 11 accumulator sums, 12 accumulator extents, 13 track state, 14 track
@@ -187,7 +208,8 @@ written to that memory after ``armed`` is set, and ``armed`` then clears. With
 ``INJECT_WHERE.match`` set only writes to the given word address count, and the
 first ``INJECT_WHERE`` writes that count are let pass unchanged, so a test can
 reach one chosen write of one chosen word (for example the second write of
-parent entry 5 in a frame). Write ``INJECT_WHERE`` before ``INJECT``. Bit
+parent entry 5 in a frame). Write ``INJECT_WHERE`` before ``INJECT``. The count
+in ``INJECT_WHERE`` reads back as the number of writes still to be let pass. Bit
 positions count in the 64-bit word (16-bit for the parent table, bit positions
 above 15 then have no effect).
 
@@ -234,11 +256,42 @@ request that is pending is served after the release.
 including the registers, is unaffected. A request being served is ended as
 above, and ``reg_ack`` stays low until the reset is released.
 
-Both resets must be held low for at least 100 ns, which is five ``reg_clk`` and
-twelve ``clk`` periods. That covers both synchronisers and the return of the
-acknowledge handshake to idle. No port accepts a transfer while the logic behind
-it is in reset: ``det_ready`` and ``obj_valid`` are low while the ``clk`` domain
-is in reset, and ``reg_ack`` is low while either domain is.
+Both resets must be held low for at least 100 ns, which is five ``reg_clk``
+periods and about twelve ``clk`` periods. No port accepts a transfer while the
+logic behind it is in reset: ``det_ready`` and ``obj_valid`` are low while the
+``clk`` domain is in reset, and ``reg_ack`` is low while either domain is. For
+the last point the ``reg_ack`` flip-flop is also cleared by a copy of ``rst_n``
+that has its own synchroniser in the ``reg_clk`` domain, so it falls as soon as
+either reset is asserted.
+
+The 100 ns are set by the two paths that must be idle before the other side of
+the register port leaves its reset. Assertion needs no minimum, since every
+reset flip-flop is cleared asynchronously, and every release takes at least two
+edges of the domain's clock after the pin rises.
+
+==========================================  ===============================  ========================
+Path                                        Idle after assertion, at most    Reset ends after
+==========================================  ===============================  ========================
+``clk`` side of an access cut by            6 ``clk`` periods (52 ns)        100 ns + 2 ``reg_clk``
+``reg_rst_n``: request seen low, access                                      edges
+finished, acknowledge lowered
+acknowledge synchroniser in ``reg_clk``     3 ``reg_clk`` periods (60 ns)    100 ns + 2 ``reg_clk``
+after ``rst_n`` has cleared the ``clk``                                      edges
+side's acknowledge
+==========================================  ===============================  ========================
+
+In the first case the ``clk`` side may still see the request for up to three
+periods (one for the edge and two stages), take it, and answer it two periods
+later. The held address and write data stop loading as soon as the front end
+enters reset, so such a late access still uses one whole request, and a cut
+write takes effect whole or not at all. The ``clk`` side then lowers its
+acknowledge because the request is gone, and the front end's acknowledge
+synchroniser, which is held in reset, starts from a settled low level. In the
+second case the acknowledge synchroniser has seen the low level before the
+``reg_clk`` copy of ``rst_n`` lets ``reg_ack`` follow it again, so no stale
+acknowledge reaches the pin. A request that the master holds through an
+``rst_n`` reset stays registered in the front end, whose reset is separate, and
+the ``clk`` side takes it two periods after its own reset has been released.
 
 In ``test_mode`` the register-port flip-flops take ``clk`` through the test
 clock mux, and both synchronised resets are bypassed by the ``rst_n`` pin.

@@ -6,11 +6,13 @@ export DESIGN_NICKNAME = pianette
 export PLATFORM = ihp-sg13g2
 export NUM_CORES = 8
 
-PROJECT_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+ifndef PROJECT_ROOT
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+endif
 DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
-design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))' $(DESIGN_JSON) $(1))
+JSON_LIST = python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))'
 
-export VERILOG_FILES = $(call design_list,files)
+export VERILOG_FILES := $(shell $(JSON_LIST) $(DESIGN_JSON) files)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/flow.sdc
 export PIANETTE_SDC = $(SDC_FILE)
@@ -18,7 +20,7 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 
 # SRAM views from the kit
 SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-export SRAM_MASTERS = $(call design_list,macros)
+export SRAM_MASTERS := $(shell $(JSON_LIST) $(DESIGN_JSON) macros)
 export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)
@@ -44,10 +46,10 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
 export CORE_UTIL_TARGET = 0.56
 export CORE_ASPECT = 1.6
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_setup.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
-export MACRO_PLACE_HALO = 2 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -55,9 +57,7 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/channel_blockages.tcl
 export PLACE_DENSITY = 0.62
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/report_placed.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -71,5 +71,9 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# Decap cells are kept out of the fill, which comes after detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

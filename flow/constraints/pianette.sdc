@@ -15,12 +15,13 @@ set_clock_uncertainty -setup [expr {0.03 * $clk_period}] [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # In shift the register-port flip-flops take clk through the test clock mux,
-# so reg_clk is left undefined there.
-if {!$shift} {
-  create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
-  set_clock_uncertainty -setup [expr {0.03 * $reg_clk_period}] [get_clocks reg_clk]
-  set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
+# and reg_clk, defined at the shift period, reaches no register.
+if {$shift} {
+  set reg_clk_period $clk_period
 }
+create_clock -name reg_clk -period $reg_clk_period [get_ports reg_clk]
+set_clock_uncertainty -setup [expr {0.03 * $reg_clk_period}] [get_clocks reg_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks reg_clk]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -44,6 +45,15 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 
+# The timer does not sensitize the test clock mux by case analysis, so the
+# input that test_mode deselects is cut by hand.
+set clock_mux [get_cells *clock_mux.u_cell]
+if {$shift} {
+  set_disable_timing -from A0 -to X $clock_mux
+} else {
+  set_disable_timing -from A1 -to X $clock_mux
+}
+
 # Port drivers and loads
 set inputs_all [all_inputs]
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X $inputs_all
@@ -57,7 +67,7 @@ if {[info commands at_mean_arrival] eq ""} {
 }
 set clk_ref [at_mean_arrival clk]
 set reg_ref [expr {$shift ? $clk_ref : [at_mean_arrival reg_clk]}]
-set reg_period [expr {$shift ? $clk_period : $reg_clk_period}]
+set reg_period $reg_clk_period
 
 # Detection stream, west edge
 set det_in [get_ports {det_valid det_data[*] det_last det_null}]

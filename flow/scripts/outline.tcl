@@ -24,7 +24,7 @@ proc column_height {plan channel} {
   set height 0.0
   set count 0
   foreach {role master unit choice orient} $plan {
-    set height [expr {$height + [[plan_macro $master $unit $choice] getMaster] getHeight] / 1e3}]
+    set height [expr {$height + [[[plan_macro $master $unit $choice] getMaster] getHeight] / 1e3}]
     incr count
   }
   set pairs [expr {($count + 1) / 2}]

@@ -16,9 +16,9 @@ set ::plan_east {
   grid_bank_8         RM_IHPSG13_1P_256x64_c2_bm_bist u_neighbor 8        R0
   accumulator_sums    RM_IHPSG13_1P_256x64_c2_bm_bist u_accum    *sum*    MX
   accumulator_extents RM_IHPSG13_1P_256x64_c2_bm_bist u_accum    *ext*    R0
-  track_state         RM_IHPSG13_1P_64x64_c2_bm_bist  u_tracker  *state*  MX
-  track_covariance    RM_IHPSG13_1P_64x64_c2_bm_bist  u_tracker  *cov*    R0
-  track_gate_terms    RM_IHPSG13_1P_64x64_c2_bm_bist  u_tracker  *gate*   MX
+  track_state         RM_IHPSG13_1P_64x64_c2_bm_bist  u_tracker  0        MX
+  track_covariance    RM_IHPSG13_1P_64x64_c2_bm_bist  u_tracker  1        R0
+  track_gate_terms    RM_IHPSG13_1P_64x64_c2_bm_bist  u_tracker  2        MX
 }
 set ::plan_corridor {
   parent_table        RM_IHPSG13_1P_512x16_c2_bm_bist u_label    0        R0
@@ -30,7 +30,7 @@ set ::plan_corridor {
 set ::back_to_back_um 1.8
 
 # Smallest pin channel of each column, from the nets each channel carries
-set ::channel_min_west_um 110.0
+set ::channel_min_west_um 120.0
 set ::channel_min_east_um 120.0
 
 # Die margin around the core, on the site and track grid

@@ -1,0 +1,200 @@
+Pianette-DCT floorplan
+======================
+
+Pianette-DCT is placed as one flat block. Its 16 single-port SRAMs stand in
+two columns against the west and east edges of the core, and the logic fills
+the corridor between them and the channels that the macros' pin edges face.
+The detection stream enters on the west edge, the object stream and the
+safety flags leave on the east edge, the register port and the clocks come in
+from the north and the scan ports sit on the south edge. Figures are given
+with the run that produced them (see the run records).
+
+Outline
+-------
+
+The core is sized from the synthesized netlist, before scan replacement, so
+that standard cells and macros fill 56% of it, at an aspect ratio of 1.6 with
+the long edge east-west::
+
+    core area = (macro area + cell area) / 0.56
+    width = sqrt(1.6 x core area),  height = core area / width
+
+The cell area counts every standard cell except buffers and tie cells, since
+the synthesis buffers are removed at the start of the floorplan. Width and
+height are rounded up to the site (0.48 um) and the row (3.78 um), and the die
+adds 7.68 um east and west and 7.56 um north and south, so that the core
+corner falls on the routing tracks. The floorplan hook script computes all of
+this from the database at the start of the floorplan step.
+
+=====================================  ==================  =====
+Quantity                               Value               Run
+=====================================  ==================  =====
+logic cells (no buffers, no ties)      74,921              002
+of which flip-flops / clock gates      11,075 / 106        002
+cell area                              1,130,738 um2       002
+macro area (16 SRAMs)                  1,371,865 um2       002
+core                                   2674.08 x 1674.54   002
+core area                              4,477,854 um2       002
+utilization at the floorplan           0.559               002
+die                                    2689.44 x 1689.66   002
+=====================================  ==================  =====
+
+The design is more than twice the 33,000 cells that were planned. The
+derivation follows the netlist, so the outline has grown with it, and the
+corridor is 1,105 um wide instead of about 800 um.
+
+Macro columns
+-------------
+
+Every SRAM has all its signal pins on one long edge: the south edge in R0 and
+the north edge in MX. The macros of a column are paired so that both pin
+edges of a pair face one horizontal channel, and the pairs stand back to back.
+Back-to-back macros are kept 1.8 um apart, because the kit's GDS has Metal2
+line ends 0.025 um from the edge opposite the pins, which the LEF outline
+does not show, and the Metal2 and NWell spacing across the gap must hold. Rows
+are cut 2 um clear of every macro, so no cell lands in those gaps.
+
+The west column holds seven macros. The last, grid bank 5, faces a channel
+along the south edge of the core. The east column holds eight. The parent
+table stands in the middle of the corridor.
+
+=====================  ===========================  ======  ====  ==================
+Role                   Instance                     Column  Orn.  Origin (um)
+=====================  ===========================  ======  ====  ==================
+detection list         u_ingest.u_list              west    R0    (7.68, 1490.76)
+grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1180.70)
+grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1060.12)
+grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 750.06)
+grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 629.48)
+grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 319.42)
+grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 198.84)
+grid bank 6            u_neighbor.g_bank[6]         east    R0    (1897.28, 1563.32)
+grid bank 7            u_neighbor.g_bank[7]         east    MX    (1897.28, 1224.00)
+grid bank 8            u_neighbor.g_bank[8]         east    R0    (1897.28, 1103.42)
+accumulator sums       u_accum.u_sums               east    MX    (1897.28, 764.10)
+accumulator extents    u_accum.u_extents            east    R0    (1897.28, 643.52)
+track state            u_tracker.g_memory[0]        east    MX    (1897.28, 358.62)
+track covariance       u_tracker.g_memory[1]        east    R0    (1897.28, 292.46)
+track gate terms       u_tracker.g_memory[2]        east    MX    (1897.28, 7.56)
+parent table           u_label.u_table              middle  R0    (1226.32, 749.16)
+=====================  ===========================  ======  ====  ==================
+
+The macros are found in the database by master and owning unit, and the grid
+banks and track memories by their index in natural order of the instance
+names, so the script holds no full instance names.
+
+Channels
+--------
+
+A channel carries the functional nets of the two macros that face it out
+through its open end towards the corridor, and the edge pins placed in front
+of it. The tied inputs (byte masks, BIST inputs and A_DLY, about 206 a macro)
+end at tie cells next to their pins and do not cross the channel.
+
+=====================================  =============================
+Item                                   Value
+=====================================  =============================
+functional nets, 256x64 pair           2 x 140
+edge pins in front of a channel        17
+horizontal tracks, Metal3 and Metal5   2.38 per um each (0.42 um pitch)
+usable after route adjustments         0.50 (Metal3), 0.85 (Metal5)
+routing height                         297 / 3.21 = 93 um
+cell rows at each pin edge             3 rows and a 2 um halo, 13.3 um
+smallest channel                       93 + 2 x 13.3 = 120 um
+=====================================  =============================
+
+The cell rows hold the tie cells (206 of 1.9 um) and the 64 capture registers
+(16.8 um each as scan flip-flops) of each macro, which must sit next to the
+pins. With 120 um channels the columns need 1,389.4 um (west) and 1,272.4 um
+(east) of core height. The floorplan script checks both against the outline,
+and the macro script spreads the rest of the height evenly over each column's
+four channels: 191.28 um in the west and 220.54 um in the east (run 002). For
+the planned 33,000 cells the same derivation gives about 134 um and 163 um.
+
+Pins
+----
+
+=======================================  =====  =========================================
+Ports                                    Edge   Place
+=======================================  =====  =========================================
+det_*                                    west   spread over the four west channels
+obj_*, safety_error, safety_corrected    east   spread over the four east channels
+clk                                      north  middle of the edge, at the clock root
+rst_n, reg_clk, reg_rst_n, reg_*         north  over the corridor
+scan_en, test_mode, scan_in, scan_out    south  over the corridor
+=======================================  =====  =========================================
+
+West and east pins sit in front of channels, because the macros block Metal1
+to Metal4 and leave only Metal5 over them. Pins use Metal3 on the west and
+east edges and Metal2 on the north and south edges.
+
+Power grid
+----------
+
+The grid has Metal1 followpins under the rows and TopMetal1 straps running
+north-south, 4 um wide, VDD and VSS 4 um apart at a 60 um pitch, which are the
+block's supply pins. Stacked vias join the followpins to the straps. Over each
+SRAM, Metal5 straps 2 um wide run east-west at a 12 um pitch, cross the
+macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1 straps.
+The 12 um pitch is below the shortest supply pin span, 19 um of VDDARRAY! on
+the 64x64 macro, so every pin is crossed in either orientation. Metal5 has no
+straps outside the SRAMs, since it is the only horizontal signal layer above
+Metal3. TopMetal2 is not used.
+
+The limit is a static drop of 3% on each rail at 120 MHz, so the grid is held
+to 2.8% at 115.2 MHz. The drop is computed with the top layer as the source
+and a fifth of the inputs toggling each cycle.
+
+==============================  ==============  =====
+Figure                          Value           Run
+==============================  ==============  =====
+power, slow corner              see run 002     002
+static drop VDD / VSS           see run 002     002
+==============================  ==============  =====
+
+Clock plan
+----------
+
+The clk pin sits at the middle of the north edge, and the tree's root is in
+the corridor below it. Leaves drive at most eight sinks, the Liberty fanout
+limit, and the root is buffered every 100 um. The SRAM clock pins are held
+back from the tree builder and hung afterwards on buffers, one for each group
+of four macros, fed from the tree net whose arrival puts the macros 0.4 to
+0.6 ns ahead of the mean register arrival at the slow corner. An SRAM read
+binds more than its address and write data, which have time to spare. The
+constraints are read again once the tree exists, so that port budgets count
+from the mean clock arrival, and timing repair follows.
+
+Scan
+----
+
+Every flip-flop is replaced by its scan twin before the power grid is built.
+After the first global placement the flip-flops are split by position into
+six slabs of equal count, west to east, and each slab is stitched north on its
+west half and back south on its east half, in serpentine bands of eight rows,
+so that each chain starts at its scan_in pin and ends at its scan_out pin on
+the south edge. The register port's flip-flops, which take clk through the
+test clock mux in shift, form one run at the north end of the chain whose
+slab holds them, with a lockup latch on each side. No chain ends on a
+synchroniser's first stage.
+
+=============================  ===================  =====
+Figure                         Value                Run
+=============================  ===================  =====
+scan flip-flops                11,075               002
+chain lengths                  1,845 to 1,846       002
+behind the test clock mux      75                   002
+=============================  ===================  =====
+
+Checks
+------
+
+The floorplan check (scripts/check_floorplan.py) reads the placed database,
+the synthesized database and the flow settings, and fails on any departure
+from this page: utilization and aspect from the synthesized netlist, macro
+orientation, column, order and pairing, channel heights and back-to-back
+keep-outs, the parent table in the corridor, pin edges and layers, supply
+pins on TopMetal1 only, no signal above Metal5, no TopMetal2, and, once scan
+exists, six chains from scan_in to scan_out within 5% of each other. The
+test case floorplan_bad turns grid bank 0 to R0 in a copy of the placed
+database and expects the check to fail.

@@ -1,0 +1,235 @@
+Verification
+============
+
+The top-level testbench ``pianette_tb`` (``tb/pianette_tb.sv``) holds one
+instance ``dut`` of ``pianette`` with its default parameters and works only
+through the pins. It plays the reference model's cases into the detection
+stream, compares the object stream word by word with the model's output, and
+checks the interface rules in every cycle. The same bench runs on the RTL and
+on the gate-level netlists, so it uses no hierarchical references, no DPI and
+no file output.
+
+Stimulus and sampling
+---------------------
+
+``clk`` runs at the period given by ``+period_ns``, or by ``+clk_ns`` where a
+run sets its own, and ``reg_clk`` at 20 ns, offset by 3.3 ns so that the edges
+of the two clocks drift against each other.
+Inputs change 1 ns after a rising edge of their clock, and the monitors sample
+on the falling edge. The netlists have no delays, so this keeps every input
+change away from the edges their clock trees deliver.
+
+Nothing is judged before the first reset has been asserted. Every bench
+variable is set at time 0, and the monitors start after the first clock edge,
+because gate-level runs start the bench's variables at random as well as the
+design's.
+
+Random choices (gaps in ``det_valid``, ``obj_ready``, how long the master
+holds ``reg_req`` after the acknowledge, data on idle inputs) come from the
+bench's own xorshift generator, seeded by ``+seed``, so a run repeats exactly
+on every simulator. A random ``obj_ready`` is high in a set share of cycles and
+also falls for 5 to 40 cycles at a time, because short gaps alone never fill the
+output buffers.
+
+Runs
+----
+
+Each run is one simulation, chosen with ``+test``. The reset runs play the
+``backpressure`` case unless ``+case`` names another one.
+
+==========================================  ============  =================================================
+Plusargs                                    Case          What it checks
+==========================================  ============  =================================================
+``+test=workload``                          workload      four full frames back to back with ``obj_ready``
+                                                          high, prints ``FIGURE frame_cycles`` and
+                                                          ``FIGURE gating_lanes``
+``+test=backpressure +seed=3``              backpressure  gaps in ``det_valid`` and a random ``obj_ready``
+``+test=grid``                              grid          the grid corner cases of the model
+``+test=ecc``                               ecc           corrected and uncorrectable track-memory errors
+``+test=parity``                            parity        a parity error in each per-frame memory kind
+``+test=review``                            review        mid-frame settings, parent-table loop, contention
+``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``
+``+test=registers +seed=2``                 own frames    the register map and the error flag
+``+test=reset_clk +seed=4``                 backpressure  ``rst_n`` alone
+``+test=reset_reg +seed=6``                 backpressure  ``reg_rst_n`` alone
+``+test=reset_both +seed=8``                backpressure  both resets together
+``+test=reset_reg +seed=12 +clk_ns=8.333``  backpressure  ``reg_rst_n`` alone, ``clk`` at the period of the
+                                                          120 MHz revision
+==========================================  ============  =================================================
+
+A run passes when its last line is ``BENCH PASS``. Every failed check prints a
+line starting with ``BENCH FAIL`` with the cycle and time, the run stops after
+20 of them, and the last line then reads ``BENCH FAIL``. A watchdog fails the
+run when no detection, object or register acknowledge has been transferred for
+60,000 cycles.
+
+Cases
+-----
+
+A case is played as the case-file format describes: the ``cfg.hex`` writes
+after reset, the ``inject.hex`` writes once the previous trailer has been
+taken, and each ``midcfg.hex`` write started as soon as its transfer has been
+accepted. The next frame is offered as soon as the previous one has ended, so
+``det_ready`` alone paces the frames. ``obj_ready`` is randomised only where
+``meta.hex`` allows it, in every run but ``workload``.
+
+Every object word and trailer is compared with ``obj.hex`` in order. When the
+expected trailer has its valid bit clear, trailer bits 21:0 are left out of the
+compare. The case's gating lanes must equal ``CAPABILITY``.
+
+After the last trailer the bench checks what the case implies for the flags and
+counters.
+
+=====================  ==========================================================
+Item                   Expected value
+=====================  ==========================================================
+``safety_corrected``   number of high cycles equals ``meta.hex`` entry 4
+``safety_error``       equals ``meta.hex`` entry 5, as does ``STATUS.error``
+``STATUS``             idle: phase 0, busy low, init done high
+``FRAMES``             frames played since ``rst_n``
+``DROPPED``            detections after the 512th of a frame, and null transfers
+                       without ``det_last``
+``QUERY_ONLY``         detections outside the grid or in a bin that already holds
+                       two, from the binning rule and the ``BINNING`` value each
+                       frame started with (left out when the case injects into
+                       a grid bank)
+``CLUSTER_DROP``       clusters above 128 in the expected trailers (left out when
+                       a trailer is invalid)
+``ERRORS``             corrected count as above. Uncorrectable and parity counts
+                       are zero when the case has no error
+=====================  ==========================================================
+
+Checks in every run
+-------------------
+
+Detection and object streams:
+
+* ``det_ready`` and ``obj_valid`` are low while ``rst_n`` is low, and
+  ``det_ready`` stays low for the first 256 cycles after its release, since the
+  grid cannot be clear before then.
+* ``det_ready`` is low from the cycle after a frame's last transfer up to and
+  including the cycle its trailer is taken.
+* ``obj_valid`` is high only between a frame's last transfer and its trailer.
+* While ``obj_valid`` is high and ``obj_ready`` low, ``obj_valid``,
+  ``obj_data`` and ``obj_last`` hold in the next cycle.
+* In a valid frame the object words come in increasing track number with a
+  nonzero status, and the trailer counts the words before it and the
+  detections sent (at most 512).
+* Trailer frame numbers count from 0 after each ``rst_n``, and the reserved
+  trailer bits are zero.
+
+Safety flags:
+
+* ``safety_error`` and ``safety_corrected`` are low while ``rst_n`` is low.
+* ``safety_error`` does not fall except during a write of 1 to
+  ``STATUS.error``, and it is high whenever an invalid trailer is taken.
+* ``safety_error`` does not rise in a run or part of a run without an error.
+
+Register port:
+
+* ``reg_ack`` is low while either reset pin is low.
+* ``reg_ack`` rises only while ``reg_req`` is high, once per request (again only
+  after a reset), and falls only after ``reg_req`` has fallen or with a reset.
+* ``reg_rdata`` holds while ``reg_ack`` is high and is zero for a write.
+* Every request is acknowledged within 400 ``reg_clk`` cycles, and the
+  acknowledge falls within as many after the request.
+
+The master holds ``reg_req`` for zero to two extra cycles after it sees the
+acknowledge, and raises the next request in the cycle after it sees
+``reg_ack`` low. Address, write enable and write data take random values while
+``reg_req`` is low.
+
+Registers run
+-------------
+
+The run reads ``ID``, ``CAPABILITY`` and the reset value of every register,
+then every address from 0x000 to 0x0FC, aliases of each register with one of
+address bits 7 to 11 set, and random addresses above 0x100, which must read as
+zero. Bits 1:0 of the address are checked to be ignored. Writes of all ones to
+the unmapped addresses and to the read-only registers must change nothing.
+Every read-write register is written with all ones, all zeros, alternating
+patterns and random values and read back through its field mask, and all of
+them are then written with different random values and read back together.
+
+A frame with a parity error injected into the detection list must end with an
+invalid trailer, ``safety_error`` high, ``STATUS.error`` set, a nonzero parity
+count in ``ERRORS`` and ``INJECT.armed`` clear. Writing 0 to ``STATUS.error``
+must leave it set, and writing 1 must clear both the bit and ``safety_error``
+before the acknowledge returns. A clean frame follows, then a frame of 530
+detections with a null transfer in the middle, detections outside the grid and
+a crowded bin, for ``DROPPED``, ``QUERY_ONLY`` and ``STATUS.busy`` while it is
+processed.
+
+Reset runs
+----------
+
+The three reset runs start with 40 cycles of random stimulus with both resets
+released, so the design leaves its power-up state before the first reset. Each
+then takes these steps with its own reset (``rst_n``, ``reg_rst_n`` or both),
+every pulse exactly 100 ns long.
+
+1. The first resets from the random start, with a detection offered from inside
+   the pulse and a register request in the first ``reg_clk`` cycle after it.
+   After an ``rst_n`` the offered detection is an empty frame, whose trailer is
+   known exactly (0x8000_0000_0000_0000), and the request reads ``STATUS``,
+   which must show phase 15 and init done low.
+2. The case is played and the reset is given during ingest, during processing
+   and while object words wait on a low ``obj_ready``, each time 10 ns after a
+   register request has been raised.
+3. The reset is swept over one register write in steps of 4.1 ns, from the
+   rising request to 40 ns past the end of an undisturbed access.
+4. The whole case is played after a last reset and compared, with the
+   end-of-case register checks.
+
+=================  =============================================================
+Reset              Expected result
+=================  =============================================================
+``rst_n``          frame abandoned, registers and counters at their reset values,
+                   ``INJECT.armed`` clear, both flags low at once. A request
+                   pending over the reset is served after it, so a pending write
+                   lands and a pending read of ``FRAMES`` returns 0. In the
+                   sweep the written register holds the new value unless the
+                   acknowledge was seen before the reset, and then its reset
+                   value.
+``reg_rst_n``      the access in flight is ended without an acknowledge, and the
+                   case runs on unchanged. Every read-write register, the
+                   counters, ``STATUS`` and ``safety_error`` keep their values.
+                   In the sweep the register holds the old or the new value
+                   whole. An ``INJECT`` armed without bits to flip clears in the
+                   next frame, which stays valid.
+both               the write in flight is lost and the register holds its reset
+                   value.
+=================  =============================================================
+
+What is not checked
+-------------------
+
+* ``scan_out``, ``scan_en`` and ``test_mode`` (the test inputs are held low).
+* The cycle in which ``safety_error`` rises, and the timing of
+  ``safety_corrected`` beyond its count.
+* The exact uncorrectable and parity counts in ``ERRORS``, and the counts of
+  a case with an error beyond the corrected count.
+* Counter saturation and the ``FRAMES`` wrap.
+* The ``STATUS.phase`` sequence, beyond phase 0 when idle, 15 during
+  initialisation and 1 to 9 while a frame is processed.
+* The ``INJECT_WHERE`` count while an injection is waiting.
+* A settings write in the same cycle as a frame's first transfer, a write of
+  1 to ``STATUS.error`` in the same cycle as a new error, and two errors in one
+  cycle.
+* When ``det_ready`` must be high, apart from idle after initialisation. Stalls
+  from a full insert queue are allowed anywhere.
+* The processing budget. The workload run prints the worst frame, and the
+  sign-off goal judges it.
+
+Running
+-------
+
+From the project root, with the RTL files in the order of ``design.json``:
+
+.. code-block:: sh
+
+   verilator --binary --timing -j 4 --top-module pianette_tb -DFUNCTIONAL \
+       tb/pianette_tb.sv rtl/pianette_pkg.sv rtl/*.sv <SRAM and cell models> -o sim
+   obj_dir/sim +test=reset_clk +seed=4 +period_ns=8.68
+
+``+cases=FOLDER`` reads the cases from another folder than ``tests/cases``.

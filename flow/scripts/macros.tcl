@@ -1,0 +1,70 @@
+# Two macro columns against the west and east core edges, pin edges paired
+# across a channel, and the parent table in the corridor.
+source $::env(FLOW_SCRIPTS)/plan.tcl
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_llx [expr {[$core xMin] / double($dbu)}]
+set core_lly [expr {[$core yMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set core_ury [expr {[$core yMax] / double($dbu)}]
+
+proc snap {value} {
+  return [expr {round($value * 100.0) / 100.0}]
+}
+
+# Stack one column from the north edge. Macros go in pairs that face one
+# channel, and a single last macro faces a channel along the south edge.
+proc place_column {plan side core_llx core_lly core_urx core_ury} {
+  set insts {}
+  set height 0.0
+  foreach {role master unit choice orient} $plan {
+    set inst [plan_macro $master $unit $choice]
+    lappend insts [list $role $inst $orient]
+    set height [expr {$height + [[$inst getMaster] getHeight] / 1e3}]
+  }
+  set count [llength $insts]
+  set pairs [expr {($count + 1) / 2}]
+  set channel [expr {($core_ury - $core_lly - $height - ($pairs - 1) * $::back_to_back_um) / 4.0}]
+  set minimum [set ::channel_min_${side}_um]
+  if {$channel < $minimum} {
+    error "macro plan: $side channels of [format %.1f $channel] um are below $minimum um"
+  }
+  puts "Macros: $side column, $count macros, channels of [format %.2f $channel] um"
+
+  set top $core_ury
+  set index 0
+  foreach entry $insts {
+    lassign $entry role inst orient
+    set master [$inst getMaster]
+    set width [expr {[$master getWidth] / 1e3}]
+    set macro_height [expr {[$master getHeight] / 1e3}]
+    set x [expr {$side eq "west" ? $core_llx : $core_urx - $width}]
+    set y [expr {$top - $macro_height}]
+    if {$index % 2 == 0} {
+      set top [expr {$y - $channel}]
+    } else {
+      set top [expr {$y - $::back_to_back_um}]
+    }
+    place_macro -macro_name [$inst getName] -location [list [snap $x] [snap $y]] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    puts [format "Macros: %-20s %-8s %-2s at (%.2f, %.2f)  %s" $role $side $orient [snap $x] [snap $y] [$inst getName]]
+    incr index
+  }
+}
+
+place_column $::plan_west west $core_llx $core_lly $core_urx $core_ury
+place_column $::plan_east east $core_llx $core_lly $core_urx $core_ury
+
+# Parent table at the middle of the corridor
+foreach {role master unit choice orient} $::plan_corridor {
+  set inst [plan_macro $master $unit $choice]
+  set width [expr {[[$inst getMaster] getWidth] / 1e3}]
+  set height [expr {[[$inst getMaster] getHeight] / 1e3}]
+  set x [snap [expr {($core_llx + $core_urx - $width) / 2.0}]]
+  set y [snap [expr {($core_lly + $core_ury - $height) / 2.0}]]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+  puts [format "Macros: %-20s %-8s %-2s at (%.2f, %.2f)  %s" $role corridor $orient $x $y [$inst getName]]
+}

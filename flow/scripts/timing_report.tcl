@@ -1,0 +1,20 @@
+# Timing of a placed or later database in func mode at the slow corner
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(TIMING_ODB)
+read_sdc flow/constraints/func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+set period [get_property [get_clocks clk] period]
+set report $::env(REPORTS_DIR)/timing_[file rootname $::env(TIMING_ODB)]_[string map {. p} $period].rpt
+set wns [sta::worst_slack -corner slow -max]
+set tns [sta::total_negative_slack -corner slow -max]
+puts [format "Timing: %s at clk %.3f ns, slow corner, WNS %.3f ns, TNS %.2f ns" \
+  $::env(TIMING_ODB) $period $wns $tns]
+
+report_checks -path_delay max -corner slow -group_path_count 40 -endpoint_path_count 1 -sort_by_slack \
+  -format end > $report
+report_checks -path_delay max -corner slow -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
+  -fields {slew cap fanout} -digits 3 >> $report
+puts "Timing: paths in $report"

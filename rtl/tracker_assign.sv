@@ -1,0 +1,544 @@
+// Assignment by deferred acceptance over the stored pair costs. Tracks propose
+// to clusters in increasing (cost, cluster) order and each cluster keeps the
+// proposal with the lower (cost, track), which gives the greedy global nearest
+// neighbour result. First proposals arrive from the gating lanes, and in the assign
+// phase each rejected or displaced track rescans its row for its next choice.
+module tracker_assign #(
+  parameter int GATING_LANES = 2
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        test_enable,
+  input  logic                        gate_start,
+  input  logic                        assign_start,
+  output logic                        assign_done,
+  input  logic [7:0]                  cluster_count,
+  input  logic [14:0]                 cfg_gate,
+  input  logic                        offer,
+  input  logic [GATING_LANES-1:0]     offer_valid,
+  input  logic [6*GATING_LANES-1:0]   offer_track,
+  input  logic [15*GATING_LANES-1:0]  offer_cost,
+  input  logic [7*GATING_LANES-1:0]   offer_cluster,
+  output logic                        proposals_busy,
+  output logic [63:0]                 match,
+  output logic [127:0]                held,
+  input  logic [5:0]                  target_track,
+  output logic [6:0]                  target_cluster,
+  output logic [8:0]                  grid_ce,
+  output logic [8:0]                  grid_we,
+  output logic [71:0]                 grid_addr,
+  output logic [63:0]                 table_wdata,
+  input  logic [575:0]                grid_rdata,
+  output logic                        parity_error
+);
+
+  localparam int LANES = GATING_LANES;
+  localparam logic [14:0] COST_MAX = 15'h7FFF;
+
+  typedef enum logic [2:0] {
+    PROPOSE_IDLE,
+    PROPOSE_CHECK,
+    PROPOSE_WAIT,
+    PROPOSE_DECIDE,
+    PROPOSE_WRITE
+  } propose_t;
+
+  typedef enum logic [2:0] {
+    SCAN_IDLE,
+    SCAN_THRESHOLD,
+    SCAN_READ,
+    SCAN_DRAIN,
+    SCAN_PROPOSE,
+    SCAN_FINISH
+  } scan_t;
+
+  propose_t propose_state;
+  scan_t    scan_state;
+
+  // Queue of first proposals from the lanes
+  logic [LANES-1:0]  queue_valid;
+  logic [5:0]        queue_track [LANES];
+  logic [14:0]       queue_cost [LANES];
+  logic [6:0]        queue_cluster [LANES];
+  logic [1:0]        queue_index;
+  logic              queue_busy;
+
+  // Proposal in progress
+  logic        start;
+  logic [5:0]  start_track;
+  logic [14:0] start_cost;
+  logic [6:0]  start_cluster;
+  logic [5:0]  proposer;
+  logic [14:0] proposer_cost;
+  logic [6:0]  proposer_cluster;
+  logic        winner;
+  logic        table_ok;
+  logic [5:0]  holder;
+
+  // Rescan result
+  logic        scan_found;
+  logic [14:0] scan_cost;
+  logic [6:0]  scan_cluster;
+  logic [5:0]  scan_track;
+
+  assign proposals_busy = queue_busy || (propose_state != PROPOSE_IDLE);
+
+  always_comb begin
+    start = 1'b0;
+    start_track = scan_track;
+    start_cost = scan_cost;
+    start_cluster = scan_cluster;
+    if (propose_state == PROPOSE_IDLE) begin
+      if (queue_busy) begin
+        for (int k = 0; k < LANES; k++) begin
+          if (32'(queue_index) == k) begin
+            start = queue_valid[k];
+            start_track = queue_track[k];
+            start_cost = queue_cost[k];
+            start_cluster = queue_cluster[k];
+          end
+        end
+      end else if (scan_state == SCAN_PROPOSE) begin
+        start = scan_found;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_busy <= 1'b0;
+      queue_index <= 2'd0;
+      queue_valid <= '0;
+    end else if (offer) begin
+      queue_busy <= 1'b1;
+      queue_index <= 2'd0;
+      queue_valid <= offer_valid;
+    end else if (queue_busy && (propose_state == PROPOSE_IDLE)) begin
+      queue_index <= queue_index + 2'd1;
+      if (32'(queue_index) == LANES - 1) begin
+        queue_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (offer) begin
+      for (int k = 0; k < LANES; k++) begin
+        queue_track[k] <= offer_track[6 * k +: 6];
+        queue_cost[k] <= offer_cost[15 * k +: 15];
+        queue_cluster[k] <= offer_cluster[7 * k +: 7];
+      end
+    end
+  end
+
+  // Cluster table word in bank 8
+  logic [21:0] table_word;
+  logic [14:0] holder_cost;
+
+  assign table_word = grid_rdata[533:512];
+  assign holder = table_word[20:15];
+  assign holder_cost = table_word[14:0];
+
+  logic proposer_held;
+
+  assign proposer_held = held[proposer_cluster];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      propose_state <= PROPOSE_IDLE;
+      proposer <= 6'd0;
+      proposer_cost <= 15'd0;
+      proposer_cluster <= 7'd0;
+      winner <= 1'b0;
+      table_ok <= 1'b0;
+    end else begin
+      case (propose_state)
+        PROPOSE_IDLE: begin
+          if (start) begin
+            proposer <= start_track;
+            proposer_cost <= start_cost;
+            proposer_cluster <= start_cluster;
+            propose_state <= PROPOSE_CHECK;
+          end
+        end
+        PROPOSE_CHECK: begin
+          propose_state <= proposer_held ? PROPOSE_WAIT : PROPOSE_IDLE;
+        end
+        PROPOSE_WAIT: begin
+          propose_state <= PROPOSE_DECIDE;
+        end
+        PROPOSE_DECIDE: begin
+          table_ok <= !(^table_word);
+          winner <= (^table_word) || (proposer_cost < holder_cost)
+                    || ((proposer_cost == holder_cost) && (proposer < holder));
+          propose_state <= PROPOSE_WRITE;
+        end
+        default: begin
+          propose_state <= PROPOSE_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // Holder of the table word, kept for the write cycle
+  logic [5:0] holder_kept;
+
+  always_ff @(posedge clk) begin
+    if (propose_state == PROPOSE_DECIDE) begin
+      holder_kept <= holder;
+    end
+  end
+
+  // Per-track and per-cluster state
+  logic [63:0]  pending;
+  logic         accept_now;
+  logic         accept_late;
+  logic         reject_late;
+  logic         displace_late;
+  logic         take_pending;
+  logic [5:0]   pending_first;
+
+  assign accept_now = (propose_state == PROPOSE_CHECK) && !proposer_held;
+  assign accept_late = (propose_state == PROPOSE_WRITE) && winner;
+  assign reject_late = (propose_state == PROPOSE_WRITE) && !winner;
+  assign displace_late = accept_late && table_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      match <= '0;
+      pending <= '0;
+    end else if (gate_start) begin
+      held <= '0;
+      match <= '0;
+      pending <= '0;
+    end else begin
+      if (accept_now) begin
+        held[proposer_cluster] <= 1'b1;
+        match[proposer] <= 1'b1;
+      end
+      if (accept_late) begin
+        match[proposer] <= 1'b1;
+      end
+      if (displace_late) begin
+        match[holder_kept] <= 1'b0;
+        pending[holder_kept] <= 1'b1;
+      end
+      if (reject_late) begin
+        pending[proposer] <= 1'b1;
+      end
+      if (take_pending) begin
+        pending[pending_first] <= 1'b0;
+      end
+    end
+  end
+
+  // Last proposed cluster per track, each entry on its own clock gate
+  logic [6:0] target [64];
+  logic [63:0] target_load;
+  logic [63:0] target_clk;
+
+  always_comb begin
+    target_load = '0;
+    if (propose_state == PROPOSE_CHECK) begin
+      target_load[proposer] = 1'b1;
+    end
+  end
+
+  for (genvar t = 0; t < 64; t++) begin : g_target
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(target_load[t]),
+      .test_enable(test_enable),
+      .gated_clk(target_clk[t])
+    );
+
+    logic [6:0] entry;
+
+    always_ff @(posedge target_clk[t]) begin
+      entry <= proposer_cluster;
+    end
+
+    assign target[t] = entry;
+  end
+
+  assign target_cluster = target[target_track];
+
+  // Rescan of the lowest pending track
+  logic        active;
+  logic [3:0]  scan_index;
+  logic [3:0]  scan_reads;
+  logic [6:0]  threshold_cluster;
+  logic [14:0] threshold_cost;
+  logic [1:0]  threshold_field;
+  logic [2:0]  threshold_bank;
+  logic [2:0]  threshold_bank_kept;
+  logic [1:0]  threshold_delay;
+  logic [2:0]  data_delay;
+  logic [6:0]  pending_target;
+
+  always_comb begin
+    pending_first = 6'd0;
+    for (int t = 63; t >= 0; t--) begin
+      if (pending[t]) begin
+        pending_first = 6'(t);
+      end
+    end
+  end
+
+  assign pending_target = target[pending_first];
+  assign take_pending = active && (scan_state == SCAN_IDLE) && !proposals_busy && (pending != 64'd0);
+  assign scan_reads = 4'((cluster_count + 8'd7) >> 3) - 4'd1;
+  assign threshold_bank = threshold_cluster[4:2] + scan_track[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
+      scan_state <= SCAN_IDLE;
+      scan_index <= 4'd0;
+      scan_track <= 6'd0;
+      threshold_cluster <= 7'd0;
+      threshold_field <= 2'd0;
+      threshold_bank_kept <= 3'd0;
+      threshold_delay <= 2'd0;
+      data_delay <= 3'd0;
+      assign_done <= 1'b0;
+    end else begin
+      assign_done <= 1'b0;
+      threshold_delay <= {threshold_delay[0], scan_state == SCAN_THRESHOLD};
+      if (assign_start) begin
+        active <= 1'b1;
+      end
+      case (scan_state)
+        SCAN_IDLE: begin
+          if (take_pending) begin
+            scan_state <= SCAN_THRESHOLD;
+            scan_index <= 4'd0;
+            scan_track <= pending_first;
+            threshold_cluster <= pending_target;
+            threshold_field <= pending_target[1:0];
+          end else if (active && !proposals_busy && !assign_start) begin
+            active <= 1'b0;
+            assign_done <= 1'b1;
+          end
+        end
+        SCAN_THRESHOLD: begin
+          threshold_bank_kept <= threshold_bank;
+          scan_state <= SCAN_READ;
+        end
+        SCAN_READ: begin
+          scan_index <= scan_index + 4'd1;
+          if (scan_index == scan_reads) begin
+            scan_state <= SCAN_DRAIN;
+            data_delay <= 3'd0;
+          end
+        end
+        SCAN_DRAIN: begin
+          data_delay <= data_delay + 3'd1;
+          if (data_delay == 3'd4) begin
+            scan_state <= SCAN_PROPOSE;
+          end
+        end
+        SCAN_PROPOSE: begin
+          if (!queue_busy) begin
+            scan_state <= scan_found ? SCAN_FINISH : SCAN_IDLE;
+          end
+        end
+        default: begin
+          if (!proposals_busy) begin
+            scan_state <= SCAN_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // Threshold field
+  logic [63:0] threshold_word;
+  logic [15:0] threshold_entry;
+  logic        threshold_error;
+
+  assign threshold_word = grid_rdata[64 * threshold_bank_kept +: 64];
+  assign threshold_entry = threshold_word[16 * threshold_field +: 16];
+  assign threshold_error = threshold_delay[1] && (^threshold_entry);
+
+  always_ff @(posedge clk) begin
+    if (threshold_delay[1]) begin
+      threshold_cost <= threshold_error ? COST_MAX : threshold_entry[14:0];
+    end
+  end
+
+  // Scan reads, two banks a cycle
+  logic [2:0] scan_bank;
+  logic       scan_issue;
+
+  assign scan_issue = scan_state == SCAN_READ;
+  assign scan_bank = {scan_index[1:0], 1'b0} + scan_track[2:0];
+
+  always_comb begin
+    grid_ce = '0;
+    grid_we = '0;
+    grid_addr = '0;
+    table_wdata = {42'd0, ^{proposer, proposer_cost}, proposer, proposer_cost};
+    if (scan_state == SCAN_THRESHOLD) begin
+      grid_ce[{1'b0, threshold_bank}] = 1'b1;
+      grid_addr[8 * threshold_bank +: 8] = {scan_track, threshold_cluster[6:5]};
+    end
+    if (scan_issue) begin
+      grid_ce[{1'b0, scan_bank}] = 1'b1;
+      grid_ce[{1'b0, 3'(scan_bank + 3'd1)}] = 1'b1;
+      grid_addr[8 * scan_bank +: 8] = {scan_track, scan_index[3:2]};
+      grid_addr[8 * 3'(scan_bank + 3'd1) +: 8] = {scan_track, scan_index[3:2]};
+    end
+    if (propose_state == PROPOSE_CHECK) begin
+      grid_ce[8] = 1'b1;
+      grid_we[8] = !proposer_held;
+      grid_addr[71:64] = {1'b0, proposer_cluster};
+    end
+    if (accept_late) begin
+      grid_ce[8] = 1'b1;
+      grid_we[8] = 1'b1;
+      grid_addr[71:64] = {1'b0, proposer_cluster};
+    end
+  end
+
+  // Scan data, registered, then filter and minimum
+  logic [2:0]   arrive_bank [2];
+  logic [3:0]   arrive_index [3];
+  logic         arrive_valid [3];
+  logic [127:0] scan_words;
+  logic [6:0]   field_cluster [8];
+  logic [14:0]  field_cost [8];
+  logic         field_ok [8];
+  logic         field_bad [8];
+  logic         field_take [8];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      arrive_valid[0] <= 1'b0;
+      arrive_valid[1] <= 1'b0;
+      arrive_valid[2] <= 1'b0;
+    end else begin
+      arrive_valid[0] <= scan_issue;
+      arrive_valid[1] <= arrive_valid[0];
+      arrive_valid[2] <= arrive_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arrive_bank[0] <= scan_bank;
+    arrive_index[0] <= scan_index;
+    arrive_bank[1] <= arrive_bank[0];
+    arrive_index[1] <= arrive_index[0];
+    arrive_index[2] <= arrive_index[1];
+    scan_words <= {grid_rdata[64 * 3'(arrive_bank[1] + 3'd1) +: 64], grid_rdata[64 * arrive_bank[1] +: 64]};
+  end
+
+  always_comb begin
+    for (int f = 0; f < 8; f++) begin
+      field_cluster[f] = {arrive_index[2], 3'(f)};
+      field_cost[f] = scan_words[16 * f +: 15];
+      field_ok[f] = !(^scan_words[16 * f +: 16]);
+      field_bad[f] = arrive_valid[2] && ({1'b0, field_cluster[f]} < cluster_count) && !field_ok[f];
+      field_take[f] = arrive_valid[2] && ({1'b0, field_cluster[f]} < cluster_count) && field_ok[f]
+                      && (field_cost[f] <= cfg_gate) && (field_cost[f] != COST_MAX)
+                      && ((field_cost[f] > threshold_cost)
+                          || ((field_cost[f] == threshold_cost) && (field_cluster[f] > threshold_cluster)));
+    end
+  end
+
+  // pairs of fields, then a four-way minimum, then the running best
+  logic        pair_valid [4];
+  logic [14:0] pair_cost [4];
+  logic [6:0]  pair_cluster [4];
+  logic        quad_valid;
+  logic [14:0] quad_cost;
+  logic [6:0]  quad_cluster;
+  logic        half_valid [2];
+  logic [14:0] half_cost [2];
+  logic [6:0]  half_cluster [2];
+  logic        half_take [2];
+  logic        quad_take;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int p = 0; p < 4; p++) begin
+        pair_valid[p] <= 1'b0;
+      end
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        pair_valid[p] <= field_take[2 * p] || field_take[2 * p + 1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (field_take[2 * p] && (!field_take[2 * p + 1] || (field_cost[2 * p] <= field_cost[2 * p + 1]))) begin
+        pair_cost[p] <= field_cost[2 * p];
+        pair_cluster[p] <= field_cluster[2 * p];
+      end else begin
+        pair_cost[p] <= field_cost[2 * p + 1];
+        pair_cluster[p] <= field_cluster[2 * p + 1];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_take[h] = pair_valid[2 * h] && (!pair_valid[2 * h + 1] || (pair_cost[2 * h] <= pair_cost[2 * h + 1]));
+      half_valid[h] = pair_valid[2 * h] || pair_valid[2 * h + 1];
+      half_cost[h] = half_take[h] ? pair_cost[2 * h] : pair_cost[2 * h + 1];
+      half_cluster[h] = half_take[h] ? pair_cluster[2 * h] : pair_cluster[2 * h + 1];
+    end
+    quad_take = half_valid[0] && (!half_valid[1] || (half_cost[0] <= half_cost[1]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quad_valid <= 1'b0;
+    end else begin
+      quad_valid <= half_valid[0] || half_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    quad_cost <= quad_take ? half_cost[0] : half_cost[1];
+    quad_cluster <= quad_take ? half_cluster[0] : half_cluster[1];
+  end
+
+  // Running best. Clusters arrive in increasing order, so a tie keeps the earlier one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scan_found <= 1'b0;
+      scan_cost <= 15'd0;
+      scan_cluster <= 7'd0;
+    end else if (take_pending) begin
+      scan_found <= 1'b0;
+    end else if (quad_valid && (!scan_found || (quad_cost < scan_cost))) begin
+      scan_found <= 1'b1;
+      scan_cost <= quad_cost;
+      scan_cluster <= quad_cluster;
+    end
+  end
+
+  // Parity of table words and cost fields
+  logic any_field_bad;
+
+  always_comb begin
+    any_field_bad = 1'b0;
+    for (int f = 0; f < 8; f++) begin
+      any_field_bad = any_field_bad | field_bad[f];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      parity_error <= 1'b0;
+    end else begin
+      parity_error <= any_field_bad || threshold_error
+                      || ((propose_state == PROPOSE_DECIDE) && (^table_word));
+    end
+  end
+
+endmodule
