@@ -80,11 +80,12 @@
       "+test=ecc",
       "+test=parity",
       "+test=review",
-      "+test=random +seed=7",
-      "+test=registers",
-      "+test=reset_clk +seed=11",
-      "+test=reset_reg +seed=13",
-      "+test=reset_both +seed=17"
+      "+test=random +seed=5",
+      "+test=registers +seed=2",
+      "+test=reset_clk +seed=4",
+      "+test=reset_reg +seed=6",
+      "+test=reset_both +seed=8",
+      "+test=reset_reg +seed=12 +clk_ns=8.333"
     ]
   },
   "spec": "doc/specification.rst",

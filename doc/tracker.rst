@@ -345,10 +345,16 @@ Initialisation, prediction and update each write all 64 tracks in increasing
 track number. The three words of a track are written in the same cycle, so an
 injection into one memory lands on the first matching track of the first of
 these passes after it is armed. Armed between frames, it lands in the
-prediction of the next frame. The gating lanes and the assignment write only
-the grid banks, in this order within a group: cost words as they complete (all
-lanes in the same cycle), then the lanes' proposals in lane order. The assign
-phase writes bank 8 once per accepted proposal.
+prediction of the next frame.
+
+In the grid banks (memories 0 to 8, where the neighbour unit applies the
+injection) the groups write their cost words in group order, and within a group
+in increasing word order, with the lanes of the group writing different banks
+in the same cycle. Bank 8 gets one write for each accepted proposal, in the
+order in which proposals are made: each group's first proposals in lane order,
+then the proposals of the assign phase. A flipped cost field matters only if a
+rescan reads it, and a flipped table word only if a later proposal to that
+cluster reads it.
 
 Cycle counts
 ------------

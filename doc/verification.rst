@@ -142,9 +142,9 @@ acknowledge, and raises the next request in the cycle after it sees
 Registers run
 -------------
 
-The run reads ``ID``, ``CAPABILITY`` and the reset value of every register,
-then every address from 0x000 to 0x0FC, aliases of each register with one of
-address bits 7 to 11 set, and random addresses above 0x100, which must read as
+The run reads ``ID``, ``CAPABILITY`` and the reset value of every register.
+The unmapped addresses from 0x000 to 0x0FC, the aliases of each register with
+one of address bits 7 to 11 set, and random addresses above 0x100 must read as
 zero. Bits 1:0 of the address are checked to be ignored. Writes of all ones to
 the unmapped addresses and to the read-only registers must change nothing.
 Every read-write register is written with all ones, all zeros, alternating
@@ -174,8 +174,9 @@ every pulse exactly 100 ns long.
    known exactly (0x8000_0000_0000_0000), and the request reads ``STATUS``,
    which must show phase 15 and init done low.
 2. The case is played and the reset is given during ingest, during processing
-   and while object words wait on a low ``obj_ready``, each time 10 ns after a
-   register request has been raised.
+   (not in the run with both resets) and while object words wait on a low
+   ``obj_ready``, each time half a ``reg_clk`` cycle after a register request
+   has been raised.
 3. The reset is swept over one register write in steps of 4.1 ns, from the
    rising request to 40 ns past the end of an undisturbed access.
 4. The whole case is played after a last reset and compared, with the

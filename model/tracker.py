@@ -517,9 +517,11 @@ class Tracker:
     def frame(self, cluster_list, cfg, frame_error, inject=None):
         """Run one frame.
 
-        Returns objects, cycles per phase, corrected and uncorrectable as pulse
-        counts, parity_error as a flag (parity_errors counts pulses), and the
-        injection outcome.
+        inject may name a track memory (13 to 15) or a grid bank (0 to 8), whose
+        tracker writes are the cost words and the cluster table. Returns objects,
+        cycles per phase, corrected and uncorrectable as pulse counts,
+        parity_error as a flag (parity_errors counts pulses), and the injection
+        outcome.
         """
         clusters = list(cluster_list)[:MAX_CLUSTERS]
         self._inject = dict(inject) if inject is not None else None

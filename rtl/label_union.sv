@@ -167,6 +167,16 @@ module label_union (
 
   logic [8:0]  final_target;
   logic        final_target_valid;
+  logic        final_join;
+  logic        final_known_lower;
+  logic [8:0]  final_addr;
+  logic [15:0] final_entry;
+  logic [8:0]  final_root;
+  logic        final_root_query_only;
+  logic        final_root_valid;
+  logic        wrote;
+  logic [8:0]  wrote_addr;
+  logic [8:0]  wrote_above;
 
   function automatic logic [15:0] make_entry(input logic [8:0] parent, input logic core,
                                              input logic query_only, input logic attached);
@@ -426,6 +436,17 @@ module label_union (
     end
   end
 
+  // the last join with K only needs registers, apart from the enable
+  assign final_join = known_seen_now && known_valid && !(root_valid_now && known == root_now);
+  assign final_known_lower = known < root_now;
+  assign final_addr = final_known_lower ? root_now : known;
+  assign final_entry = final_known_lower ? make_entry(known, 1'b1, root_query_only_now, 1'b0)
+                                         : make_entry(root_now, 1'b1, known_query_only, 1'b0);
+  assign final_root_valid = root_valid_now || final_join;
+  assign final_root = (final_join && (!root_valid_now || final_known_lower)) ? known : root_now;
+  assign final_root_query_only = (final_join && (!root_valid_now || final_known_lower)) ? known_query_only
+                                                                                        : root_query_only_now;
+
   // queued items, finds, final write
   assign item = items[item_head];
   assign chase_bad = ^table_rdata;
@@ -489,10 +510,9 @@ module label_union (
       endcase
     end else if (do_final) begin
       if (head_core) begin
-        union_request = known_seen_now && known_valid && known != root_now;
-        union_with = known;
-        union_with_query_only = known_query_only;
-        write = union_write;
+        write = final_join && root_valid_now;
+        write_addr = final_addr;
+        write_entry = final_entry;
       end else begin
         write = final_target_valid && !(own_attached_valid_now && own_attached_now == final_target);
         write_addr = head_index;
@@ -512,6 +532,7 @@ module label_union (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started <= 1'b0;
+      wrote <= 1'b0;
       known_valid <= 1'b0;
       touched_valid <= 1'b0;
       item_count <= 3'd0;
@@ -523,16 +544,17 @@ module label_union (
         known_valid <= 1'b0;
         touched_valid <= 1'b0;
       end else begin
-        if (write && write_addr > head_index) begin
+        if (wrote && wrote_addr > wrote_above) begin
           touched_valid <= 1'b1;
         end
         if (do_final && head_core) begin
-          known_valid <= union_root_valid;
+          known_valid <= final_root_valid;
         end else if (union_unlinks_known && union_write && union_request) begin
           known_valid <= 1'b0;
         end
       end
       started <= present && !do_final;
+      wrote <= write;
       item_count <= item_count + 3'(push_valid[0]) + 3'(push_valid[1]) + 3'(push_valid[2]) - 3'(item_pop);
       item_tail <= wrap6(item_tail, 3'(push_valid[0]) + 3'(push_valid[1]) + 3'(push_valid[2]));
       if (item_pop) begin
@@ -574,8 +596,12 @@ module label_union (
       items[wrap6(item_tail, 3'(push_valid[0]) + 3'(push_valid[1]))] <= push_item[2];
     end
 
-    if (write && write_addr > head_index && (!touched_valid || write_addr > touched)) begin
-      touched <= write_addr;
+    // a write above the current index comes from an item, and a final cycle always
+    // follows it, so updating the mark one cycle late is still in time for the next detection
+    wrote_addr <= write_addr;
+    wrote_above <= head_index;
+    if (wrote && wrote_addr > wrote_above && (!touched_valid || wrote_addr > touched)) begin
+      touched <= wrote_addr;
     end
 
     pending <= (pending_now & ~issued) | {1'b0, activate};
@@ -594,8 +620,8 @@ module label_union (
       own_attached_valid <= 1'b0;
     end
     if (do_final && head_core) begin
-      known <= union_root;
-      known_query_only <= union_root_query_only;
+      known <= final_root;
+      known_query_only <= final_root_query_only;
     end
 
     if (do_item && chase_state == CHASE_IDLE) begin

@@ -272,7 +272,6 @@ module tracker #(
   logic        read_issued;
   logic        covariance_read;
   logic        covariance_issued;
-  logic [3:0]  inject_match;
   logic        capture_clk;
   logic        covariance_clk;
 
@@ -319,6 +318,7 @@ module tracker #(
   logic [63:0] rdata [MEMORIES];
   logic [63:0] captured [MEMORIES];
   logic [MEMORIES-1:0] inject_hit;
+  logic                inject_used;
   logic [MEMORIES-1:0] memory_ce;
 
   assign memory_ce[0] = mem_ce;
@@ -333,7 +333,7 @@ module tracker #(
 
     // error injection, memories 13 to 15
     assign inject_hit[m] = mem_we && (inj_mem == 4'(13 + m)) && (!inj_addr_en || (inj_addr[5:0] == mem_addr));
-    assign stored[m] = (inject_hit[m] && inj_armed) ? encoded[m] ^ inj_mask : encoded[m];
+    assign stored[m] = (inject_hit[m] && inj_armed && !inject_used) ? encoded[m] ^ inj_mask : encoded[m];
 
     sram_64x64 u_sram (
       .clk(clk),
@@ -370,15 +370,22 @@ module tracker #(
   assign captured[1] = captured_covariance;
   assign captured[2] = captured_gate;
 
-  assign inject_match = {1'b0, inject_hit};
-
+  // Initialisation writes every cycle, faster than the register file can
+  // disarm, so one armed injection is applied once and then blocked until
+  // inj_armed falls.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       inj_done <= 1'b0;
       inj_skipped <= 1'b0;
+      inject_used <= 1'b0;
     end else begin
-      inj_done <= inj_armed && (inject_match != 4'd0);
-      inj_skipped <= inj_counting && (inject_match != 4'd0);
+      inj_done <= inj_armed && !inject_used && (inject_hit != '0);
+      inj_skipped <= inj_counting && (inject_hit != '0);
+      if (!inj_armed) begin
+        inject_used <= 1'b0;
+      end else if (inject_hit != '0) begin
+        inject_used <= 1'b1;
+      end
     end
   end
 

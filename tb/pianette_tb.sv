@@ -595,7 +595,7 @@ module pianette_tb;
       end
       waited++;
       if (waited > ACK_TIMEOUT) begin
-        fail($sformatf("no reg_ack for %s of %h", server_write ? "write" : "read", server_address));
+        fail($sformatf("no reg_ack for a %0s of %h", server_write ? "write" : "read", server_address));
         break;
       end
     end
