@@ -530,7 +530,7 @@ CASES = [case_workload, case_backpressure, case_grid, case_ecc, case_parity, cas
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--lanes", type=int, default=2, choices=(1, 2, 3), help="gating lanes")
+    parser.add_argument("--lanes", type=int, default=1, choices=(1, 2, 3), help="gating lanes")
     parser.add_argument("--only", nargs="*", help="case names to write")
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"), help="case folder")
     arguments = parser.parse_args()

@@ -222,9 +222,7 @@ module label_resolve (
           chase_state <= CHASE_EVALUATE;
         end
         default: begin
-          if (!stall) begin
-            chase_state <= follow ? CHASE_WAIT : CHASE_IDLE;
-          end
+          chase_state <= follow ? CHASE_WAIT : CHASE_IDLE;
         end
       endcase
     end

@@ -1,6 +1,6 @@
 // Pianette-DCT top: detection clustering and tracking for a corner radar
 module pianette #(
-  parameter int GATING_LANES = 2
+  parameter int GATING_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

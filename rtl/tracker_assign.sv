@@ -380,16 +380,20 @@ module tracker_assign #(
     grid_we = '0;
     grid_addr = '0;
     table_wdata = {42'd0, ^{proposer, proposer_cost}, proposer, proposer_cost};
-    if (scan_state == SCAN_THRESHOLD) begin
-      grid_ce[{1'b0, threshold_bank}] = 1'b1;
-      grid_addr[8 * threshold_bank +: 8] = {scan_track, threshold_cluster[6:5]};
+
+    // Cost banks with constant slices. Variable part-selects of the address
+    // bus were read wrongly in the netlist that Yosys made.
+    for (int b = 0; b < 8; b++) begin
+      if ((scan_state == SCAN_THRESHOLD) && (32'(threshold_bank) == b)) begin
+        grid_ce[b] = 1'b1;
+        grid_addr[8 * b +: 8] = {scan_track, threshold_cluster[6:5]};
+      end
+      if (scan_issue && ((32'(scan_bank) == b) || (32'(3'(scan_bank + 3'd1)) == b))) begin
+        grid_ce[b] = 1'b1;
+        grid_addr[8 * b +: 8] = {scan_track, scan_index[3:2]};
+      end
     end
-    if (scan_issue) begin
-      grid_ce[{1'b0, scan_bank}] = 1'b1;
-      grid_ce[{1'b0, 3'(scan_bank + 3'd1)}] = 1'b1;
-      grid_addr[8 * scan_bank +: 8] = {scan_track, scan_index[3:2]};
-      grid_addr[8 * 3'(scan_bank + 3'd1) +: 8] = {scan_track, scan_index[3:2]};
-    end
+
     if (propose_state == PROPOSE_CHECK) begin
       grid_ce[8] = 1'b1;
       grid_we[8] = !proposer_held;

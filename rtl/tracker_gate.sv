@@ -310,14 +310,21 @@ module tracker_gate #(
     for (int k = 0; k < LANES; k++) begin
       lane_write[k] = pipe_valid[7] && pipe_active[7][k] && ((pipe_cluster[7][1:0] == 2'd3) || pipe_last[7]);
     end
-    cost_ce = '0;
-    cost_addr = '0;
-    cost_wdata = '0;
-    for (int k = 0; k < LANES; k++) begin
-      if (lane_write[k]) begin
-        cost_ce[lane_bank[k]] = 1'b1;
-        cost_addr[8 * lane_bank[k] +: 8] = lane_addr[k];
-        cost_wdata[64 * lane_bank[k] +: 64] = lane_word[k];
+  end
+
+  // Bank select with constant slices. Variable part-selects of the 512-bit
+  // write data lost the second lane's word in the netlist that Yosys read.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      cost_ce[b] = 1'b0;
+      cost_addr[8 * b +: 8] = 8'd0;
+      cost_wdata[64 * b +: 64] = 64'd0;
+      for (int k = 0; k < LANES; k++) begin
+        if (lane_write[k] && (32'(lane_bank[k]) == b)) begin
+          cost_ce[b] = 1'b1;
+          cost_addr[8 * b +: 8] = lane_addr[k];
+          cost_wdata[64 * b +: 64] = lane_word[k];
+        end
       end
     end
   end
