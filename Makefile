@@ -5,7 +5,12 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
 ECO_CONFIG := signoff/pianette_eco.toml
 
-.PHONY: test ci-function ci-flow ci-early check-floorplan check-tm2-fault cases budget signoff help
+.PHONY: test ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
+
+.DEFAULT_GOAL := help
+include flow/flow.mk
+PLACED_GP := $(FLOW_RESULTS)/3_3_place_gp.odb
+MODE_SDC := flow/constraints/func.sdc flow/constraints/shift.sdc
 
 help:
 	@echo "make test      CI: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
@@ -32,7 +37,24 @@ check-tm2-fault:
 	! $(KLAYOUT_PYTHON) scripts/check_tm2.py build/tests/tm2_bad.gds
 	$(KLAYOUT_PYTHON) scripts/check_tm2.py build/tests/tm2_good.gds
 
-test: ci-function check-tm2-fault check-xcheck-fault
+# flow through global placement, then its constraints, macros and supplies
+ci-flow:
+	$(ORFS) $(PLACED_GP)
+	ODB=$(PLACED_GP) SDC="$(MODE_SDC)" openroad -exit scripts/ci_placed_check.tcl
+
+ci-early: ci-flow
+	signoff run $(CONFIG) --early $(PLACED_GP)
+
+ci-floorplan: ci-flow
+	openroad -python -no_init -exit scripts/check_floorplan.py --results $(FLOW_RESULTS) \
+		--odb $(PLACED_GP) --config $(FLOW_CONFIG)
+	tests/cases/floorplan_bad/run.sh $(FLOW_RESULTS) build/tests/floorplan_bad $(PLACED_GP)
+
+# placed-database check seen to fail on a constraint that matches nothing
+check-placed-fault: ci-flow
+	! ODB=$(PLACED_GP) SDC="tests/cases/sdc_bad/func_bad.sdc" openroad -exit scripts/ci_placed_check.tcl
+
+test: ci-function check-tm2-fault check-xcheck-fault ci-flow ci-early ci-floorplan check-placed-fault
 
 # four-state reset check seen to fail on a bad input
 check-xcheck-fault:

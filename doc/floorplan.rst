@@ -26,22 +26,23 @@ adds 7.68 um east and west and 7.56 um north and south, so that the core
 corner falls on the routing tracks. The floorplan hook script computes all of
 this from the database at the start of the floorplan step.
 
-=====================================  ==================  =====
-Quantity                               Value               Run
-=====================================  ==================  =====
-logic cells (no buffers, no ties)      74,921              002
-of which flip-flops / clock gates      11,075 / 106        002
-cell area                              1,130,738 um2       002
-macro area (16 SRAMs)                  1,371,865 um2       002
-core                                   2674.08 x 1674.54   002
-core area                              4,477,854 um2       002
-utilization at the floorplan           0.559               002
-die                                    2689.44 x 1689.66   002
-=====================================  ==================  =====
+=====================================  ======================  =====
+Quantity                               Value                   Run
+=====================================  ======================  =====
+logic cells (no buffers, no ties)      74,429                  003
+of which flip-flops / clock gates      11,460 / 106            003
+cell area                              1,151,264 um2           003
+macro area (16 SRAMs)                  1,371,865 um2           003
+core                                   2685.12 x 1678.32 um    003
+core area                              4,506,491 um2           003
+utilization at the floorplan           0.560                   003
+utilization placed, with scan          0.62                    003
+die                                    2700.48 x 1693.44 um    003
+=====================================  ======================  =====
 
 The design is more than twice the 33,000 cells that were planned. The
 derivation follows the netlist, so the outline has grown with it, and the
-corridor is 1,105 um wide instead of about 800 um.
+corridor is 1,116 um wide instead of about 800 um.
 
 Macro columns
 -------------
@@ -61,22 +62,22 @@ table stands in the middle of the corridor.
 =====================  ===========================  ======  ====  ==================
 Role                   Instance                     Column  Orn.  Origin (um)
 =====================  ===========================  ======  ====  ==================
-detection list         u_ingest.u_list              west    R0    (7.68, 1490.76)
-grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1180.70)
-grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1060.12)
-grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 750.06)
-grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 629.48)
-grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 319.42)
-grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 198.84)
-grid bank 6            u_neighbor.g_bank[6]         east    R0    (1897.28, 1563.32)
-grid bank 7            u_neighbor.g_bank[7]         east    MX    (1897.28, 1224.00)
-grid bank 8            u_neighbor.g_bank[8]         east    R0    (1897.28, 1103.42)
-accumulator sums       u_accum.u_sums               east    MX    (1897.28, 764.10)
-accumulator extents    u_accum.u_extents            east    R0    (1897.28, 643.52)
-track state            u_tracker.g_memory[0]        east    MX    (1897.28, 358.62)
-track covariance       u_tracker.g_memory[1]        east    R0    (1897.28, 292.46)
-track gate terms       u_tracker.g_memory[2]        east    MX    (1897.28, 7.56)
-parent table           u_label.u_table              middle  R0    (1226.32, 749.16)
+detection list         u_ingest.u_list              west    R0    (7.68, 1494.54)
+grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1183.54)
+grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1062.96)
+grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 751.95)
+grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 631.37)
+grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 320.37)
+grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 199.79)
+grid bank 6            u_neighbor.g_bank[6]         east    R0    (1908.32, 1567.10)
+grid bank 7            u_neighbor.g_bank[7]         east    MX    (1908.32, 1226.84)
+grid bank 8            u_neighbor.g_bank[8]         east    R0    (1908.32, 1106.26)
+accumulator sums       u_accum.u_sums               east    MX    (1908.32, 765.99)
+accumulator extents    u_accum.u_extents            east    R0    (1908.32, 645.41)
+track state            u_tracker.g_memory[0]        east    MX    (1908.32, 359.57)
+track covariance       u_tracker.g_memory[1]        east    R0    (1908.32, 293.41)
+track gate terms       u_tracker.g_memory[2]        east    MX    (1908.32, 7.56)
+parent table           u_label.u_table              middle  R0    (1231.84, 751.05)
 =====================  ===========================  ======  ====  ==================
 
 The macros are found in the database by master and owning unit, and the grid
@@ -108,7 +109,7 @@ The cell rows hold the tie cells (206 of 1.9 um) and the 64 capture registers
 pins. With 120 um channels the columns need 1,389.4 um (west) and 1,272.4 um
 (east) of core height. The floorplan script checks both against the outline,
 and the macro script spreads the rest of the height evenly over each column's
-four channels: 191.28 um in the west and 220.54 um in the east (run 002). For
+four channels: 192.23 um in the west and 221.49 um in the east (run 003). For
 the planned 33,000 cells the same derivation gives about 134 um and 163 um.
 
 Pins
@@ -148,8 +149,8 @@ and a fifth of the inputs toggling each cycle.
 ==============================  ==============  =====
 Figure                          Value           Run
 ==============================  ==============  =====
-power, slow corner              see run 002     002
-static drop VDD / VSS           see run 002     002
+power, slow corner              249 mW          003
+static drop VDD / VSS           1.01% / 0.83%   003
 ==============================  ==============  =====
 
 Clock plan
@@ -161,9 +162,11 @@ limit, and the root is buffered every 100 um. The SRAM clock pins are held
 back from the tree builder and hung afterwards on buffers, one for each group
 of four macros, fed from the tree net whose arrival puts the macros 0.4 to
 0.6 ns ahead of the mean register arrival at the slow corner. An SRAM read
-binds more than its address and write data, which have time to spare. The
-constraints are read again once the tree exists, so that port budgets count
-from the mean clock arrival, and timing repair follows.
+binds more than its address and write data, which have time to spare. Each
+group's tap is moved by its measured error until the group is within 0.05 ns
+of 0.5 ns. Every SRAM came out 0.448 to 0.561 ns ahead on the scratch
+design (run 004) and 0.437 to 0.571 ns ahead on the block (run 005). The constraints are read again once the tree exists, so that port
+budgets count from the mean clock arrival, and timing repair follows.
 
 Scan
 ----
@@ -181,9 +184,9 @@ synchroniser's first stage.
 =============================  ===================  =====
 Figure                         Value                Run
 =============================  ===================  =====
-scan flip-flops                11,075               002
-chain lengths                  1,845 to 1,846       002
-behind the test clock mux      75                   002
+scan flip-flops                11,460               003
+chain lengths                  1,910 each           003
+behind the test clock mux      75                   003
 =============================  ===================  =====
 
 Checks

@@ -34,6 +34,11 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Stage reports
+# The stock metrics take several minutes a stage at this size, and the
+# project's own timing report replaces them.
+export SKIP_REPORT_METRICS = 1
+
 # Synthesis
 # ABC's area script maps for delay as well and met the clock where the speed
 # script missed it by over a nanosecond on this kit.

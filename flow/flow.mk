@@ -5,8 +5,9 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_CONFIG ?= $(FLOW_ROOT)/flow/config.mk
 FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 
-# The SDC takes its port-budget helper from the sign-off installation.
+# The SDC takes its port-budget procedures from the sign-off installation.
 SIGNOFF_SDC_TCL ?= $(dir $(realpath $(shell command -v signoff)))../sdc.tcl
+export SIGNOFF_SDC_TCL
 
 ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
@@ -18,7 +19,7 @@ ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
 
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pianette/base
 
-.PHONY: synth floorplan place cts route final gds timing-placed ir-placed check-floorplan
+.PHONY: synth floorplan place cts route final gds timing-placed ir-placed check-floorplan check-floorplan-fault
 
 synth:
 	cd $(FLOW_ROOT) && $(ORFS) synth
@@ -50,6 +51,12 @@ ir-placed:
 	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ir_drop.tcl \
 		IR_ODB=3_place.odb IR_CORNER=slow RUN_LOG_NAME_STEM=ir_placed
 
+# Floorplan check, and its rejection of a database with one macro turned
+FLOORPLAN_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
 check-floorplan:
 	openroad -python -no_init -exit $(FLOW_ROOT)/scripts/check_floorplan.py \
-		--results $(FLOW_RESULTS) --config $(FLOW_CONFIG)
+		--results $(FLOW_RESULTS) --odb $(FLOORPLAN_ODB) --config $(FLOW_CONFIG)
+
+check-floorplan-fault:
+	$(FLOW_ROOT)/tests/cases/floorplan_bad/run.sh $(FLOW_RESULTS) $(FLOW_WORK)/tests/floorplan_bad

@@ -1,8 +1,7 @@
-"""Hold the placed pianette database and the flow settings to the floorplan plan.
+"""Floorplan and scan check of a placed pianette database.
 
-Run under OpenROAD's Python:
-    openroad -python -no_init -exit scripts/check_floorplan.py --results DIR [--odb FILE] [--config flow/config.mk]
-Exit status 1 on any failure, including a missing or unreadable input.
+Usage: openroad -python -no_init -exit scripts/check_floorplan.py --results DIR [--odb FILE]
+A missing or unreadable input fails like any other item (exit status 1).
 """
 
 import argparse

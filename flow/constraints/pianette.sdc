@@ -1,5 +1,4 @@
-# Constraints shared by the func, shift and flow modes of pianette.
-# The including file sets ::pianette_mode before sourcing this one.
+# Shared constraints of the func, shift and flow modes, chosen by ::pianette_mode
 
 set mode $::pianette_mode
 set shift [expr {$mode eq "shift"}]
@@ -98,13 +97,19 @@ set_output_delay {*}$reg_ref -min 0.0 $reg_out
 
 # Scan ports, south edge
 # The tester drives and strobes the scan pins at 40% of the clk period of the
-# mode. In func this keeps the scan_en tree and the chain ends fit for a shift
-# at the functional clock.
+# mode. In the flow this holds the scan_en tree and the chain ends to the
+# functional clock.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_ref -max [expr {0.40 * $clk_period}] $scan_inputs
 set_input_delay {*}$clk_ref -min 0.0 $scan_inputs
 set_output_delay {*}$clk_ref -max [expr {0.40 * $clk_period}] [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_ref -min 0.0 [get_ports {scan_out[*]}]
+
+# In the flow the register port runs on reg_clk, but in shift its flip-flops
+# take clk through the test clock mux, so scan_en is not a crossing there.
+if {$mode eq "flow"} {
+  set_false_path -from [get_ports scan_en] -to [get_clocks reg_clk]
+}
 
 # Asynchronous resets
 # Each reset is asserted at once and released through a synchroniser in its own
@@ -112,12 +117,16 @@ set_output_delay {*}$clk_ref -min 0.0 [get_ports {scan_out[*]}]
 # bypass makes rst_n the reset of every flip-flop.
 set reset_bound [expr {0.8 * $clk_period}]
 set_input_delay {*}$clk_ref 0.0 [get_ports rst_n]
+# rst_n reaches the synchronisers, and in shift every flip-flop, within the bound
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports rst_n]
+# No hold check on an asynchronous reset
 set_false_path -hold -from [get_ports rst_n]
 
 set reg_reset_bound [expr {0.8 * $reg_period}]
 set_input_delay {*}$reg_ref 0.0 [get_ports reg_rst_n]
+# reg_rst_n resets only the register-port front end, under the same bound
 set_max_delay $reg_reset_bound -ignore_clock_latency -from [get_ports reg_rst_n]
+# No hold check on an asynchronous reset
 set_false_path -hold -from [get_ports reg_rst_n]
 
 # Register-port crossing
@@ -127,8 +136,12 @@ set_false_path -hold -from [get_ports reg_rst_n]
 # acknowledge can be seen on the other side.
 if {!$shift} {
   set crossing_bound [expr {0.5 * $clk_period}]
+  # Request, address, write enable and write data into clk
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+  # No hold check on the asynchronous request side
   set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
+  # Acknowledge and read data back into reg_clk
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+  # No hold check on the asynchronous acknowledge side
   set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 }

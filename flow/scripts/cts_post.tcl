@@ -8,36 +8,46 @@ estimate_parasitics -placement
 # The SRAMs are clocked 0.4 to 0.6 ns ahead of the registers at the slow corner,
 # which moves that much of the cycle from the address side, with time to
 # spare, to the read side. A buffer for each group of four macros is fed from
-# the tree net whose arrival suits the lead.
-set lead_target 0.5
+# the tree net whose arrival suits that advance.
+set advance_target 0.5
 set branch_estimate 0.25
 set register_mean [mean_clock_arrival clk slow]
-set target [expr {$register_mean - $lead_target}]
+set target [expr {$register_mean - $advance_target}]
+puts [format "Clock: mean register arrival %.3f ns at the slow corner" $register_mean]
 
 proc slow_arrival {pin_name} {
   set pin [sta::find_pin $pin_name]
   set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
   return [expr {[dict get $times clk slow] * 1e9}]
 }
 
+# Taps only on the ungated tree of clk
 set taps {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} continue
   set output [$inst findITerm X]
   if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  if {![regexp {^clknet_[0-9_]+clk(_regs)?$} [[$output getNet] getName]]} continue
+  set arrival [slow_arrival "[$inst getName]/X"]
+  if {$arrival eq ""} continue
   lassign [$inst getLocation] x y
-  lappend taps [list [$output getNet] [slow_arrival "[$inst getName]/X"] $x $y]
+  lappend taps [list [$output getNet] $arrival $x $y]
 }
 
+# Groups of four by column, north to south, the parent table with the west
 set west {}
 set east {}
-set middle [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2}]
+set dbu [$block getDbUnitsPerMicron]
+set split [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 + 200 * $dbu}]
 foreach entry $::sram_clock_pins {
   set inst [lindex $entry 0]
   set clock_pin [$inst findITerm A_CLK]
   set box [$clock_pin getBBox]
   set item [list $inst [$box xMin] [$box yMin]]
-  if {[$box xMin] < $middle + 200000} {
+  if {[$box xMin] < $split} {
     lappend west $item
   } else {
     lappend east $item
@@ -51,7 +61,24 @@ foreach column [list $west $east] {
   }
 }
 
+# Nearest tap among those whose arrival suits the wanted one
+proc choose_tap {taps wanted x y} {
+  set best ""
+  set best_cost 1e30
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    set cost [expr {abs($arrival - $wanted) * 2.0e6 + $distance}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $tap
+    }
+  }
+  return $best
+}
+
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set branches {}
 set index 0
 foreach group $groups {
   set sum_x 0
@@ -62,21 +89,8 @@ foreach group $groups {
   }
   set x [expr {$sum_x / [llength $group]}]
   set y [expr {$sum_y / [llength $group]}]
-
-  # Nearest tap among those whose arrival suits the target
-  set best ""
-  set best_cost 1e30
-  foreach tap $taps {
-    lassign $tap net arrival tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    set error [expr {abs($arrival + $branch_estimate - $target)}]
-    set cost [expr {$error * 2.0e6 + $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
-  lassign $best net arrival
+  set wanted [expr {$target - $branch_estimate}]
+  lassign [choose_tap $taps $wanted $x $y] net arrival
 
   set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
   set branch [odb::dbNet_create $block "sram_clock_$index"]
@@ -88,18 +102,46 @@ foreach group $groups {
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
-  puts [format "Clock: SRAM group %d of %d fed from %s (arrival %.3f ns)" $index [llength $group] [$net getName] $arrival]
+  lappend branches [list $buffer $group $x $y $arrival]
   incr index
 }
 global_connect
 detailed_placement
-estimate_parasitics -placement
 
-# Lead of each SRAM at the slow corner
-foreach entry $::sram_clock_pins {
-  set inst [lindex $entry 0]
-  set lead [expr {$register_mean - [slow_arrival "[$inst getName]/A_CLK"]}]
-  puts [format "Clock: %-45s lead %.3f ns" [$inst getName] $lead]
+# Each group's advance is measured and its tap moved by the error, twice at most,
+# since the branch delay depends on the group's wiring.
+for {set pass 0} {$pass < 3} {incr pass} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set moved 0
+  set updated {}
+  foreach branch $branches {
+    lassign $branch buffer group x y arrival
+    set total 0.0
+    foreach item $group {
+      set inst [lindex $item 0]
+      set advance [expr {$register_mean - [slow_arrival "[$inst getName]/A_CLK"]}]
+      set total [expr {$total + $advance}]
+      if {$pass == 2} {
+        puts [format "Clock: %-50s ahead by %.3f ns" [$inst getName] $advance]
+      }
+    }
+    set error [expr {$total / [llength $group] - $advance_target}]
+    if {$pass < 2 && abs($error) > 0.05} {
+      lassign [choose_tap $taps [expr {$arrival + $error}] $x $y] net arrival
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $net
+      incr moved
+    }
+    lappend updated [list $buffer $group $x $y $arrival]
+    if {$pass == 2} {
+      puts [format "Clock: %s feeds %d SRAMs, %.3f ns ahead on average" [$buffer getName] [llength $group] [expr {$error + $advance_target}]]
+    }
+  }
+  set branches $updated
+  if {$moved == 0 && $pass < 2} {
+    set pass 1
+  }
 }
 
 # Port budgets follow the finished tree

@@ -1,5 +1,4 @@
-# Two macro columns against the west and east core edges, pin edges paired
-# across a channel, and the parent table in the corridor.
+# Macro columns and the parent table
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
 set block [ord::get_db_block]

@@ -1,7 +1,8 @@
-# Core outline from the synthesized netlist, before scan replacement and
-# before the floorplan removes the synthesis buffers.
+# Core outline from the synthesized netlist
 source $::env(FLOW_SCRIPTS)/plan.tcl
 
+# Cell area before scan replacement, without the synthesis buffers that the
+# floorplan removes and without tie cells
 set cell_area 0.0
 set macro_area 0.0
 set cells 0

@@ -1,5 +1,4 @@
-# Pins by edge. West and east pins sit in front of the macro channels, north
-# and south pins over the logic corridor, clk at the middle of the north edge.
+# Pins by edge
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -67,6 +66,8 @@ proc port_names {patterns} {
   return [lsort -dictionary -unique $names]
 }
 
+# West and east pins sit in front of the channels, since the macros leave only
+# Metal5 free over them.
 set west_channels [channels $west_spans $core_lly $core_ury]
 set east_channels [channels $east_spans $core_lly $core_ury]
 

@@ -126,7 +126,8 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend chains $chain
 }
 
-# A chain must not end on a synchroniser's first stage.
+# A chain that ends on a synchroniser's first stage fails the crossing check,
+# so such a last flip-flop trades places with the one before it.
 set fixed {}
 foreach chain $chains {
   set last [lindex $chain end]
