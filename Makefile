@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
 ECO_CONFIG := signoff/pianette_eco.toml
 
-.PHONY: test ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
+.PHONY: test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
 
 .DEFAULT_GOAL := help
 include flow/flow.mk
@@ -54,7 +54,19 @@ ci-floorplan: ci-flow
 check-placed-fault: ci-flow
 	! ODB=$(PLACED_GP) SDC="tests/cases/sdc_bad/func_bad.sdc" openroad -exit scripts/ci_placed_check.tcl
 
-test: ci-function check-tm2-fault check-xcheck-fault ci-flow ci-early ci-floorplan check-placed-fault
+# four-state reset check on a netlist (the synthesized one in CI, the final one at sign-off)
+XCHECK_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
+SRAM_MODELS := $(foreach size,256x64 512x64 512x16 64x64,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_$(size)_c2_bm_bist.v) \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+CELL_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
+
+xcheck: ci-flow
+	mkdir -p build/tests
+	iverilog -g2012 -DFUNCTIONAL -o build/tests/xcheck tests/xcheck/xcheck_tb.v $(XCHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS)
+	vvp -n build/tests/xcheck | tee build/tests/xcheck.log
+	grep -q "XCHECK PASS" build/tests/xcheck.log
+
+test: ci-function check-tm2-fault check-xcheck-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
 
 # four-state reset check seen to fail on a bad input
 check-xcheck-fault:

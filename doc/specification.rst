@@ -22,25 +22,32 @@ beside the clustering phases, because it uses only the track memories.
 =========  ===========================================  ==============  ==================
 Phase      Work                                         Unit            Cycles, full frame
 =========  ===========================================  ==============  ==================
-count      one detection a cycle: detection-list read,  ``u_neighbor``  512 + 7
+count      one detection a cycle: detection-list read,  ``u_neighbor``  521
            3 x 3 grid read, 18 compares, neighbour
            count, core flag written to the parent table
-label      neighbour lists again, unions of core        ``u_label``     about 2,000
+label      neighbour lists again, unions of core        ``u_label``     1,289
            neighbours, border points attached
-resolve    final label of each detection, one           ``u_label``,    about 1,100
+resolve    final label of each detection, one           ``u_label``,    1,032
            accumulator update every other cycle         ``u_accum``
-centroid   reciprocal multiply, cluster list written    ``u_accum``     about 400
-predict    64 tracks, beside count to centroid          ``u_tracker``   hidden
-gate       clusters against tracks, ``GATING_LANES``    ``u_tracker``   8,192 / lanes
+centroid   reciprocal multiply, cluster list written    ``u_accum``     403
+predict    64 tracks, beside count to centroid          ``u_tracker``   464, hidden
+gate       clusters against tracks, ``GATING_LANES``    ``u_tracker``   8,208 at one lane
            pairs a cycle, pair costs kept in the grid
-assign     global nearest neighbour                     ``u_tracker``   about 200
-update     Kalman update, births, deletions, objects    ``u_tracker``   about 500
-trailer    trailer word                                 ``u_output``    1
-clear      grid cleared, beside update                  ``u_neighbor``  256
+assign     global nearest neighbour                     ``u_tracker``   3 without contention
+update     Kalman update, births, deletions, objects    ``u_tracker``   465
+trailer    trailer word                                 ``u_output``    4
+clear      grid cleared, beside update                  ``u_neighbor``  257
 =========  ===========================================  ==============  ==================
 
+The figures are the reference model's for a frame of 512 detections in 128
+clusters of four with 64 live tracks (``python3 model/pianette.py --budget``).
+The clustering and tracker sections give each phase's schedule and its formula.
+``GATING_LANES`` is 1, the setting whose first synthesis came nearest the
+planned size (69,951 logic cells at one lane, 74,412 at two and 79,024 at
+three), so a full frame takes 11,931 cycles.
+
 The requirement is 5,000 + 8,192 / lanes cycles from the last detection to the
-trailer, which is 9,096 cycles at two lanes. The reference model counts every
+trailer, which is 13,192 cycles at one lane and 9,096 at two. The reference model counts every
 phase for a given frame, and the testbench measures the worst frame of its
 workload run. Ingest of the next frame opens when the trailer has been taken and
 the grid is clear, so each frame has its whole budget from its own last
@@ -178,8 +185,8 @@ Track memories
 ~~~~~~~~~~~~~~
 
 Each track has one word in each of the three track memories, at its track
-number. A free track is all zeros, which is also a valid code word. The layouts
-of the 57 data bits are given under Tracker.
+number. A free track is all zeros, which is also a valid code word. The tracker
+section gives the layouts of the 57 data bits and the check code.
 
 Clustering
 ----------
