@@ -186,7 +186,14 @@ cycle when no reads are in flight. A root above *X* is written below *X*, and a
 root below *X* takes *X* below itself and becomes *X*. In the last cycle of the
 detection *K* is joined the same way, and *K* is then set to *X*. In the usual
 case every neighbour entry points to *K*, nothing is queued, and the only write
-is the detection's own entry, made in the cycle its last read returns.
+is the detection's own entry, decided in the cycle its last read returns.
+
+Every write of the engine is registered and reaches the parent table and its
+copy one cycle after it is decided, because the decision depends on the entries
+just returned and is too deep to drive the memories directly. The write holds
+the table port and a copy port in that cycle, so a batch of reads or the first
+read of a find waits for one cycle after a write. A read that starts later sees
+the written entry.
 
 A non-core detection takes the lowest core index among its neighbours, compares
 it with any attachment a query-only detection has written, and writes its
@@ -195,7 +202,8 @@ entry (attached, parent = the lower one) one cycle after its last read returns.
 Reads go out three a cycle, and a batch is held back while the batches in
 flight hold more than three reads or the item queue is not empty. A detection
 with nothing to read takes one cycle, one batch takes three cycles and two
-batches take four.
+batches take four, plus one cycle when the detection before it ended with a
+write.
 
 Loop protection
 ~~~~~~~~~~~~~~~
@@ -243,7 +251,9 @@ cluster ignores the memory and starts from the detection alone. The next update
 may read before the previous one has written. When its cluster is the same, the
 previous result is taken from its register instead. The forward multiplexer,
 the 21-bit adders and the min/max select form the only one-cycle loop of the
-unit. Words read from memory are parity checked, forwarded ones need not be.
+unit. The parity bit of each result word is formed on its way to the memory,
+outside that loop. Words read from memory are parity checked, forwarded ones
+need not be.
 
 ``resolve_done`` pulses after the last update has been written.
 
@@ -276,10 +286,10 @@ start pulse to the done pulse.
 Phase     Rule                        Typical    Dense
 ========  ==========================  =========  =======
 count     *N* + 8                     520        520
-label     from the model              1,288      1,793
+label     from the model              1,544      2,175
 resolve   about 2 *N* + 7             1,031      1,031
 centroid  3 *L* + 18 (2 when *L* = 0)  402        213
-total                                 3,241      3,557
+total                                 3,497      3,939
 ========  ==========================  =========  =======
 
 The typical frame holds 512 detections in 128 clusters of four detections that
@@ -290,7 +300,7 @@ in-bin offset steps down by one from bin to bin, so neighbouring bins are
 exactly 127 fine units apart. The block is one cluster of 384 detections with
 2,936 neighbour pairs. The other 128 detections form 64 separate pairs. At one
 parent-table read a cycle, the 2,936 neighbour reads alone would take 2,936
-cycles. The copies and the pair units bring the whole label phase to 1,793
+cycles. The copies and the pair units bring the whole label phase to 2,175
 cycles, and the worst tree depth after label is 1 in both frames.
 
 Parity errors

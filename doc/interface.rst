@@ -257,7 +257,10 @@ including the registers, is unaffected. A request being served is ended as
 above, and ``reg_ack`` stays low until the reset is released.
 
 Both resets must be held low for at least 100 ns, which is five ``reg_clk``
-periods and about twelve ``clk`` periods. No port accepts a transfer while the
+periods and about twelve ``clk`` periods. Assertion acts at once whatever its
+length, so a shorter pulse still clears the flip-flops it reaches and still
+holds ``reg_ack`` low for two ``reg_clk`` edges after its release, but only the
+minimum length guarantees that both handshakes have returned to idle. No port accepts a transfer while the
 logic behind it is in reset: ``det_ready`` and ``obj_valid`` are low while the
 ``clk`` domain is in reset, and ``reg_ack`` is low while either domain is. For
 the last point the ``reg_ack`` flip-flop is also cleared by a copy of ``rst_n``

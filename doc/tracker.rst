@@ -181,8 +181,10 @@ The next group starts max(*N*, 16) cycles after the previous one. The 16-cycle
 floor gives the proposal unit time to finish a group before the next one ends.
 The lanes' track registers are loaded from staging registers that are filled
 from the state and gate-terms memories while the previous group runs. The lane
-pipeline is five stages (innovation, scale multiply, shift and clamp, square,
-cost) before the minimum and the field write.
+pipeline is five stages (innovation, scale multiply in two 16 x 4 halves, sum
+with shift and clamp, square, cost) before the minimum and the field write. A
+grid word goes out in the cycle after its last field, from flip-flops, because
+the grid banks are far from the tracker.
 
 Cost storage
 ------------

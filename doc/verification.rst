@@ -29,7 +29,9 @@ holds ``reg_req`` after the acknowledge, data on idle inputs) come from the
 bench's own xorshift generator, seeded by ``+seed``, so a run repeats exactly
 on every simulator. A random ``obj_ready`` is high in a set share of cycles and
 also falls for 5 to 40 cycles at a time, because short gaps alone never fill the
-output buffers.
+output buffers. Some of these stalls last until ``obj_valid`` has risen, as with
+a sink that waits for valid, so the block must raise ``obj_valid`` while
+``obj_ready`` is low.
 
 Runs
 ----
@@ -44,9 +46,15 @@ Plusargs                                    Case          What it checks
                                                           high, prints ``FIGURE frame_cycles`` and
                                                           ``FIGURE gating_lanes``
 ``+test=backpressure +seed=3``              backpressure  gaps in ``det_valid`` and a random ``obj_ready``
-``+test=grid``                              grid          the grid corner cases of the model
+``+test=grid``                              grid          the grid corner cases of the model, a third
+                                                          detection in a full bin, the Doppler window and
+                                                          the pair unit at their limits
 ``+test=ecc``                               ecc           corrected and uncorrectable track-memory errors
-``+test=parity``                            parity        a parity error in each per-frame memory kind
+                                                          at chosen tracks, a lone live track 8, a
+                                                          prediction clamped at 0, a track whose rate
+                                                          variance passes 65,536
+``+test=parity``                            parity        a parity error in each per-frame memory kind and
+                                                          in a cost field that only a rescan reads
 ``+test=review``                            review        mid-frame settings, parent-table loop, contention
 ``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``
 ``+test=registers +seed=2``                 own frames    the register map and the error flag
@@ -166,7 +174,8 @@ Reset runs
 The three reset runs start with 40 cycles of random stimulus with both resets
 released, so the design leaves its power-up state before the first reset. Each
 then takes these steps with its own reset (``rst_n``, ``reg_rst_n`` or both),
-every pulse exactly 100 ns long.
+every pulse exactly 100 ns long apart from the one in step 4 of the ``rst_n``
+run.
 
 1. The first resets from the random start, with a detection offered from inside
    the pulse and a register request in the first ``reg_clk`` cycle after it.
@@ -179,7 +188,14 @@ every pulse exactly 100 ns long.
    has been raised.
 3. The reset is swept over one register write in steps of 4.1 ns, from the
    rising request to 40 ns past the end of an undisturbed access.
-4. The whole case is played after a last reset and compared, with the
+4. In the ``rst_n`` run only, a read of ``ID`` is acknowledged and the request
+   held, and ``rst_n`` then pulses for 10 ns between two rising ``reg_clk``
+   edges. ``reg_ack`` must fall at once and stay low at the first two rising
+   edges after the release, since the ``reg_clk`` copy of ``rst_n`` needs both,
+   and the held read is then served again. The pulse is shorter than the
+   100 ns the interface asks for, which only covers the idle paths of the
+   register port, and the release rule holds for a pulse of any length.
+5. The whole case is played after a last reset and compared, with the
    end-of-case register checks.
 
 =================  =============================================================

@@ -302,6 +302,8 @@ class LabelEngine:
         self.known = None          # root of the previous core detection
         self.known_query_only = 0
         self.touched = -1          # highest entry written above the current detection
+        self.cycle = 0
+        self.write_cycle = None    # a write holds the table port in the next cycle
 
     def prepare(self, result):
         index = result["index"]
@@ -383,6 +385,7 @@ class LabelEngine:
 
     def write(self, state, addr, entry):
         self.frame.write_parent(addr, entry)
+        self.write_cycle = self.cycle
         if addr > state["index"]:
             self.touched = max(self.touched, addr)
 
@@ -529,6 +532,8 @@ class LabelEngine:
         state["batches"][cycle] = batch
 
     def step(self, state, cycle):
+        self.cycle = cycle
+        port_held = self.write_cycle == cycle - 1
         batches = state["batches"]
         evaluated = batches.pop(cycle - 2, None)
         pushes = []
@@ -539,11 +544,14 @@ class LabelEngine:
         items = state["items"]
         busy = bool(items) or state["chase"] is not None
         done = False
+        chase_waits = (port_held and state["chase"] is None and bool(items)
+                       and items[0][0] == "chase")
         if busy and not in_flight:
-            self.item_step(state, cycle)
+            if not chase_waits:
+                self.item_step(state, cycle)
         elif any(state["pending"]):
             lanes = len(batches.get(cycle - 1, [])) + (len(evaluated) if evaluated else 0)
-            if not busy and lanes <= 3:
+            if not busy and lanes <= 3 and not port_held:
                 self.issue(state, cycle)
         elif not in_flight and not busy and not pushes and not activate:
             done = self.final(state, evaluated is not None)

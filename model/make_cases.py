@@ -9,6 +9,7 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cluster import dense_frame  # noqa: E402
+from tracker import secded_decode, u14_unpack  # noqa: E402
 from pianette import (CORE_MIN, EPSILON, GATE, INJECT, INJECT_WHERE, NOISE, TRACK_RULES,  # noqa: E402
                       Pianette)
 
@@ -19,6 +20,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 DET_DEPTH = 8192
 OBJ_DEPTH = 2048
 CYCLE_LIMIT = 40000
+ECC_LIMIT = 80000
 WORKLOAD_LIMIT = 45000
 REGISTER_ACCESS_CYCLES = 25
 MIDCFG_ROOM = 100
@@ -148,6 +150,7 @@ class Case:
         self.midcfg = []
         self.random_ready = 0
         self.checks = []
+        self.cycle_limit = CYCLE_LIMIT
 
     def add_frame(self, transfers):
         self.frames.append(transfers)
@@ -166,6 +169,7 @@ class Case:
                     model.write_reg(INJECT_WHERE, where)
                     model.write_reg(INJECT, word)
             result = model.run_frame(transfers)
+            result["covariance"] = [secded_decode(word)[0] for word in model.tracker.mem[14]]
             results.append(result)
             stream += [(0, word) for word in result["objects"]]
             stream.append((1, result["trailer"]))
@@ -222,6 +226,12 @@ class Case:
 
 def statuses(result):
     return [(word >> 56) & 3 for word in result["objects"]]
+
+
+def signed_field(word, high, low):
+    width = high - low + 1
+    value = (word >> low) & ((1 << width) - 1)
+    return value - (1 << width) if value >> (width - 1) else value
 
 
 def expect(condition, case, text):
@@ -344,9 +354,14 @@ def case_grid(lanes):
     # frame 3: the bins of frame 0 again
     case.add_frame(close_frame(first))
 
+    # frame 4: compare limits in banks 0, 3 and 4
+    case.add_frame(close_frame(compare_corners()))
+
     def check(case):
         results = case.results
         expect(all(result["valid"] for result in results), case, "invalid frame")
+        expect(results[4]["cluster_count"] == 1 and results[4]["labels"] == [None] * 8 + [0] * 5,
+               case, "frame 4 labels %s" % results[4]["labels"])
         expect(results[0]["dropped"] == 1 and results[0]["query_only"] >= 6, case, "frame 0 counts")
         expect(results[1]["detections"] == 512 and results[1]["dropped"] == len(second) - 512,
                case, "frame 1 drops")
@@ -358,6 +373,42 @@ def case_grid(lanes):
         expect(all(label is not None for label in labels[:4]), case, "bin burst not clustered")
     case.checks.append(check)
     return case
+
+
+def fine_record(fine_range, fine_azimuth, reduced_doppler=0):
+    return record(FINE * fine_range, FINE * fine_azimuth, (reduced_doppler & 127) << 9)
+
+
+def compare_corners():
+    """Three groups that stay apart at CORE_MIN 2, and one that must form a single cluster.
+
+    Bin (12, 12) of bank 0 takes three detections, and the third one (Doppler 0) would make a
+    cluster with its two neighbours in bin (12, 13) if it replaced the second. In bank 3 the
+    slot-1 detection sits 17 reduced Doppler units below the query in bin (13, 19), one beyond
+    the window. In bank 4 the two slots of bin (16, 16) are 20 azimuth units apart, so they are
+    not a pair and the core detection between them must read both to join their clusters.
+    """
+    records = []
+
+    # bank 0, full bin
+    records.append(fine_record(12 * BIN + 40, 12 * BIN + 40, 32))
+    records.append(fine_record(12 * BIN + 60, 12 * BIN + 60, -32))
+    records.append(fine_record(12 * BIN + 64, 12 * BIN + 120))
+    records.append(fine_record(12 * BIN + 64, 13 * BIN + 4))
+    records.append(fine_record(12 * BIN + 64, 13 * BIN + 20))
+
+    # bank 3, Doppler window of slot 1
+    records.append(fine_record(13 * BIN + 64, 18 * BIN + 120, 17))
+    records.append(fine_record(13 * BIN + 64, 18 * BIN + 124))
+    records.append(fine_record(13 * BIN + 64, 19 * BIN + 4, 17))
+
+    # bank 4, pair unit; the last five detections are the cluster
+    records.append(fine_record(16 * BIN + 124, 16 * BIN + 22))
+    records.append(fine_record(16 * BIN + 124, 16 * BIN + 2))
+    records.append(fine_record(17 * BIN + 2, 16 * BIN + 13))
+    records.append(fine_record(17 * BIN + 2, 16 * BIN + 36))
+    records.append(fine_record(16 * BIN + 124, 15 * BIN + 124))
+    return records
 
 
 def small_scene(seed, count, frames, range_row=8):
@@ -372,22 +423,73 @@ def small_scene(seed, count, frames, range_row=8):
 
 def case_ecc(lanes):
     case = Case("ecc", "track-memory errors: single-bit corrected in state and gate terms, "
-                "double-bit in covariance deletes the track and only that frame is invalid", lanes)
-    frames, _ = small_scene(4001, 6, 5)
+                "double-bit in covariance, state and gate terms deletes only the chosen track and "
+                "only that frame is invalid; then a lone live track 8 with its azimuth clamped at 0, "
+                "and a track whose rate variance passes 65,536 while it coasts", lanes)
+    case.cycle_limit = ECC_LIMIT
+    frames, _ = small_scene(4001, 6, 9)
     for transfers in frames:
         case.add_frame(transfers)
     case.inject.append((1, where_word(1), inject_word(13, 7)))
     case.inject.append((2, where_word(2), inject_word(14, 5, 40)))
     case.inject.append((4, where_word(4), inject_word(15, 20)))
+    case.inject.append((5, where_word(3), inject_word(13, 7, 9)))
+    case.inject.append((7, where_word(4), inject_word(15, 20, 30)))
+
+    # frames 9 to 14: tracks 6 to 8 born, then only track 8 is fed, so the others are deleted
+    # and frame 13 gates a lone track of number 8. It runs into azimuth 0, where the prediction
+    # clamps in frame 14.
+    rng = random.Random(4002)
+    sweep = [1216, 916, 616, 316, 16, 16]
+    for number, azimuth in enumerate(sweep):
+        records = []
+        if number == 0:
+            records += across_azimuth(bin_centre(44), 21, 4, 0, rng)
+            records += across_azimuth(bin_centre(44), 31, 4, 0, rng)
+        records += across_range(40, azimuth, 4, 0, rng)
+        case.add_frame(close_frame(records))
+
+    # frame 15: track T born far from the rest, with 106 lone detections so that NOISE (q 255)
+    # and TRACK_RULES (15 misses) can be written during the frame
+    coast = case.add_frame(close_frame(across_azimuth(bin_centre(20), 46, 4, 0, rng) + [
+        fine_record(row * BIN + 64, column * BIN + 64) for row in range(2, 46, 4)
+        for column in range(4, 44, 4)][:106]))
+    case.midcfg.append((coast, 2, NOISE, 0x10FF))
+    case.midcfg.append((coast, 3, TRACK_RULES, 0x2F))
+
+    # frames 16 to 29 miss T and frames 30 to 65 hold it with a parity error each, so its rate
+    # variance grows by about 1,000 in each of 50 predictions and passes 65,536 in frame 65. The
+    # cross covariance has not saturated yet, so frame 66 takes the rate variance into it and
+    # into the rate gain of the update.
+    for _ in range(14):
+        case.add_frame(close_frame([]))
+    for _ in range(36):
+        number = case.add_frame(close_frame([fine_record(30 * BIN + 64, 10 * BIN + 64)]))
+        case.inject.append((number, where_word(0), inject_word(9, 20)))
+    case.add_frame(close_frame(across_azimuth(bin_centre(20) + 2000, 46, 4, 0, rng)))
 
     def check(case):
         results = case.results
         expect(results[1]["valid"] and results[1]["errors"]["corrected"] > 0, case, "frame 1")
         expect(not results[2]["valid"] and results[2]["errors"]["uncorrectable"] > 0, case, "frame 2")
-        tracks = [word >> 58 for word in results[2]["objects"]]
-        expect(2 not in tracks, case, "track 2 survived")
+        tracks = [[word >> 58 for word in result["objects"]] for result in results]
+        expect(2 not in tracks[2], case, "track 2 survived")
         expect(results[3]["valid"], case, "frame 3 invalid")
         expect(results[4]["valid"] and results[4]["errors"]["corrected"] > 0, case, "frame 4")
+        for number, track in ((5, 3), (7, 4)):
+            expect(not results[number]["valid"] and results[number]["errors"]["uncorrectable"] > 0
+                   and track not in tracks[number] and 0 in tracks[number], case, "frame %d" % number)
+            expect(results[number + 1]["valid"], case, "frame %d invalid" % (number + 1))
+        expect(tracks[12] == [8] and tracks[13] == [8] and statuses(results[13]) != [3], case,
+               "lone track 8: %s" % tracks[12:14])
+        state = results[13]["objects"][0]
+        expect(((state >> 24) & 0xFFFF) + signed_field(state, 11, 0) < 0, case, "no azimuth clamp")
+        coasting = tracks[coast][0]
+        variances = [u14_unpack((result["covariance"][coasting] >> 28) & 0x3FFF) for result in results]
+        expect(any(65536 <= variance < 131072 for variance in variances[coast:]), case,
+               "rate variance stays below 65,536")
+        expect(results[-1]["valid"] and tracks[-1] == [coasting] and statuses(results[-1]) != [3], case,
+               "last frame %s" % tracks[-1])
     case.checks.append(check)
     return case
 
@@ -412,16 +514,52 @@ def case_parity(lanes):
     case.inject.append((7, where_word(1, 3), inject_word(11, 30)))
     case.inject.append((9, where_word(1, 3), inject_word(12, 40)))
 
+    # frames 11 to 20: flipped cost fields read only by a rescan. Tracks 5 and 6 are born 400
+    # codes apart, both prefer cluster 8 and track 6 falls back to cluster 7. Each of frames 12
+    # to 19 flips the field of one of clusters 0 to 7 in track 6's row (word 24 of banks 6 and
+    # 7), so every field position of the scan meets a parity error once. Frame 20 is clean.
+    rng = random.Random(5002)
+    births, contention = rescan_frames(rng)
+    case.add_frame(close_frame(births))
+    for cluster in range(8):
+        number = case.add_frame(close_frame(contention))
+        quarter = cluster >> 2
+        case.inject.append((number, where_word(24), inject_word((quarter + 6) % 8, 16 * (cluster % 4) + 4)))
+    case.add_frame(close_frame(contention))
+
     def check(case):
         results = case.results
-        for number, result in enumerate(results):
+        for number, result in enumerate(results[:11]):
             if number % 2:
                 expect(not result["valid"], case, "frame %d valid" % number)
                 expect(set(statuses(result)) <= {3}, case, "frame %d updated a track" % number)
             else:
                 expect(result["valid"], case, "frame %d invalid" % number)
+        tracks = [{word >> 58: (word >> 56) & 3 for word in result["objects"]} for result in results]
+        expect(results[11]["valid"] and tracks[11].get(5) == 1 and tracks[11].get(6) == 1, case,
+               "frame 11 births %s" % tracks[11])
+        for number in range(12, 20):
+            expect(not results[number]["valid"] and results[number]["errors"]["inject_landed"]
+                   and set(tracks[number].values()) == {3}, case, "frame %d" % number)
+        expect(results[20]["valid"] and tracks[20].get(5) in (1, 2) and tracks[20].get(6) in (1, 2),
+               case, "frame 20 %s" % tracks[20])
     case.checks.append(check)
     return case
+
+
+def rescan_frames(rng):
+    """Two tracks born 400 codes apart in range, then seven clusters far away, cluster 7 280 codes
+    above the second track and cluster 8 160 codes above the first. Both tracks have cluster 8
+    as their minimum, the first keeps it, and the second finds cluster 7 on its rescan. The
+    groups sit in different bins, and grid words 24 of banks 6 and 7 hold no detection."""
+    start = bin_centre(30, 64)
+    births = across_azimuth(start, 41, 4, 0, rng) + across_azimuth(start + 400, 41, 4, 0, rng)
+    contention = []
+    for boundary in range(21, 48, 4):
+        contention += across_azimuth(bin_centre(44), boundary, 4, 0, rng)
+    contention += across_azimuth(start + 680, 41, 4, 0, rng)
+    contention += across_azimuth(start + 160, 41, 4, 0, rng)
+    return births, contention
 
 
 def contention_frames(rng):
@@ -540,7 +678,7 @@ def main():
             continue
         case.run()
         cycles = case.estimate_cycles()
-        limit = WORKLOAD_LIMIT if case.name == "workload" else CYCLE_LIMIT
+        limit = WORKLOAD_LIMIT if case.name == "workload" else case.cycle_limit
         if cycles > limit:
             raise ValueError("case %s needs about %d cycles, above %d" % (case.name, cycles, limit))
         case.write(os.path.join(arguments.out, case.name))

@@ -7,7 +7,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cluster import cluster_frame  # noqa: E402
+from cluster import cluster_frame, grid_clear  # noqa: E402
 from tracker import Tracker  # noqa: E402
 
 MASK32 = (1 << 32) - 1
@@ -76,6 +76,7 @@ class Pianette:
         self.inject_word = 0
         self.inject_where = 0
         self.corrected_pulses = 0
+        self.grid_flip = None
         self.tracker.init()
 
     # Register port
@@ -196,19 +197,26 @@ class Pianette:
         inject = self.armed_inject()
         cluster_inject = inject if inject is not None and inject["mem"] <= 12 else None
         tracker_inject = inject if inject is not None and inject["mem"] >= 13 else None
-        clusters = cluster_frame(records, self.cluster_settings(), cluster_inject)
+        clusters = cluster_frame(records, self.cluster_settings(), cluster_inject, self.grid_flip)
+        self.grid_flip = None
+        grid_left = None
         if cluster_inject is not None:
             left = clusters["inject_left"]
             if left is not None and left["mem"] <= 8:
-                raise NotImplementedError("a grid injection that misses every insert of the frame "
-                                          "would land on a cost or clear write, which is not modelled")
-            self.settle_inject(clusters["inject_landed"], left)
+                grid_left = left
+            else:
+                self.settle_inject(clusters["inject_landed"], left)
 
-        # tracker phases
+        # tracker phases, then the grid clear for a grid injection that missed every insert
         cluster_error = bool(clusters["parity_error"])
         tracks = self.tracker.frame(clusters["cluster_list"], self.tracker_settings(), cluster_error,
-                                    tracker_inject)
-        if tracker_inject is not None:
+                                    grid_left if grid_left is not None else tracker_inject)
+        if grid_left is not None:
+            left = tracks["inject_left"]
+            if left is not None:
+                left, self.grid_flip = grid_clear(left)
+            self.settle_inject(left is None, left)
+        elif tracker_inject is not None:
             self.settle_inject(tracks["inject_landed"], tracks["inject_left"])
 
         # errors and counters

@@ -64,7 +64,6 @@ module accum (
   logic        sums_ce;
   logic        sums_we;
   logic [7:0]  sums_addr;
-  logic [63:0] sums_wdata;
   logic [63:0] sums_write;
   logic [63:0] sums_rdata;
   logic [63:0] sums_captured;
@@ -74,7 +73,6 @@ module accum (
   logic        extents_ce;
   logic        extents_we;
   logic [7:0]  extents_addr;
-  logic [63:0] extents_wdata;
   logic [63:0] extents_write;
   logic [63:0] extents_rdata;
   logic [63:0] extents_captured;
@@ -99,8 +97,10 @@ module accum (
   logic        write_pending;
   logic        update_write;
   logic [6:0]  result_cluster;
-  logic [63:0] result_sums;
-  logic [63:0] result_extents;
+  logic [62:0] result_sums;
+  logic [62:0] result_extents;
+  logic [63:0] result_sums_word;
+  logic [63:0] result_extents_word;
   logic [62:0] base_sums;
   logic [57:0] base_extents;
   logic [62:0] next_sums;
@@ -195,8 +195,8 @@ module accum (
   assign range_value = dl_rdata[15:4];
   assign azimuth_value = dl_rdata[47:36];
   assign doppler_value = dl_rdata[31:20];
-  assign base_sums = stage2_forward ? result_sums[63:1] : sums_captured[63:1];
-  assign base_extents = stage2_forward ? result_extents[63:6] : extents_captured[63:6];
+  assign base_sums = stage2_forward ? result_sums : sums_captured[63:1];
+  assign base_extents = stage2_forward ? result_extents[62:5] : extents_captured[63:6];
 
   always_comb begin
     logic [20:0] range_total;
@@ -236,10 +236,14 @@ module accum (
   always_ff @(posedge clk) begin
     if (stage2_valid) begin
       result_cluster <= stage2_cluster;
-      result_sums <= {next_sums, ^next_sums};
-      result_extents <= {next_extents, ^next_extents};
+      result_sums <= next_sums;
+      result_extents <= next_extents;
     end
   end
+
+  // parity is formed on the way to the memory, outside the one-cycle loop
+  assign result_sums_word = {result_sums, ^result_sums};
+  assign result_extents_word = {result_extents, ^result_extents};
 
   // the write waits one cycle when the next update reads
   assign update_write = write_pending && !update_read;
@@ -368,7 +372,6 @@ module accum (
   always_comb begin
     sums_we = 1'b0;
     sums_addr = {1'b0, cl_rd_addr};
-    sums_wdata = {48'd0, copy_entry};
     sums_ce = cl_rd_en;
     if (count_copy && !copy_addr[0]) begin
       sums_ce = 1'b1;
@@ -384,7 +387,6 @@ module accum (
       sums_ce = 1'b1;
       sums_we = 1'b1;
       sums_addr = {1'b0, result_cluster};
-      sums_wdata = result_sums;
     end else if (reciprocal_ready) begin
       sums_ce = 1'b1;
       sums_addr = {1'b0, reciprocal_cluster};
@@ -392,14 +394,12 @@ module accum (
       sums_ce = 1'b1;
       sums_we = 1'b1;
       sums_addr = {1'b0, list_cluster};
-      sums_wdata = list_word;
     end
   end
 
   always_comb begin
     extents_we = 1'b0;
     extents_addr = {1'b0, cl_rd_addr};
-    extents_wdata = {48'd0, copy_entry};
     extents_ce = cl_rd_en;
     if (count_copy && copy_addr[0]) begin
       extents_ce = 1'b1;
@@ -415,7 +415,6 @@ module accum (
       extents_ce = 1'b1;
       extents_we = 1'b1;
       extents_addr = {1'b0, result_cluster};
-      extents_wdata = result_extents;
     end else if (extents_read) begin
       extents_ce = 1'b1;
       extents_addr = read_cluster;
@@ -423,14 +422,54 @@ module accum (
   end
 
   // injection applies to accumulator and list writes, not to the table copy
-  assign sums_inject = sums_ce && sums_we && !count_copy && inj_mem == SUMS_MEMORY
-                    && (!inj_addr_en || inj_addr[7:0] == sums_addr);
-  assign extents_inject = extents_ce && extents_we && !count_copy && inj_mem == EXTENTS_MEMORY
-                       && (!inj_addr_en || inj_addr[7:0] == extents_addr);
+  // The copies and the label reads belong to other phases than the update and
+  // list writes, so the match is taken from the write sources alone and the
+  // read selects of u_label stay off the data pins and the pulses.
+  logic        sums_match_result;
+  logic        sums_match_list;
+  logic        extents_match_result;
+  logic        sums_flip_result;
+  logic        sums_flip_list;
+  logic        extents_flip_result;
+  logic [63:0] sums_result_data;
+  logic [63:0] sums_list_data;
+  logic [63:0] extents_result_data;
+
+  assign sums_match_result = inj_mem == SUMS_MEMORY
+                          && (!inj_addr_en || inj_addr[7:0] == {1'b0, result_cluster});
+  assign sums_match_list = inj_mem == SUMS_MEMORY
+                        && (!inj_addr_en || inj_addr[7:0] == {1'b0, list_cluster});
+  assign extents_match_result = inj_mem == EXTENTS_MEMORY
+                             && (!inj_addr_en || inj_addr[7:0] == {1'b0, result_cluster});
+  assign sums_inject = !count_copy
+                    && ((update_write && sums_match_result)
+                        || (list_write && !update_read && !update_write && !reciprocal_ready
+                            && sums_match_list));
+  assign extents_inject = !count_copy && update_write && extents_match_result;
   assign inj_done = (sums_inject || extents_inject) && inj_armed;
   assign inj_skipped = (sums_inject || extents_inject) && inj_counting && !inj_armed;
-  assign sums_write = (sums_inject && inj_armed) ? sums_wdata ^ inj_mask : sums_wdata;
-  assign extents_write = (extents_inject && inj_armed) ? extents_wdata ^ inj_mask : extents_wdata;
+
+  // write data with the flip applied per source
+  assign sums_flip_result = inj_armed && sums_match_result;
+  assign sums_flip_list = inj_armed && sums_match_list;
+  assign extents_flip_result = inj_armed && extents_match_result;
+  assign sums_result_data = sums_flip_result ? result_sums_word ^ inj_mask : result_sums_word;
+  assign sums_list_data = sums_flip_list ? list_word ^ inj_mask : list_word;
+  assign extents_result_data = extents_flip_result ? result_extents_word ^ inj_mask
+                                                   : result_extents_word;
+
+  always_comb begin
+    if (update_write) begin
+      sums_write = sums_result_data;
+      extents_write = extents_result_data;
+    end else if (list_write) begin
+      sums_write = sums_list_data;
+      extents_write = {48'd0, copy_entry};
+    end else begin
+      sums_write = {48'd0, copy_entry};
+      extents_write = {48'd0, copy_entry};
+    end
+  end
 
   sram_256x64 u_sums (
     .clk(clk),

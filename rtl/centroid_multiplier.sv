@@ -1,5 +1,5 @@
-// 22 x 18 signed multiplier in three stages: two partial products, their sum in
-// two halves, and the shifted, limited centroid
+// 22 x 18 signed multiplier in three stages: the operands, two partial products,
+// and their sum, shifted and limited to the centroid
 module centroid_multiplier (
   input  logic               clk,
   input  logic signed [21:0] sum,
@@ -14,27 +14,31 @@ module centroid_multiplier (
   logic signed [30:0] low_full;
   logic        [15:0] lower_full;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic signed [21:0] sum_held;
+  logic        [16:0] reciprocal_held;
   logic signed [30:0] high_full;
   logic        [21:0] low_product;
   logic signed [30:0] high_product;
-  logic        [12:0] lower_sum;
   logic        [15:0] upper_sum;
   logic        [15:0] upper_total;
   logic signed [27:0] shifted;
 
-  assign low_full = sum * $signed({1'b0, reciprocal[8:0]});
-  assign high_full = sum * $signed({1'b0, reciprocal[16:9]});
+  // The operands are registered beside the multiplier, because the sums word
+  // arrives from the capture register at the memory through a select.
+  assign low_full = sum_held * $signed({1'b0, reciprocal_held[8:0]});
+  assign high_full = sum_held * $signed({1'b0, reciprocal_held[16:9]});
 
   // low + high * 512, added in two halves split at bit 24
   assign lower_full = {1'b0, low_product[14:0]} + {1'b0, high_product[14:0]};
-  assign upper_total = upper_sum + {15'd0, lower_sum[12]};
-  assign shifted = $signed({upper_total, lower_sum[11:0]});
+  assign upper_sum = {{9{low_product[21]}}, low_product[21:15]} + high_product[30:15];
+  assign upper_total = upper_sum + {15'd0, lower_full[15]};
+  assign shifted = $signed({upper_total, lower_full[14:3]});
 
   always_ff @(posedge clk) begin
+    sum_held <= sum;
+    reciprocal_held <= reciprocal;
     low_product <= low_full[30:9];
     high_product <= high_full;
-    lower_sum <= lower_full[15:3];
-    upper_sum <= {{9{low_product[21]}}, low_product[21:15]} + high_product[30:15];
     if (saturate && shifted > 28'sd65535) begin
       centre <= 16'hFFFF;
     end else begin

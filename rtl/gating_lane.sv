@@ -82,6 +82,7 @@ module gating_lane (
   // Stage A: innovation magnitude
   logic [15:0] centroid [2];
   logic [16:0] difference [2];
+  logic [15:0] reverse [2];
   logic [15:0] innovation [2];
   logic [7:0]  innovation_scale [2];
   logic [3:0]  innovation_shift [2];
@@ -92,34 +93,40 @@ module gating_lane (
   always_comb begin
     for (int a = 0; a < 2; a++) begin
       difference[a] = {1'b0, centroid[a]} - {1'b0, track_position[a]};
+      reverse[a] = track_position[a] - centroid[a];
     end
   end
 
+  // both differences side by side, the borrow picks one
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      innovation[a] <= difference[a][16] ? 16'(-difference[a]) : difference[a][15:0];
+      innovation[a] <= difference[a][16] ? reverse[a] : difference[a][15:0];
       innovation_scale[a] <= track_scale[a];
       innovation_shift[a] <= track_shift[a];
     end
   end
 
-  // Stage B: scale multiply, 16 x 8 fits one cycle
-  logic [23:0] scaled [2];
+  // Stage B: scale multiply in two 16 x 4 halves
+  logic [19:0] scaled_low [2];
+  logic [19:0] scaled_high [2];
   logic [3:0]  scaled_shift [2];
 
   always_ff @(posedge clk) begin
     for (int a = 0; a < 2; a++) begin
-      scaled[a] <= innovation[a] * innovation_scale[a];
+      scaled_low[a] <= innovation[a] * innovation_scale[a][3:0];
+      scaled_high[a] <= innovation[a] * innovation_scale[a][7:4];
       scaled_shift[a] <= innovation_shift[a];
     end
   end
 
-  // Stage C: normalised innovation in 1/16 sigma, clamped
+  // Stage C: halves added, normalised innovation in 1/16 sigma, clamped
+  logic [23:0] scaled [2];
   logic [23:0] normalised_wide [2];
   logic [8:0]  normalised [2];
 
   always_comb begin
     for (int a = 0; a < 2; a++) begin
+      scaled[a] = {scaled_high[a], 4'd0} + 24'(scaled_low[a]);
       normalised_wide[a] = scaled[a] >> scaled_shift[a];
     end
   end
@@ -159,7 +166,6 @@ module gating_lane (
   logic        in_gate;
   logic        lower;
   logic [15:0] cost_field;
-  logic [15:0] field [3];
 
   assign in_gate = (cost <= cfg_gate) && (cost != COST_MAX);
   assign lower = final_first || !minimum_valid || (cost < minimum_cost);
@@ -182,21 +188,15 @@ module gating_lane (
     end
   end
 
+  // Grid word, written out in the cycle after its last field
   always_ff @(posedge clk) begin
-    if (final_valid && (final_cluster[1:0] != 2'd3)) begin
-      field[final_cluster[1:0]] <= cost_field;
-    end
-  end
-
-  always_comb begin
-    word = {cost_field, field[2], field[1], field[0]};
-    case (final_cluster[1:0])
-      2'd0: word[15:0] = cost_field;
-      2'd1: word[31:16] = cost_field;
-      2'd2: word[47:32] = cost_field;
-      default: begin
+    if (final_valid) begin
+      for (int f = 0; f < 4; f++) begin
+        if (32'(final_cluster[1:0]) == f) begin
+          word[16 * f +: 16] <= cost_field;
+        end
       end
-    endcase
+    end
   end
 
 endmodule

@@ -82,6 +82,9 @@ module grid_bank (
   logic        forward_valid;
   logic [7:0]  forward_addr;
   logic [63:0] forward_word;
+  logic        insert_flip;
+  logic [63:0] insert_word;
+  logic [63:0] port_word;
   logic [63:0] current_word;
   logic [63:0] merged_word;
   logic        bin_full;
@@ -189,7 +192,14 @@ module grid_bank (
   assign inject_match = ce && we && inj_mem == bank_number && (!inj_addr_en || inj_addr == addr);
   assign inj_done = inject_match && inj_armed;
   assign inj_skipped = inject_match && inj_counting && !inj_armed;
-  assign write_word = inj_done ? wdata ^ inj_mask : wdata;
+
+  // The insert write is flipped by its own address match, so the full-bin test
+  // that enables it stays off the data pins and the forward register.
+  assign insert_flip = inj_armed && inj_mem == bank_number
+                    && (!inj_addr_en || inj_addr == stage2_request[39:32]);
+  assign insert_word = insert_flip ? merged_word ^ inj_mask : merged_word;
+  assign port_word = inj_done ? wdata ^ inj_mask : wdata;
+  assign write_word = (tracker_select || clear_active) ? port_word : insert_word;
 
   sram_256x64 u_sram (
     .clk(clk),

@@ -113,12 +113,15 @@ module ingest (
   logic        ce;
   logic        we;
   logic [8:0]  addr;
-  logic [63:0] wdata;
   logic [63:0] write_word;
   logic [63:0] rdata;
   logic        read_last;
   logic        capture_clock;
   logic        inject_match;
+  logic        list_flip;
+  logic        fix_flip;
+  logic [63:0] list_flipped;
+  logic [63:0] fix_flipped;
 
   // skid buffer
   assign det_ready = ingest_open && !closed && skid_count != 2'd2;
@@ -262,24 +265,28 @@ module ingest (
       ce = 1'b1;
       we = 1'b1;
       addr = index[8:0];
-      wdata = list_word;
     end else if (dl_ce) begin
       ce = 1'b1;
       we = dl_we;
       addr = dl_addr;
-      wdata = dl_wdata;
     end else begin
       ce = dl_acc_ce;
       we = 1'b0;
       addr = dl_acc_addr;
-      wdata = dl_wdata;
     end
   end
 
   assign inject_match = ce && we && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == addr);
   assign inj_done = inject_match && inj_armed;
   assign inj_skipped = inject_match && inj_counting && !inj_armed;
-  assign write_word = inj_done ? wdata ^ inj_mask : wdata;
+
+  // The flip is applied to both write sources ahead of the commit select, which
+  // then only picks between them one gate before the data pins.
+  assign list_flip = inj_armed && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == index[8:0]);
+  assign fix_flip = inj_armed && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == dl_addr);
+  assign list_flipped = list_flip ? list_word ^ inj_mask : list_word;
+  assign fix_flipped = fix_flip ? dl_wdata ^ inj_mask : dl_wdata;
+  assign write_word = (commit && store) ? list_flipped : fix_flipped;
 
   sram_512x64 u_list (
     .clk(clk),

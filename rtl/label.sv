@@ -82,6 +82,8 @@ module label (
   logic         resolve_ce;
   logic         resolve_we;
   logic [8:0]   resolve_addr;
+  logic [8:0]   resolve_write_addr;
+  logic         resolving;
   logic [15:0]  resolve_entry;
   logic         resolve_error;
 
@@ -95,6 +97,7 @@ module label (
   logic         read_last;
   logic         capture_clock;
   logic         inject_match;
+  logic         inject_hit;
 
   label_queue u_queue (
     .clk(clk),
@@ -158,6 +161,7 @@ module label (
     .table_ce(resolve_ce),
     .table_we(resolve_we),
     .table_addr(resolve_addr),
+    .table_write_addr(resolve_write_addr),
     .table_entry(resolve_entry),
     .table_rdata(table_rdata),
     .update_valid(update_valid),
@@ -183,15 +187,27 @@ module label (
     end
   end
 
-  // write data and injection are selected by the write enables alone, which keeps
-  // the read select of the union engine out of the write data path
+  // resolve owns the writes from its start until the next label phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolving <= 1'b0;
+    end else if (resolve_start) begin
+      resolving <= 1'b1;
+    end else if (label_start) begin
+      resolving <= 1'b0;
+    end
+  end
+
+  // write address, data and flip are chosen by the phase, so the deep write
+  // enables of the union engine and of resolve reach only ce and we
   assign we = count_we || union_we || resolve_we;
-  assign write_addr = count_we ? count_addr : (union_we ? union_write_addr : resolve_addr);
-  assign wdata = count_we ? count_entry : (union_we ? union_entry : resolve_entry);
-  assign inject_match = we && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == write_addr);
+  assign write_addr = count_we ? count_addr : (resolving ? resolve_write_addr : union_write_addr);
+  assign wdata = count_we ? count_entry : (resolving ? resolve_entry : union_entry);
+  assign inject_hit = inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == write_addr);
+  assign inject_match = we && inject_hit;
   assign inj_done = inject_match && inj_armed;
   assign inj_skipped = inject_match && inj_counting && !inj_armed;
-  assign write_entry = inj_done ? wdata ^ inj_mask[15:0] : wdata;
+  assign write_entry = (inject_hit && inj_armed) ? wdata ^ inj_mask[15:0] : wdata;
 
   sram_512x16 u_table (
     .clk(clk),
@@ -204,7 +220,7 @@ module label (
 
   // copies carry the entry as written, flipped bits included
   assign copy_we = count_we || union_we;
-  assign copy_addr = addr;
+  assign copy_addr = count_we ? count_addr : union_write_addr;
   assign copy_entry = write_entry;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -69,13 +69,15 @@ module label_queue (
       logic [WIDTH-1:0] stored;
       logic             load_result;
       logic             load_next;
+      logic             take_next;
 
       assign load_result = result_valid && fill == 3'(slot);
       if (slot < DEPTH - 1) begin : g_next
-        assign load_next = pop && count > 3'(slot + 1);
+        assign take_next = count > 3'(slot + 1);
       end else begin : g_last
-        assign load_next = 1'b0;
+        assign take_next = 1'b0;
       end
+      assign load_next = pop && take_next;
 
       clock_gate u_gate (
         .clk(clk),
@@ -84,8 +86,10 @@ module label_queue (
         .gated_clk(entry_clock[slot])
       );
 
+      // A slot that loads while an entry sits above it can only be moving down, so
+      // the data select needs the count alone and pop drives only the clock gate.
       always_ff @(posedge entry_clock[slot]) begin
-        stored <= load_next ? entry[(slot + 1) % DEPTH] : {result_index, result_core, result_query_only,
+        stored <= take_next ? entry[(slot + 1) % DEPTH] : {result_index, result_core, result_query_only,
                                                            result_neighbor, select, defer};
       end
 

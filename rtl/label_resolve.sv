@@ -12,6 +12,7 @@ module label_resolve (
   output logic        table_ce,
   output logic        table_we,
   output logic [8:0]  table_addr,
+  output logic [8:0]  table_write_addr,
   output logic [15:0] table_entry,
   input  logic [15:0] table_rdata,
 
@@ -158,6 +159,7 @@ module label_resolve (
   assign table_ce = (assign_root && !stall) || (follow && !stall) || read_ahead;
   assign table_we = assign_root && !stall;
   assign table_addr = table_we ? at : ((follow && !stall) ? entry[8:0] : next_read[8:0]);
+  assign table_write_addr = at;
   // a corrupted entry is written back as a plain core root
   assign table_entry = ^entry ? make_entry(next_number, 1'b1, 1'b0, 1'b0)
                               : make_entry(next_number, chase_state == CHASE_IDLE || entry[9], entry[10], entry[11]);

@@ -4,6 +4,8 @@
 // rare cases (a find that has to follow pointers, a second root, a query-only
 // attach) are queued and worked off one a cycle once no reads are in flight.
 // Roots stay the lowest index of their tree, so a find only ever steps down.
+// Table writes are registered and made one cycle after they are decided, and no
+// read is started in that cycle.
 module label_union (
   input  logic          clk,
   input  logic          rst_n,
@@ -92,6 +94,7 @@ module label_union (
   logic [8:0]  own_attached_now;
   logic        own_attached_valid_now;
   logic [8:0]  lowest_eval;
+  logic [2:0]  lowest_candidate;
   logic        lowest_valid_eval;
   logic [8:0]  own_attached_eval;
   logic        own_attached_valid_eval;
@@ -105,6 +108,8 @@ module label_union (
 
   // batches of three reads: issued last cycle, and returning now
   logic [2:0]  batch1_valid;
+  logic [1:0]  batch1_reads;
+  logic [1:0]  batch2_reads;
   logic [4:0]  batch1_lane [3];
   logic [8:0]  batch1_index [3];
   logic [2:0]  batch2_valid;
@@ -146,6 +151,10 @@ module label_union (
   logic        write;
   logic [8:0]  write_addr;
   logic [15:0] write_entry;
+  logic        stage_write;
+  logic [8:0]  stage_addr;
+  logic [15:0] stage_entry;
+  logic        item_stall;
   logic        read;
   logic [8:0]  read_addr;
   logic        chase_error;
@@ -190,13 +199,13 @@ module label_union (
     return (lane == OWN_LANE) ? own : neighbor[9 * lane +: 9];
   endfunction
 
+  // each lane tests the lanes below it with its own OR tree, not a ripple chain
   function automatic logic [18:0] lowest_bit(input logic [18:0] mask);
-    logic [18:0] below;
-    below[0] = 1'b0;
-    for (int lane = 1; lane < 19; lane++) begin
-      below[lane] = below[lane-1] | mask[lane-1];
+    logic [18:0] first;
+    for (int lane = 0; lane < 19; lane++) begin
+      first[lane] = mask[lane] && !(|(mask & ((19'd1 << lane) - 19'd1)));
     end
-    return mask & ~below;
+    return first;
   endfunction
 
   function automatic logic [4:0] bit_number(input logic [18:0] onehot);
@@ -273,8 +282,7 @@ module label_union (
   always_comb begin
     activate = 18'd0;
     known_seen_now = started && known_seen;
-    lowest_valid_eval = lowest_valid_now;
-    lowest_eval = lowest_now;
+    lowest_candidate = 3'd0;
     own_attached_eval = own_attached_now;
     own_attached_valid_eval = own_attached_valid_now;
     for (int lane = 0; lane < 3; lane++) begin
@@ -283,17 +291,30 @@ module label_union (
       logic [8:0]  parent;
       logic        bad;
       logic        root_found;
-      logic [8:0]  found;
+      logic        found_root;
+      logic        found_known;
       logic        found_query_only;
+      logic        parent_root;
+      logic        parent_known;
+      logic        index_root;
+      logic        index_known;
       value = returned[lane];
       index = batch2_index[lane];
       parent = value[8:0];
       bad = returned_bad[lane] || ^value;
+
+      // compares made beside the parity check, not after the found index is chosen
+      parent_root = root_valid && parent == root;
+      parent_known = known_valid && parent == known;
+      index_root = root_valid && index == root;
+      index_known = known_valid && index == known;
+
       push_valid[lane] = 1'b0;
       push_item[lane] = '{kind: ITEM_ROOT, index: index, query_only: value[10], parent: parent};
       lane_error[lane] = 1'b0;
       root_found = 1'b0;
-      found = index;
+      found_root = index_root;
+      found_known = index_known;
       found_query_only = value[10];
       if (batch2_valid[lane]) begin
         if (bad) begin
@@ -304,16 +325,17 @@ module label_union (
           if (batch2_lane[lane] == OWN_LANE) begin
             own_attached_eval = parent;
             own_attached_valid_eval = value[11];
-          end else if (value[9] && (!lowest_valid_eval || index < lowest_eval)) begin
-            lowest_eval = index;
-            lowest_valid_eval = 1'b1;
+          end else if (value[9]) begin
+            lowest_candidate[lane] = 1'b1;
           end
         end else if (batch2_lane[lane] == OWN_LANE || value[9]) begin
           if (parent == index) begin
             root_found = 1'b1;
-          end else if ((root_valid && parent == root) || (known_valid && parent == known)) begin
+          end else if (parent_root || parent_known) begin
             root_found = 1'b1;
-            found = parent;
+            found_root = parent_root;
+            found_known = parent_known;
+            push_item[lane].index = parent;
             found_query_only = 1'b0;
           end else if (parent > index) begin
             lane_error[lane] = 1'b1;
@@ -332,16 +354,45 @@ module label_union (
           end
         end
         if (root_found) begin
-          if (root_valid && found == root) begin
+          if (found_root) begin
             push_valid[lane] = 1'b0;
-          end else if (known_valid && found == known) begin
+          end else if (found_known) begin
             known_seen_now = 1'b1;
           end else begin
             push_valid[lane] = 1'b1;
-            push_item[lane] = '{kind: ITEM_ROOT, index: found, query_only: found_query_only, parent: parent};
+            push_item[lane].kind = ITEM_ROOT;
+            push_item[lane].query_only = found_query_only;
           end
         end
       end
+    end
+  end
+
+  // lowest core neighbour, all pairs compared at once instead of lane after lane
+  always_comb begin
+    logic [8:0] value [4];
+    logic [3:0] valid;
+    logic [3:0] wins;
+    for (int lane = 0; lane < 3; lane++) begin
+      value[lane] = batch2_index[lane];
+    end
+    value[3] = lowest_now;
+    valid = {lowest_valid_now, lowest_candidate};
+    for (int first = 0; first < 4; first++) begin
+      wins[first] = valid[first];
+      for (int second = 0; second < 4; second++) begin
+        if (second < first && valid[second] && value[second] <= value[first]) begin
+          wins[first] = 1'b0;
+        end
+        if (second > first && valid[second] && value[second] < value[first]) begin
+          wins[first] = 1'b0;
+        end
+      end
+    end
+    lowest_valid_eval = valid != 4'd0;
+    lowest_eval = valid == 4'd0 ? lowest_now : 9'd0;
+    for (int first = 0; first < 4; first++) begin
+      lowest_eval = lowest_eval | (wins[first] ? value[first] : 9'd0);
     end
   end
 
@@ -349,10 +400,10 @@ module label_union (
   assign busy = item_count != 3'd0 || chase_state != CHASE_IDLE;
   assign in_flight = |batch1_valid;
   assign evaluated = |batch2_valid;
-  assign do_item = started && busy && !in_flight;
-  assign do_issue = present && !busy && pending_now != 19'd0
-                 && (2'(batch1_valid[0]) + 2'(batch1_valid[1]) + 2'(batch1_valid[2])
-                     + 2'(batch2_valid[0]) + 2'(batch2_valid[1]) + 2'(batch2_valid[2])) <= 3'd3;
+  assign item_stall = stage_write && chase_state == CHASE_IDLE && item.kind == ITEM_CHASE;
+  assign do_item = started && busy && !in_flight && !item_stall;
+  assign do_issue = present && !busy && pending_now != 19'd0 && !stage_write
+                 && (3'(batch1_reads) + 3'(batch2_reads)) <= 3'd3;
   assign do_final = present && !busy && pending_now == 19'd0 && !in_flight && push_valid == 3'd0
                  && activate == 18'd0 && (head_core || !evaluated);
   assign queue_pop = do_final;
@@ -363,20 +414,18 @@ module label_union (
     logic [18:0] even_bit;
     logic [18:0] odd_bit;
     logic [18:0] rest_bit;
-    logic [18:0] second_even;
-    logic [18:0] second_odd;
     for (int lane = 0; lane < 19; lane++) begin
       parity_mask[lane] = lane_index(5'(lane), head_neighbor, head_index) % 2 == 1;
     end
     even_bit = lowest_bit(pending_now & ~parity_mask);
     odd_bit = lowest_bit(pending_now & parity_mask);
 
-    // the third read is the lower of the second even and the second odd entry
-    second_even = lowest_bit(pending_now & ~parity_mask & ~even_bit);
-    second_odd = lowest_bit(pending_now & parity_mask & ~odd_bit);
-    rest_bit = lowest_bit(second_even | second_odd);
+    // the third read is the lowest entry left, the lower of the two second entries
+    rest_bit = lowest_bit(pending_now & ~even_bit & ~odd_bit);
 
-    issue_valid = do_issue ? {rest_bit != 19'd0, odd_bit != 19'd0, even_bit != 19'd0} : 3'd0;
+    issue_valid = do_issue ? {(pending_now & ~even_bit & ~odd_bit) != 19'd0,
+                              (pending_now & parity_mask) != 19'd0,
+                              (pending_now & ~parity_mask) != 19'd0} : 3'd0;
     issue_lane[0] = bit_number(even_bit);
     issue_lane[1] = bit_number(odd_bit);
     issue_lane[2] = bit_number(rest_bit);
@@ -395,9 +444,13 @@ module label_union (
     if (!rst_n) begin
       batch1_valid <= 3'd0;
       batch2_valid <= 3'd0;
+      batch1_reads <= 2'd0;
+      batch2_reads <= 2'd0;
     end else begin
       batch1_valid <= issue_valid;
       batch2_valid <= batch1_valid;
+      batch1_reads <= 2'(issue_valid[0]) + 2'(issue_valid[1]) + 2'(issue_valid[2]);
+      batch2_reads <= batch1_reads;
     end
   end
 
@@ -521,11 +574,29 @@ module label_union (
     end
   end
 
-  assign table_ce = write || read || issue_valid[2];
-  assign table_we = write;
-  assign table_addr = write ? write_addr : (read ? read_addr : issue_index[2]);
-  assign table_write_addr = write_addr;
-  assign table_entry = write_entry;
+  // write stage
+  // The decision above is too deep to reach the memories in the same cycle. The
+  // port is free in the next cycle because do_issue and a chase read wait for it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_write <= 1'b0;
+    end else begin
+      stage_write <= write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write) begin
+      stage_addr <= write_addr;
+      stage_entry <= write_entry;
+    end
+  end
+
+  assign table_ce = stage_write || read || issue_valid[2];
+  assign table_we = stage_write;
+  assign table_addr = stage_write ? stage_addr : (read ? read_addr : issue_index[2]);
+  assign table_write_addr = stage_addr;
+  assign table_entry = stage_entry;
   assign error = |lane_error || chase_error;
 
   // engine state

@@ -256,6 +256,11 @@ module regs
   end
 
   // Error injection control
+  // The done and skipped pulses come from deep write-select logic in the units,
+  // so they are registered first and applied one cycle late. The state seen by
+  // the units and by a read is corrected for a pulse still held in the register,
+  // which keeps a matching write in the next cycle from being changed or let pass
+  // twice. A write to INJECT or INJECT_WHERE in the cycle of a pulse wins as before.
   logic [3:0] inject_memory;
   logic [5:0] inject_first_bit;
   logic [5:0] inject_second_bit;
@@ -265,6 +270,20 @@ module regs
   logic [9:0] inject_address;
   logic       inject_match;
   logic [3:0] inject_pass_count;
+  logic       done_held;
+  logic       skipped_held;
+  logic       armed_now;
+  logic [3:0] pass_count_now;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_held <= 1'b0;
+      skipped_held <= 1'b0;
+    end else begin
+      done_held <= inj_done && !write_inject;
+      skipped_held <= inj_skipped && !write_inject_where;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -281,7 +300,7 @@ module regs
       inject_flip_first <= acc_wdata[24];
       inject_flip_second <= acc_wdata[25];
       inject_armed <= acc_wdata[31];
-    end else if (inj_done) begin
+    end else if (done_held) begin
       inject_armed <= 1'b0;
     end
   end
@@ -295,13 +314,17 @@ module regs
       inject_address <= acc_wdata[9:0];
       inject_match <= acc_wdata[12];
       inject_pass_count <= acc_wdata[19:16];
-    end else if (inj_skipped && inject_pass_count != '0) begin
-      inject_pass_count <= inject_pass_count - 4'd1;
+    end else begin
+      inject_pass_count <= pass_count_now;
     end
   end
 
-  assign inj_armed = inject_armed && inject_pass_count == '0;
-  assign inj_counting = inject_armed && inject_pass_count != '0;
+  assign armed_now = inject_armed && !done_held;
+  assign pass_count_now = (skipped_held && inject_pass_count != '0) ? inject_pass_count - 4'd1
+                                                                    : inject_pass_count;
+
+  assign inj_armed = armed_now && pass_count_now == '0;
+  assign inj_counting = armed_now && pass_count_now != '0;
   assign inj_mem = inject_memory;
   assign inj_addr = inject_address;
   assign inj_addr_en = inject_match;
@@ -362,12 +385,12 @@ module regs
         acc_rdata[21:16] = inject_second_bit;
         acc_rdata[24] = inject_flip_first;
         acc_rdata[25] = inject_flip_second;
-        acc_rdata[31] = inject_armed;
+        acc_rdata[31] = armed_now;
       end
       REG_INJECT_WHERE: begin
         acc_rdata[9:0] = inject_address;
         acc_rdata[12] = inject_match;
-        acc_rdata[19:16] = inject_pass_count;
+        acc_rdata[19:16] = pass_count_now;
       end
       default: acc_rdata = '0;
     endcase

@@ -134,14 +134,17 @@ module tracker_assign #(
   // Cluster table word in bank 8
   logic [21:0] table_word;
   logic [14:0] holder_cost;
+  logic        decide_winner;
 
   assign table_word = grid_rdata[533:512];
   assign holder = table_word[20:15];
   assign holder_cost = table_word[14:0];
+  assign decide_winner = (^table_word) || (proposer_cost < holder_cost)
+                         || ((proposer_cost == holder_cost) && (proposer < holder));
 
+  // Held flag of the proposed cluster, looked up as the proposal starts
   logic proposer_held;
-
-  assign proposer_held = held[proposer_cluster];
+  logic table_parity;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -149,6 +152,8 @@ module tracker_assign #(
       proposer <= 6'd0;
       proposer_cost <= 15'd0;
       proposer_cluster <= 7'd0;
+      proposer_held <= 1'b0;
+      table_parity <= 1'b0;
       winner <= 1'b0;
       table_ok <= 1'b0;
     end else begin
@@ -158,6 +163,8 @@ module tracker_assign #(
             proposer <= start_track;
             proposer_cost <= start_cost;
             proposer_cluster <= start_cluster;
+            proposer_held <= held[start_cluster] && !gate_start;
+            table_parity <= ^{start_track, start_cost};
             propose_state <= PROPOSE_CHECK;
           end
         end
@@ -169,8 +176,7 @@ module tracker_assign #(
         end
         PROPOSE_DECIDE: begin
           table_ok <= !(^table_word);
-          winner <= (^table_word) || (proposer_cost < holder_cost)
-                    || ((proposer_cost == holder_cost) && (proposer < holder));
+          winner <= decide_winner;
           propose_state <= PROPOSE_WRITE;
         end
         default: begin
@@ -196,6 +202,7 @@ module tracker_assign #(
   logic         reject_late;
   logic         displace_late;
   logic         take_pending;
+  logic [63:0]  pending_first_hot;
   logic [5:0]   pending_first;
 
   assign accept_now = (propose_state == PROPOSE_CHECK) && !proposer_held;
@@ -207,11 +214,9 @@ module tracker_assign #(
     if (!rst_n) begin
       held <= '0;
       match <= '0;
-      pending <= '0;
     end else if (gate_start) begin
       held <= '0;
       match <= '0;
-      pending <= '0;
     end else begin
       if (accept_now) begin
         held[proposer_cluster] <= 1'b1;
@@ -222,14 +227,66 @@ module tracker_assign #(
       end
       if (displace_late) begin
         match[holder_kept] <= 1'b0;
-        pending[holder_kept] <= 1'b1;
       end
-      if (reject_late) begin
-        pending[proposer] <= 1'b1;
+    end
+  end
+
+  // Pending tracks. The lowest one is found from the next value and kept in
+  // flip-flops, so the rescan starts without a search over all 64 bits.
+  logic [63:0] pending_next;
+  logic [7:0]  group_any;
+  logic [7:0]  group_first;
+  logic [63:0] first_hot_next;
+  logic [5:0]  first_next;
+
+  always_comb begin
+    for (int t = 0; t < 64; t++) begin
+      pending_next[t] = pending[t];
+      if ((displace_late && (holder_kept == 6'(t))) || (reject_late && (proposer == 6'(t)))) begin
+        pending_next[t] = 1'b1;
       end
-      if (take_pending) begin
-        pending[pending_first] <= 1'b0;
+      if (gate_start || (take_pending && pending_first_hot[t])) begin
+        pending_next[t] = 1'b0;
       end
+    end
+  end
+
+  // lowest set bit, eight groups of eight
+  always_comb begin
+    logic seen;
+
+    for (int g = 0; g < 8; g++) begin
+      group_any[g] = pending_next[8 * g +: 8] != 8'd0;
+    end
+
+    seen = 1'b0;
+    for (int g = 0; g < 8; g++) begin
+      group_first[g] = group_any[g] && !seen;
+      seen = seen || group_any[g];
+    end
+
+    first_next = 6'd0;
+    for (int g = 0; g < 8; g++) begin
+      seen = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        first_hot_next[8 * g + i] = group_first[g] && pending_next[8 * g + i] && !seen;
+        seen = seen || pending_next[8 * g + i];
+        if (first_hot_next[8 * g + i]) begin
+          first_next = 6'(8 * g + i);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= '0;
+      pending_first_hot <= '0;
+      pending_first <= 6'd0;
+    end else begin
+      pending <= pending_next;
+      pending_first_hot <= first_hot_next;
+      pending_first <= first_next;
     end
   end
 
@@ -278,16 +335,15 @@ module tracker_assign #(
   logic [6:0]  pending_target;
 
   always_comb begin
-    pending_first = 6'd0;
-    for (int t = 63; t >= 0; t--) begin
-      if (pending[t]) begin
-        pending_first = 6'(t);
+    pending_target = 7'd0;
+    for (int t = 0; t < 64; t++) begin
+      if (pending_first_hot[t]) begin
+        pending_target = pending_target | target[t];
       end
     end
   end
 
-  assign pending_target = target[pending_first];
-  assign take_pending = active && (scan_state == SCAN_IDLE) && !proposals_busy && (pending != 64'd0);
+  assign take_pending = active && (scan_state == SCAN_IDLE) && !proposals_busy && (pending_first_hot != 64'd0);
   assign scan_reads = 4'((cluster_count + 8'd7) >> 3) - 4'd1;
   assign threshold_bank = threshold_cluster[4:2] + scan_track[2:0];
 
@@ -375,36 +431,82 @@ module tracker_assign #(
   assign scan_issue = scan_state == SCAN_READ;
   assign scan_bank = {scan_index[1:0], 1'b0} + scan_track[2:0];
 
+  // The grid port is driven from flip-flops because the banks sit at the far
+  // end of a long route. Each request is formed in the cycle before its state.
+  logic       threshold_next;
+  logic [2:0] threshold_bank_next;
+  logic [7:0] threshold_addr_next;
+  logic       scan_issue_next;
+  logic [3:0] scan_index_next;
+  logic [2:0] scan_bank_next;
+  logic       check_next;
+  logic       write_next;
+  logic [8:0] grid_ce_next;
+  logic [8:0] grid_we_next;
+  logic [7:0] bank_addr_next;
+  logic [7:0] table_addr_next;
+  logic [7:0] bank_addr;
+  logic [7:0] table_addr;
+
+  assign threshold_next = (scan_state == SCAN_IDLE) && take_pending;
+  assign threshold_bank_next = pending_target[4:2] + pending_first[2:0];
+  assign threshold_addr_next = {pending_first, pending_target[6:5]};
+  assign scan_issue_next = (scan_state == SCAN_THRESHOLD) || (scan_issue && (scan_index != scan_reads));
+  assign scan_index_next = scan_issue ? scan_index + 4'd1 : scan_index;
+  assign scan_bank_next = {scan_index_next[1:0], 1'b0} + scan_track[2:0];
+  assign check_next = (propose_state == PROPOSE_IDLE) && start;
+  assign write_next = (propose_state == PROPOSE_DECIDE) && decide_winner;
+  assign bank_addr_next = threshold_next ? threshold_addr_next : {scan_track, scan_index_next[3:2]};
+  assign table_addr_next = check_next ? {1'b0, start_cluster} : {1'b0, proposer_cluster};
+
+  // bank enables
   always_comb begin
-    grid_ce = '0;
-    grid_we = '0;
-    grid_addr = '0;
-    table_wdata = {42'd0, ^{proposer, proposer_cost}, proposer, proposer_cost};
-
-    // Cost banks with constant slices. Variable part-selects of the address
-    // bus were read wrongly in the netlist that Yosys made.
+    grid_ce_next = '0;
+    grid_we_next = '0;
     for (int b = 0; b < 8; b++) begin
-      if ((scan_state == SCAN_THRESHOLD) && (32'(threshold_bank) == b)) begin
-        grid_ce[b] = 1'b1;
-        grid_addr[8 * b +: 8] = {scan_track, threshold_cluster[6:5]};
+      if (threshold_next && (32'(threshold_bank_next) == b)) begin
+        grid_ce_next[b] = 1'b1;
       end
-      if (scan_issue && ((32'(scan_bank) == b) || (32'(3'(scan_bank + 3'd1)) == b))) begin
-        grid_ce[b] = 1'b1;
-        grid_addr[8 * b +: 8] = {scan_track, scan_index[3:2]};
+      if (scan_issue_next && ((32'(scan_bank_next) == b) || (32'(3'(scan_bank_next + 3'd1)) == b))) begin
+        grid_ce_next[b] = 1'b1;
       end
     end
 
-    if (propose_state == PROPOSE_CHECK) begin
-      grid_ce[8] = 1'b1;
-      grid_we[8] = !proposer_held;
-      grid_addr[71:64] = {1'b0, proposer_cluster};
+    if (check_next) begin
+      grid_ce_next[8] = 1'b1;
+      grid_we_next[8] = !(held[start_cluster] && !gate_start);
     end
-    if (accept_late) begin
-      grid_ce[8] = 1'b1;
-      grid_we[8] = 1'b1;
-      grid_addr[71:64] = {1'b0, proposer_cluster};
+    if (write_next) begin
+      grid_ce_next[8] = 1'b1;
+      grid_we_next[8] = 1'b1;
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_ce <= '0;
+      grid_we <= '0;
+    end else begin
+      grid_ce <= grid_ce_next;
+      grid_we <= grid_we_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_addr <= bank_addr_next;
+    table_addr <= table_addr_next;
+  end
+
+  // Cost banks with constant slices. Variable part-selects of the address
+  // bus were read wrongly in the netlist that Yosys made.
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      grid_addr[8 * b +: 8] = grid_ce[b] ? bank_addr : 8'd0;
+    end
+    grid_addr[71:64] = grid_ce[8] ? table_addr : 8'd0;
+  end
+
+  assign table_wdata = {42'd0, table_parity, proposer, proposer_cost};
 
   // Scan data, registered, then filter and minimum
   logic [2:0]   arrive_bank [2];

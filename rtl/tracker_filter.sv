@@ -105,10 +105,8 @@ module tracker_filter (
     end
   endfunction
 
-  function automatic logic [11:0] s12_field(input logic signed [21:0] value);
-    logic [20:0] magnitude;
+  function automatic logic [11:0] s12_field(input logic sign, input logic [20:0] magnitude);
     logic [3:0] exponent;
-    magnitude = value[21] ? 21'(-value) : value[20:0];
     exponent = 4'd0;
     for (int b = 7; b <= 20; b++) begin
       if (magnitude[b]) begin
@@ -116,9 +114,9 @@ module tracker_filter (
       end
     end
     if (exponent == 4'd0) begin
-      s12_field = {value[21], 4'd0, magnitude[6:0]};
+      s12_field = {sign, 4'd0, magnitude[6:0]};
     end else begin
-      s12_field = {value[21], exponent, 7'(magnitude >> (exponent - 4'd1))};
+      s12_field = {sign, exponent, 7'(magnitude >> (exponent - 4'd1))};
     end
   endfunction
 
@@ -157,6 +155,8 @@ module tracker_filter (
   logic [5:0]  front_track;
   logic [5:0]  back_track;
   logic [5:0]  write_track;
+  logic        phase_first;
+  logic        phase_last;
   logic        obj_valid;
   logic        pack_object;
 
@@ -166,10 +166,33 @@ module tracker_filter (
   assign write_on = slot >= 7'd2;
   assign front_track = slot[5:0];
   assign back_track = 6'(slot - 7'd1);
-  assign write_track = 6'(slot - 7'd2);
 
   // The engine stops only while an object is due and the last one is still waiting.
-  assign freeze = busy && update_mode && (phase == 3'd6) && write_on && pack_object && obj_valid && !obj_wr_ready;
+  assign freeze = busy && update_mode && phase_last && write_on && pack_object && obj_valid && !obj_wr_ready;
+
+  // Copies of the first and last phase and of the write track for the memory
+  // port. The phase register fans out across the engine and is too slow there.
+  logic slot_start;
+
+  assign slot_start = predict_start || update_start;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_first <= 1'b1;
+      phase_last <= 1'b0;
+      write_track <= 6'd62;
+    end else if (slot_start) begin
+      phase_first <= 1'b1;
+      phase_last <= 1'b0;
+      write_track <= 6'd62;
+    end else if (advance) begin
+      phase_first <= phase_last;
+      phase_last <= phase == 3'd5;
+      if (phase_last) begin
+        write_track <= write_track + 6'd1;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -279,13 +302,32 @@ module tracker_filter (
   // Memory and cluster requests
   logic match_now;
 
-  assign target_track = front_track;
-  assign match_now = match[front_track];
-  assign mem_read = busy && (phase == 3'd0) && front_on;
-  assign mem_write = busy && (phase == 3'd6) && write_on && !freeze;
-  assign mem_addr = (phase == 3'd6) ? write_track : front_track;
-  assign cl_rd_en = busy && update_mode && (phase == 3'd0) && front_on;
-  assign cl_rd_addr = match_now ? target_cluster : candidate;
+  // Match and target of the next track, looked up as the slot ends
+  logic [5:0] lookup_track;
+  logic       lookup_load;
+  logic       match_kept;
+  logic [6:0] target_kept;
+
+  assign lookup_load = slot_start || (advance && phase_last);
+  assign lookup_track = slot_start ? 6'd0 : 6'(slot + 7'd1);
+  assign target_track = lookup_track;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      match_kept <= 1'b0;
+      target_kept <= 7'd0;
+    end else if (lookup_load) begin
+      match_kept <= match[lookup_track];
+      target_kept <= target_cluster;
+    end
+  end
+
+  assign match_now = match_kept;
+  assign mem_read = busy && phase_first && front_on;
+  assign mem_write = busy && phase_last && write_on && !freeze;
+  assign mem_addr = phase_last ? write_track : front_track;
+  assign cl_rd_en = busy && update_mode && phase_first && front_on;
+  assign cl_rd_addr = match_now ? target_kept : candidate;
 
   // Front, phase 1
   logic       front_match;
@@ -478,7 +520,6 @@ module tracker_filter (
 
   // Front, phase 5: normalised gain operands and clamped prediction
   logic [9:0]  front_divisor [2];
-  logic [9:0]  front_gain_position [2];
   logic [10:0] front_gain_rate [2];
   logic        front_negative [2];
   logic [20:0] front_p11_predicted [2];
@@ -513,7 +554,6 @@ module tracker_filter (
   always_ff @(posedge clk_phase[5]) begin
     for (int a = 0; a < 2; a++) begin
       front_divisor[a] <= 10'(front_denominator[a] >> normal_shift[a]);
-      front_gain_position[a] <= 10'(front_p11[a] >> normal_shift[a]);
       front_gain_rate[a] <= (cross_shifted[a] > 22'd1024) ? 11'd1024 : cross_shifted[a][10:0];
       front_negative[a] <= front_p12[a][21];
       front_p11_predicted[a] <= p11_clamped[a];
@@ -559,15 +599,30 @@ module tracker_filter (
     end
   end
 
-  // Gain divider, one per axis
+  // Gain divider, one per axis. The numerator is registered beside the front
+  // operands, the position gain for the last phase and the rate gain otherwise.
   logic signed [11:0] quotient [2];
+  logic [10:0]        divide_numerator [2];
+  logic               divide_negative [2];
+
+  always_ff @(posedge clk_run) begin
+    for (int a = 0; a < 2; a++) begin
+      if (phase == 3'd5) begin
+        divide_numerator[a] <= {1'b0, 10'(front_p11[a] >> normal_shift[a])};
+        divide_negative[a] <= 1'b0;
+      end else begin
+        divide_numerator[a] <= front_gain_rate[a];
+        divide_negative[a] <= front_negative[a];
+      end
+    end
+  end
 
   for (genvar a = 0; a < 2; a++) begin : g_divider
     tracker_divider u_divider (
       .clk(clk_run),
-      .numerator((phase == 3'd6) ? {1'b0, front_gain_position[a]} : front_gain_rate[a]),
+      .numerator(divide_numerator[a]),
       .denominator(front_divisor[a]),
-      .negative((phase == 3'd6) ? 1'b0 : front_negative[a]),
+      .negative(divide_negative[a]),
       .quotient(quotient[a])
     );
   end
@@ -747,8 +802,11 @@ module tracker_filter (
           factor_a[a] = $signed({1'b0, write_noise[a]});
           factor_b[a] = write_gain_rate[a];
         end
+        // The P22 correction shift is split. Its low three bits shift the
+        // mantissa here and bit 3 shifts the product, which leaves one mux level
+        // after the multiplier. The product is never negative.
         default: begin
-          factor_a[a] = 18'(write_mantissa[a]);
+          factor_a[a] = 18'(write_mantissa[a]) <<< write_mantissa_shift[a][2:0];
           factor_b[a] = write_gain_rate[a];
         end
       endcase
@@ -786,12 +844,19 @@ module tracker_filter (
   logic [31:0]        correction [2];
   logic [21:0]        p22_correction [2];
 
+  // Rounded products are registered, so the position and rate corrections
+  // land one phase after their products.
+  always_ff @(posedge clk_run) begin
+    for (int a = 0; a < 2; a++) begin
+      rounded[a] <= 20'((product[a] + 30'sd512) >>> 10);
+    end
+  end
+
   always_comb begin
     for (int a = 0; a < 2; a++) begin
-      rounded[a] = 20'((product[a] + 30'sd512) >>> 10);
       position_new[a] = $signed({5'd0, final_position[a]}) + 21'(rounded[a]);
       rate_new[a] = 21'(final_rate[a]) + 21'(rounded[a]);
-      correction[a] = 32'({2'b00, product[a]} << write_mantissa_shift[a]);
+      correction[a] = write_mantissa_shift[a][3] ? {2'b00, product[a]} << 8 : {2'b00, product[a]};
       p22_correction[a] = 22'(correction[a] >> 10);
     end
   end
@@ -817,7 +882,7 @@ module tracker_filter (
           final_gate_scale[a] <= (back_outcome == OUT_PREDICT) ? back_table_scale[a] : back_gate_scale[a];
           final_gate_shift[a] <= (back_outcome == OUT_PREDICT) ? back_table_shift[a] : back_gate_shift[a];
         end
-        3'd0: begin
+        3'd1: begin
           if (write_outcome == OUT_UPDATE) begin
             if (position_new[a] < 0) begin
               final_position[a] <= 16'd0;
@@ -826,14 +891,10 @@ module tracker_filter (
             end else begin
               final_position[a] <= position_new[a][15:0];
             end
-          end
-        end
-        3'd1: begin
-          if (write_outcome == OUT_UPDATE) begin
             final_p11[a] <= 21'(product[a] >>> 10);
           end
         end
-        3'd2: begin
+        3'd3: begin
           if (write_outcome == OUT_UPDATE) begin
             if (rate_new[a] < -21'sd2048) begin
               final_rate[a] <= -12'sd2048;
@@ -842,10 +903,6 @@ module tracker_filter (
             end else begin
               final_rate[a] <= rate_new[a][11:0];
             end
-          end
-        end
-        3'd3: begin
-          if (write_outcome == OUT_UPDATE) begin
             final_p12[a] <= 22'(product[a] >>> 10);
           end
         end
@@ -860,6 +917,17 @@ module tracker_filter (
     end
   end
 
+  // Write stage, phase 4: cross covariance magnitudes, a phase before the pack
+  logic        p12_sign [2];
+  logic [20:0] p12_magnitude [2];
+
+  always_ff @(posedge clk_phase[4]) begin
+    for (int a = 0; a < 2; a++) begin
+      p12_sign[a] <= final_p12[a][21];
+      p12_magnitude[a] <= final_p12[a][21] ? 21'(-final_p12[a]) : final_p12[a][20:0];
+    end
+  end
+
   // Write stage, phase 5: pack
   logic [56:0] pack_state;
   logic [56:0] pack_covariance;
@@ -871,7 +939,8 @@ module tracker_filter (
     pack_state <= {final_live, final_position[0], final_position[1], final_rate[0], final_rate[1]};
     pack_covariance <= {1'b0, u14_field(final_p11[0]), u14_field(final_p22[0]),
                         u14_field(final_p11[1]), u14_field(final_p22[1])};
-    pack_gate <= {final_confirmed, final_hits, final_misses, s12_field(final_p12[0]), s12_field(final_p12[1]),
+    pack_gate <= {final_confirmed, final_hits, final_misses,
+                  s12_field(p12_sign[0], p12_magnitude[0]), s12_field(p12_sign[1], p12_magnitude[1]),
                   final_gate_scale[0], final_gate_shift[0], final_gate_scale[1], final_gate_shift[1]};
     pack_track <= final_track;
     pack_object <= final_object;

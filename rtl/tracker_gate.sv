@@ -294,21 +294,37 @@ module tracker_gate #(
     );
   end
 
-  // Cost words to the grid, one bank per lane, bank and address ready a stage early
+  // Cost words to the grid, one bank per lane. The write follows the word's
+  // last field by a cycle so that the port is driven from flip-flops.
   logic [2:0] lane_bank [LANES];
-  logic [7:0] lane_addr [LANES];
   logic       lane_write [LANES];
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < LANES; k++) begin
-      lane_bank[k] <= 3'(pipe_cluster[6][4:2] + 3'(32'(pipe_group[6]) * LANES + k));
-      lane_addr[k] <= {6'(32'(pipe_group[6]) * LANES + k), pipe_cluster[6][6:5]};
-    end
-  end
+  logic [7:0] lane_select [LANES];
+  logic [7:0] lane_addr [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
+      lane_bank[k] = 3'(pipe_cluster[7][4:2] + 3'(32'(pipe_group[7]) * LANES + k));
       lane_write[k] = pipe_valid[7] && pipe_active[7][k] && ((pipe_cluster[7][1:0] == 2'd3) || pipe_last[7]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < LANES; k++) begin
+        lane_select[k] <= 8'd0;
+      end
+    end else begin
+      for (int k = 0; k < LANES; k++) begin
+        for (int b = 0; b < 8; b++) begin
+          lane_select[k][b] <= lane_write[k] && (32'(lane_bank[k]) == b);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_addr[k] <= {6'(32'(pipe_group[7]) * LANES + k), pipe_cluster[7][6:5]};
     end
   end
 
@@ -320,10 +336,10 @@ module tracker_gate #(
       cost_addr[8 * b +: 8] = 8'd0;
       cost_wdata[64 * b +: 64] = 64'd0;
       for (int k = 0; k < LANES; k++) begin
-        if (lane_write[k] && (32'(lane_bank[k]) == b)) begin
+        if (lane_select[k][b]) begin
           cost_ce[b] = 1'b1;
-          cost_addr[8 * b +: 8] = lane_addr[k];
-          cost_wdata[64 * b +: 64] = lane_word[k];
+          cost_addr[8 * b +: 8] = cost_addr[8 * b +: 8] | lane_addr[k];
+          cost_wdata[64 * b +: 64] = cost_wdata[64 * b +: 64] | lane_word[k];
         end
       end
     end

@@ -34,6 +34,8 @@ module pianette_tb;
   localparam real REG_HALF_PERIOD = 10.0;
   localparam real REG_CLK_PHASE   = 3.3;
   localparam real RESET_LENGTH    = 100.0;
+  localparam real SHORT_RESET_START  = 4.0;
+  localparam real SHORT_RESET_LENGTH = 10.0;
   localparam real TIME_LIMIT      = 30.0e6;
   localparam int  WATCHDOG_CYCLES = 60000;
   localparam int  ACK_TIMEOUT     = 400;
@@ -141,6 +143,7 @@ module pianette_tb;
   int          ready_mode;
   int          ready_percent;
   int          ready_stall;
+  bit          ready_wait;
   int          case_ready_mode;
   bit          det_gaps;
   bit          play_abandon;
@@ -316,16 +319,24 @@ module pianette_tb;
   // Object ready
   // ------------------------------------------------------------------
 
-  // Random mode mixes short gaps with stalls long enough to fill the output buffers
+  // Random mode mixes short gaps with stalls long enough to fill the output buffers. Some
+  // stalls last until obj_valid has risen, as a sink that waits for valid would hold them.
   always @(posedge clk) begin
     #(DRIVE_DELAY);
     case (ready_mode)
       0: obj_ready = 1'b1;
       1: begin
-        if (ready_stall > 0) begin
+        if (ready_wait) begin
+          obj_ready = 1'b0;
+          if (obj_valid) begin
+            ready_wait = 1'b0;
+            ready_stall = random_below(4);
+          end
+        end else if (ready_stall > 0) begin
           ready_stall--;
           obj_ready = 1'b0;
         end else if (chance(4)) begin
+          ready_wait = chance(30);
           ready_stall = 5 + random_below(36);
           obj_ready = 1'b0;
         end else begin
@@ -1617,6 +1628,64 @@ module pianette_tb;
   int probe_kind;
   bit probe_read_status;
 
+  // A read of ID is acknowledged and held. rst_n then pulses inside one reg_clk period, over
+  // a falling edge so the monitor sees the reset. reg_ack must fall at once, stay low at the
+  // first two rising edges after the release, and rise again for the held request.
+  task automatic short_reset_under_ack();
+    int waited;
+    while (reg_lock) begin
+      wait (!reg_lock);
+    end
+    reg_lock = 1'b1;
+    reg_drive_point();
+    reg_we = 1'b0;
+    reg_addr = ADDR_ID;
+    reg_req = 1'b1;
+    -> request_raised;
+    waited = 0;
+    while (!reg_ack && waited <= ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack) begin
+      fail("no reg_ack for the read before the short rst_n");
+    end
+
+    @(posedge reg_clk);
+    #(SHORT_RESET_START);
+    expect_case = 1'b0;
+    rst_n = 1'b0;
+    #(DRIVE_DELAY);
+    if (reg_ack) begin
+      fail("reg_ack still high after rst_n was asserted");
+    end
+    #(SHORT_RESET_LENGTH - DRIVE_DELAY);
+    rst_n = 1'b1;
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      @(negedge reg_clk);
+      if (reg_ack) begin
+        fail($sformatf("reg_ack high at reg_clk edge %0d after a short rst_n", edge_number));
+      end
+    end
+
+    waited = 0;
+    while (!reg_ack && waited <= ACK_TIMEOUT) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    if (!reg_ack) begin
+      fail("read held over a short rst_n is not served again");
+    end else if (reg_rdata != ID_VALUE) begin
+      fail($sformatf("read held over a short rst_n returns %h", reg_rdata));
+    end
+    reg_drive_point();
+    reg_req = 1'b0;
+    while (reg_ack) begin
+      @(negedge reg_clk);
+    end
+    reg_lock = 1'b0;
+  endtask
+
   initial begin
     @(posedge clk);
     forever begin
@@ -1864,6 +1933,9 @@ module pianette_tb;
 
     // rst_n over every cycle of a register transfer
     sweep_resets(1);
+
+    // a short rst_n under a held acknowledge, released by the reg_clk copy two edges later
+    short_reset_under_ack();
 
     // the whole case after a last rst_n
     clk_reset_with_probe(1, 1'b0);
@@ -2124,6 +2196,7 @@ module pianette_tb;
     ready_mode = 0;
     ready_percent = 100;
     ready_stall = 0;
+    ready_wait = 1'b0;
     case_ready_mode = 0;
     det_gaps = 1'b0;
     play_abandon = 1'b0;
