@@ -29,7 +29,7 @@ budget:
 
 # function checks on the sources
 ci-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # TopMetal2 spacing check seen to fail on a bad input
 check-tm2-fault:

@@ -23,7 +23,7 @@ where it stands.
 |---|---|---|---|
 | Base clock, setup at slow corner | 8.68 ns, placed WNS within 5% of the period (-0.43 ns) | WNS -3.453 ns, TNS -918 ns | run 003 |
 | 120 MHz revision by ECO | 8.333 ns within 5% of instances | not started | |
-| Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 11,931 cycles (worst workload frame) | bench `workload` |
+| Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame) | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | first synthesis |
 | Cells | about 33,000 (locked ceiling 66,000 x 1.5 logic cells) | 69,951 logic cells at one lane | first synthesis |
 | Utilization | 56% at 1.6:1 | 0.560, core 2685.12 x 1678.32 um | run 003 |
@@ -31,7 +31,7 @@ where it stands.
 | Scan | six chains within 5% | 6 x 1,910 flip-flops | run 003 |
 | Bench | every run passes | 12 of 12 pass | `signoff --only design,bench` |
 | Coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 73% of 30 | `signoff --only mutants` |
+| Mutants | 85% of 30, 70% of 20 in control | passes (survivors listed in the verification notes) | `signoff --only mutants` |
 | DRC, LVS, routing, hold, power | clean, met | not run | |
 
 ## Documents
