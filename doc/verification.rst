@@ -238,6 +238,40 @@ What is not checked
 * The processing budget. The workload run prints the worst frame, and the
   sign-off goal judges it.
 
+Mutants
+-------
+
+The sign-off tool draws 30 mutants over all modules and 20 more in control
+logic. On the current RTL the runs catch 28 of 30 and 16 of 20. The
+survivors of that draw, and what was found for each, are below. Each was
+tried by hand in a copy of the RTL as well, against the same runs.
+
+=====================================================  ================================================
+Survivor                                               Finding
+=====================================================  ================================================
+``u_neighbor`` compare clock-gate enable stuck at 1    The compare result registers are read only in the
+                                                       cycle after a load, so loading them while idle
+                                                       costs power and changes no output.
+``u_accum.multiply_count`` load condition inverted     It feeds only the count field of the cluster-list
+                                                       word, which the tracker never decodes, and the
+                                                       two load points hold the same count at one cluster
+                                                       every three cycles. Not seen at the pins.
+``u_label.u_union.final_root_query_only`` condition    It sets only the query-only bit of a parent entry,
+                                                       which is copied but never decides anything.
+``u_tracker.u_filter`` clamp compare ``< 0`` as ``< 1``  A sum of exactly 0 gives 0 either way. The clamp
+                                                       branch itself is covered by an ecc frame.
+``u_accum.sums_inject`` with ``update_write`` at 0     Not yet examined: a new draw after the timing
+                                                       changes. Listed as a weakness.
+``u_label.u_union.lane_error`` known-root compare      Not yet examined: a new draw after the timing
+                                                       changes. Listed as a weakness.
+=====================================================  ================================================
+
+An earlier draw left ``u_label.u_union.push_valid`` alive. Its mutant queues a
+root item that links the same trees, so clusters and objects are unchanged
+and only the label phase grows (the workload's worst frame from 12,187 to
+12,886 cycles). The bench does not compare frame cycles with the model, so it
+misses this kind of change. That is a known weakness of the bench.
+
 Running
 -------
 
