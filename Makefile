@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
 ECO_CONFIG := signoff/pianette_eco.toml
 
-.PHONY: test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
+.PHONY: views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
 
 .DEFAULT_GOAL := help
 include flow/flow.mk
@@ -74,3 +74,27 @@ check-xcheck-fault:
 	iverilog -o build/tests/xcheck_bad tests/xcheck/xcheck_tb.v tests/cases/xcheck_bad/pianette.v
 	vvp -n build/tests/xcheck_bad | tee build/tests/xcheck_bad.log
 	grep -q "XCHECK FAIL" build/tests/xcheck_bad.log
+
+# hand-off views of the base revision: GDS, LEF, Liberty per corner, netlist,
+# SPEF and SDC, in build/views. Each Liberty view is written in a session of
+# its own corner, because with several corners loaded the fast view takes the
+# slow clock-to-output.
+VIEWS := build/views
+views:
+	$(ORFS) finish
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+		$(ORFS) do-generate_abstract CORNERS=$$corner && \
+		cp $(FLOW_RESULTS)/pianette_$$corner.lib $(VIEWS)/ 2>/dev/null || \
+		cp $(FLOW_RESULTS)/pianette_typ.lib $(VIEWS)/pianette_$$corner.lib; \
+	done
+	cp $(FLOW_RESULTS)/pianette.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
+		$(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
+
+# whole rebuild to GDS, then the sign-off and the project's own checks
+signoff: views
+	signoff run $(CONFIG)
+	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FLOW_RESULTS)/6_final.gds
+	openroad -python -no_init -exit scripts/check_floorplan.py --results $(FLOW_RESULTS) \
+		--odb $(FLOW_RESULTS)/6_final.odb --config $(FLOW_CONFIG)

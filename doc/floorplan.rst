@@ -96,21 +96,24 @@ end at tie cells next to their pins and do not cross the channel.
 Item                                   Value
 =====================================  =============================
 functional nets, 256x64 pair           2 x 140
-edge pins in front of a channel        17
+edge pins, detection list channel      68
+edge pins, each track memory channel   35
 horizontal tracks, Metal3 and Metal5   2.38 per um each (0.42 um pitch)
 usable after route adjustments         0.50 (Metal3), 0.85 (Metal5)
-routing height                         297 / 3.21 = 93 um
+routing height, west                   348 / 3.21 = 108 um
+routing height, east                   315 / 3.21 = 98 um
 cell rows at each pin edge             3 rows and a 2 um halo, 13.3 um
-smallest channel                       93 + 2 x 13.3 = 120 um
+smallest channel, west                 108 + 2 x 13.3 = 135 um
+smallest channel, east                 98 + 2 x 13.3 = 125 um
 =====================================  =============================
 
 The cell rows hold the tie cells (206 of 1.9 um) and the 64 capture registers
 (16.8 um each as scan flip-flops) of each macro, which must sit next to the
-pins. With 120 um channels the columns need 1,389.4 um (west) and 1,272.4 um
-(east) of core height. The floorplan script checks both against the outline,
-and the macro script spreads the rest of the height evenly over each column's
-four channels: 192.23 um in the west and 221.49 um in the east (run 003). For
-the planned 33,000 cells the same derivation gives about 134 um and 163 um.
+pins. Every channel of a column is held to the column's smallest channel, so
+the columns need 1,449.4 um (west) and 1,292.4 um (east) of core height. The
+floorplan script checks both against the outline, and the macro script
+spreads the rest of the height evenly over each column's four channels:
+192.23 um in the west and 221.49 um in the east (run 003).
 
 Pins
 ----
@@ -118,39 +121,67 @@ Pins
 =======================================  =====  =========================================
 Ports                                    Edge   Place
 =======================================  =====  =========================================
-det_*                                    west   spread over the four west channels
-obj_*, safety_error, safety_corrected    east   spread over the four east channels
+det_*                                    west   channel of the detection list
+obj_*, safety_error, safety_corrected    east   the two channels of the track memories
 clk                                      north  middle of the edge, at the clock root
 rst_n, reg_clk, reg_rst_n, reg_*         north  over the corridor
 scan_en, test_mode, scan_in, scan_out    south  over the corridor
 =======================================  =====  =========================================
 
 West and east pins sit in front of channels, because the macros block Metal1
-to Metal4 and leave only Metal5 over them. Pins use Metal3 on the west and
-east edges and Metal2 on the north and south edges.
+to Metal4 and leave only Metal5 over them. A stream's pins go to the channels
+where its logic sits: the detection input is written to the detection list,
+and the object words and safety flags come from the tracker. A port in front
+of any other channel has its net cross the column to reach that logic, and
+over a macro pair no vertical layer is free. In run 003 the detection pins
+were spread over all four west channels, and such nets made up most of the
+global-route overflow over the west column (run 006). Pins use Metal3 on the
+west and east edges and Metal2 on the north and south edges.
 
 Power grid
 ----------
 
 The grid has Metal1 followpins under the rows and TopMetal1 straps running
 north-south, 4 um wide, VDD and VSS 4 um apart at a 60 um pitch, which are the
-block's supply pins. Stacked vias join the followpins to the straps. Over each
-SRAM, Metal5 straps 2 um wide run east-west at a 12 um pitch, cross the
-macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1 straps.
-The 12 um pitch is below the shortest supply pin span, 19 um of VDDARRAY! on
-the 64x64 macro, so every pin is crossed in either orientation. Metal5 has no
-straps outside the SRAMs, since it is the only horizontal signal layer above
-Metal3. TopMetal2 is not used.
+block's supply pins. Stacked vias join the followpins to the straps. Metal5
+straps 2 um wide run east-west over the whole core, VDD and VSS one row
+(3.78 um) apart at a pitch of 16 rows (60.48 um), and meet the TopMetal1
+straps. TopMetal2 is not used.
+
+Metal5 runs parallel to the followpins, so the via stacks from a followpin to
+TopMetal1 have to pass beside the Metal5 straps. Each strap is centred half a
+row off the followpins, which leaves about 0.6 um between a strap and the Metal5
+landing of the nearest stack. A strap laid over or next to a followpin blocks
+every stack along that row, and pdngen then stops with "Unable to repair all
+channels" (run 001). For the same reason the SRAM grid's halo is 1 um, half
+the 2 um by which rows are cut back from the macros. At 2 um the followpin of
+the first row beside a macro lost all its stacks over the column and fed its
+cells along Metal1 from the corridor.
+
+Over each SRAM, Metal5 straps 2 um wide run east-west at a 12 um pitch, cross
+the macro's VDD!, VDDARRAY! and VSS! pins on Metal4 and meet the TopMetal1
+straps. The 12 um pitch is below the shortest supply pin span, 19 um of
+VDDARRAY! on the 64x64 macro, so every pin is crossed in either orientation.
+
+Cells added after the floorplan (lockup latches and their ties, port buffers,
+repair and hold buffers, antenna diodes) come without supply connections. The
+flow runs global_connect after scan stitching, after global placement and
+resizing, after the clock tree's timing repair and after both routing steps.
 
 The limit is a static drop of 3% on each rail at 120 MHz, so the grid is held
 to 2.8% at 115.2 MHz. The drop is computed with the top layer as the source
-and a fifth of the inputs toggling each cycle.
+and a fifth of the inputs toggling each cycle. Run 003 left about 15,000
+buffers off the supply nets, so its figure counted neither their current nor
+the unconnected rows beside the macros. The figures of run 006 are taken on
+the placement of run 003 with every cell connected and the grid rebuilt.
 
 ==============================  ==============  =====
 Figure                          Value           Run
 ==============================  ==============  =====
 power, slow corner              249 mW          003
 static drop VDD / VSS           1.01% / 0.83%   003
+same, every cell connected      4.31% / 0.94%   006
+new grid, every cell connected  0.99% / 0.94%   006
 ==============================  ==============  =====
 
 Clock plan

@@ -62,7 +62,9 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
-export PLACE_DENSITY = 0.62
+export PLACE_DENSITY = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
@@ -76,6 +78,8 @@ export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -27,3 +27,54 @@ sdc = ["flow/constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["flow/constraints/shift.sdc"]
+
+# Scan ports, south edge. The tester drives and strobes them at 40% of the
+# clk period of the mode, and the flow holds the chains to the same share of
+# the functional period.
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+modes = ["func", "shift"]
+input_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_pct = [0.0, 40.0]
+
+# Functional ports in shift keep their functional shares, taken of the shift
+# clock, since the register port runs on clk there.
+[[timing.port]]
+name = ["det_*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["obj_*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["safety_*"]
+modes = ["shift"]
+output_pct = [0.0, 55.0]
+
+[[timing.port]]
+name = ["reg_req", "reg_ack", "reg_we", "reg_addr*", "reg_wdata*", "reg_rdata*"]
+modes = ["shift"]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 45.0]
+
+# Lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (sg13g2_dllrq_1) on both sides of the register-port flip-flops, which shift on clk through the test clock mux and so are skewed against the rest of the chain"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after the first global placement, so the synthesized netlist has neither"

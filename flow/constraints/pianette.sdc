@@ -45,11 +45,17 @@ if {$mode eq "func"} {
 }
 
 # The timer does not sensitize the test clock mux by case analysis, so the
-# input that test_mode deselects is cut by hand.
+# input that test_mode deselects is cut by hand. The other mode's cut is
+# lifted first, because a session that reads func and then shift keeps both
+# and would leave the register-port front end with no clock.
 set clock_mux [get_cells *clock_mux.u_cell]
 if {$shift} {
+  unset_disable_timing -from A1 -to X $clock_mux
+  # reg_clk input of the test clock mux, deselected in shift
   set_disable_timing -from A0 -to X $clock_mux
 } else {
+  unset_disable_timing -from A0 -to X $clock_mux
+  # clk input of the test clock mux, deselected in func and the flow
   set_disable_timing -from A1 -to X $clock_mux
 }
 

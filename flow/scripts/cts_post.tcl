@@ -148,5 +148,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 source $::env(PIANETTE_SDC)
 estimate_parasitics -placement
 repair_timing_helper
+global_connect
 detailed_placement
 check_placement -verbose

@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set llx [expr {[$box xMin] / double($dbu)}]
   set urx [expr {[$box xMax] / double($dbu)}]
-  set span [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  set span [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] [$inst getName]]
   if {$llx - $core_llx < 1.0} {
     lappend west_spans $span
     set west_edge [expr {max($west_edge, $urx)}]
@@ -40,6 +40,26 @@ proc channels {spans bottom top} {
   }
   if {$top - $y > 20.0} {
     lappend found [list [expr {$y + 5.0}] [expr {$top - 5.0}]]
+  }
+  return $found
+}
+
+# Channels that the macros of one unit face
+proc facing {ranges spans pattern} {
+  set found {}
+  foreach range $ranges {
+    lassign $range low high
+    foreach span $spans {
+      lassign $span bottom top name
+      if {![string match $pattern $name]} continue
+      if {abs($top - ($low - 5.0)) < 1.0 || abs($bottom - ($high + 5.0)) < 1.0} {
+        lappend found $range
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "pins: no channel faces $pattern"
   }
   return $found
 }
@@ -67,12 +87,18 @@ proc port_names {patterns} {
 }
 
 # West and east pins sit in front of the channels, since the macros leave only
-# Metal5 free over them.
+# Metal5 free over them. Each stream goes to the channels where its logic
+# sits: the detection input to the channel of the detection list, the object
+# output and the safety flags to those of the track memories. A port in any
+# other channel has its net cross the column over the macros, where no
+# vertical layer is free.
 set west_channels [channels $west_spans $core_lly $core_ury]
 set east_channels [channels $east_spans $core_lly $core_ury]
+set input_channels [facing $west_channels $west_spans u_ingest.*]
+set output_channels [facing $east_channels $east_spans u_tracker.*]
 
-pins_to_channels left [port_names {det_*}] $west_channels
-pins_to_channels right [port_names {obj_* safety_*}] $east_channels
+pins_to_channels left [port_names {det_*}] $input_channels
+pins_to_channels right [port_names {obj_* safety_*}] $output_channels
 
 set corridor_low [expr {$west_edge + 20.0}]
 set corridor_high [expr {$east_edge - 20.0}]
@@ -85,4 +111,5 @@ set_io_pin_constraint -pin_names [port_names {scan_en test_mode scan_in* scan_ou
 
 puts "Pins: west channels $west_channels"
 puts "Pins: east channels $east_channels"
+puts "Pins: detection input in $input_channels, object output in $output_channels"
 puts "Pins: corridor [format %.2f $corridor_low] to [format %.2f $corridor_high]"

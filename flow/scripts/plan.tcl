@@ -30,8 +30,8 @@ set ::plan_corridor {
 set ::back_to_back_um 1.8
 
 # Smallest pin channel of each column, from the nets each channel carries
-set ::channel_min_west_um 120.0
-set ::channel_min_east_um 120.0
+set ::channel_min_west_um 135.0
+set ::channel_min_east_um 125.0
 
 # Die margin around the core, on the site and track grid
 set ::die_margin_x 7.68

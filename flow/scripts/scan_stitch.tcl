@@ -195,4 +195,5 @@ for {set k 0} {$k < $chain_count} {incr k} {
   $bterm connect $net
   puts "Scan: chain $k, $length flip-flops"
 }
+global_connect
 puts "Scan: $total flip-flops in $chain_count chains, [llength $port_flops] behind the test clock mux, $latch_count lockup latches"
