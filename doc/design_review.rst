@@ -7,7 +7,7 @@ timing budgets across boundaries and corners, the clock and power plans, and
 the design's own hazards. A second set of cases came from a later reading of
 the plan. Each entry below is a failing case that held for the plan, its
 severity, what was changed, and the test or run that covers it. The last column
-says where the cover stands now.
+says where the cover stands on the current RTL.
 
 Plan review
 -----------
@@ -31,7 +31,7 @@ Plan review
        detections are flagged in the parent entry and use their own list both
        ways, others do not count them.
      - bench run ``grid`` (full bin with a query-only core detection)
-     - see README
+     - closed: the run passes
    * - 2
      - Back-to-back full frames missed the budget because the next frame's
        ingest opened at the end of resolve and then waited for the tracker.
@@ -39,7 +39,7 @@ Plan review
      - Ingest of the next frame opens once the previous trailer has been taken
        and the grid is clear. The interface states the minimum frame interval.
      - bench run ``workload`` (``FIGURE frame_cycles``)
-     - see README
+     - closed: worst frame 12,187 of 13,192 cycles
    * - 3
      - Two inserts into one grid word both saw it empty, and the second
        overwrote the first.
@@ -47,14 +47,14 @@ Plan review
      - In-flight inserts to the same word are merged, each bank has an insert
        queue, and ``det_ready`` falls only when a queue is full.
      - bench run ``grid`` (bursts into one bin and into one bank)
-     - see README
+     - closed: the run passes
    * - 4
      - The grid was cleared only after reset, so bins filled in one frame looked
        full in the next.
      - minor
      - The grid is cleared in every frame, beside the update phase.
      - bench run ``grid`` (same bins in consecutive frames)
-     - see README
+     - closed: the run passes
    * - 5
      - Resolve needed two parent-table accesses per detection with trees of
        depth three.
@@ -62,7 +62,7 @@ Plan review
      - A completed find writes the root back. Resolve cycles are taken from the
        model's worst depth.
      - model budget report, bench run ``workload``
-     - see README
+     - closed: resolve takes 1,032 cycles, worst depth 1
    * - 6
      - An empty frame could not be sent, and a 513th detection wrapped the
        index and overwrote detection 0.
@@ -70,14 +70,14 @@ Plan review
      - ``det_null`` marks a transfer without a detection, legal only with
        ``det_last``. Detections after the 512th are dropped and counted.
      - bench run ``grid`` (empty frame, more than 512 detections)
-     - see README
+     - closed: the run passes
    * - 7
      - An uncorrectable track error was written back with fresh check bits by
        the prediction and reached later valid frames.
      - serious
      - The track is deleted and its words are rewritten as a free track.
      - bench run ``ecc`` (double-bit injection, next frame valid without the track)
-     - see README
+     - closed: the run passes
    * - 8
      - Grid edges aliased: azimuth bin 47 + 1 addressed a bin on the far edge,
        and detections outside the window took slots.
@@ -85,14 +85,14 @@ Plan review
      - Candidate bins outside 0 to 47 are masked at the compare. A detection
        outside the window is query only and counted.
      - bench run ``grid`` (edge bins, detections outside the grid)
-     - see README
+     - closed: the run passes
    * - 9
      - The locked cell figure of 66,000 lets synthesis hold 99,000 cells.
      - minor
      - None. The locked figure is a ceiling against runaway synthesis. The
        planned 33,000 is tracked by the project's own count and ``GATING_LANES``.
      - cell count at first synthesis, recorded in runs/
-     - see README
+     - recorded: 69,951 logic cells at one lane (run 020)
    * - 10
      - Nothing held the 120 MHz revision to 8.333 ns or to the 5% instance
        limit.
@@ -108,7 +108,7 @@ Plan review
      - At least 1.8 um between back-to-back macros. One placed pair goes through
        the DRC deck before the outline is frozen.
      - floorplan check in CI, DRC of a placed pair, DRC of the full GDS
-     - see README
+     - open: the floorplan check passes (gaps of 1.8 um); no DRC run of a pair or of a GDS yet
    * - 12
      - The west column had no height margin, and a cell area under 0.545 mm2
        made the outline too short for it.
@@ -116,7 +116,7 @@ Plan review
      - Bank 6 moved to the east column. Channels are sized from their nets, and
        the minimum core height is checked against the outline.
      - floorplan check in CI
-     - see README
+     - closed: the columns need 1,389 and 1,272 um of a 1,674 um core
    * - 13
      - The grid is frozen with the base but judged again at 120 MHz, where a
        2.9% drop becomes about 3.02%.
@@ -130,7 +130,7 @@ Plan review
      - minor
      - The entry names its ports one by one.
      - early sign-off run in CI
-     - see README
+     - closed: the early run passes in CI
 
 Second reading
 --------------
@@ -154,7 +154,7 @@ Second reading
        the frame: no update, birth or deletion for a miss. The tracker checks
        each cluster word's parity before the track write that uses it.
      - bench run ``parity`` (each per-frame memory, next frame compared)
-     - see README
+     - closed: the run passes
    * - 16
      - Running minima keep only each track's best cluster, so with costs T1-C1 1,
        T1-C2 2.5, T2-C1 2 and T2-C2 3 the pair T2-C2 was lost, and gating a
@@ -164,7 +164,7 @@ Second reading
        and assignment works from them. Its result equals the greedy order of
        cost.
      - bench run ``review`` (assignment contention)
-     - see README
+     - closed: the run passes
    * - 17
      - A flipped parent pointer formed a loop (9 to 5 to 9), so a find never
        ended and the block hung until reset.
@@ -173,7 +173,7 @@ Second reading
        every find is bounded. ``INJECT_WHERE`` lets a test reach one chosen
        write of one chosen entry.
      - bench run ``review`` (loop injected into parent entry 5)
-     - see README
+     - closed for a single flip, which parity catches; a double flip that keeps parity is caught by the rule that a parent is below its own index, which no test drives yet
    * - 18
      - A dense cluster of 384 detections with a core minimum of 1 needs 2,936
        earlier-neighbour reads, beyond the label phase's budget on one
@@ -182,7 +182,7 @@ Second reading
      - See the clustering section of the specification for the label scheme
        and its measured cycles.
      - model budget report, bench run ``review`` (dense frame)
-     - see README
+     - closed: label 2,175 cycles in the dense frame, the run passes
    * - 19
      - A bin width or epsilon written during a frame split clusters in a frame
        still marked valid.
@@ -190,4 +190,4 @@ Second reading
      - Settings are copied to working registers when a frame's first transfer
        is accepted and used until the frame ends.
      - bench run ``review`` (settings written mid-frame)
-     - see README
+     - closed: the run passes

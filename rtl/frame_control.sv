@@ -33,7 +33,7 @@ module frame_control
   input  logic        assign_done,
   output logic        update_start,
   input  logic        update_done,
-  output logic        grid_to_tracker,
+  output logic        grid_to_tracker_next,
 
   output logic        clear_start,
   input  logic        clear_done,
@@ -68,6 +68,7 @@ module frame_control
 
   logic   clear_finished;
   logic   predict_finished;
+  logic   grid_to_tracker;
   logic   centroid_finished;
   logic   trailer_finished;
   logic   error_event;
@@ -75,6 +76,10 @@ module frame_control
   assign clear_finished = !clear_busy || clear_done;
   assign predict_finished = !predict_busy || predict_done;
   assign centroid_finished = centroid_seen || centroid_done;
+
+  // Next value of the grid hand-over, so that each bank can hold its own copy
+  assign grid_to_tracker_next = ((state == PHASE_CENTROID) && centroid_finished && predict_finished)
+                              || (grid_to_tracker && !((state == PHASE_ASSIGN) && assign_done));
   assign trailer_finished = trailer_seen || trailer_done;
   assign error_event = parity_error || ecc_uncorrectable;
 

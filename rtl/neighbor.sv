@@ -15,7 +15,7 @@ module neighbor (
   input  logic          clear_start,
   output logic          clear_done,
 
-  input  logic          grid_to_tracker,
+  input  logic          grid_to_tracker_next,
   input  logic [8:0]    tg_ce,
   input  logic [8:0]    tg_we,
   input  logic [71:0]   tg_addr,
@@ -430,6 +430,18 @@ module neighbor (
     stage6_flag <= stage5_flag;
   end
 
+  // Tracker hand-over, one register per bank. The single copy from frame
+  // control fans out to over 600 mux selects across both macro columns.
+  (* keep *) logic [8:0] tracker_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tracker_select <= '0;
+    end else begin
+      tracker_select <= {9{grid_to_tracker_next}};
+    end
+  end
+
   genvar bank_number;
   generate
     for (bank_number = 0; bank_number < 9; bank_number++) begin : g_bank
@@ -446,7 +458,7 @@ module neighbor (
         .insert_query_only(ins_query_only[bank_number]),
         .clear_active(clear_active),
         .clear_addr(clear_addr),
-        .tracker_select(grid_to_tracker),
+        .tracker_select(tracker_select[bank_number]),
         .tracker_ce(tg_ce[bank_number]),
         .tracker_we(tg_we[bank_number]),
         .tracker_addr(tg_addr[8 * bank_number +: 8]),

@@ -101,7 +101,7 @@ module pianette #(
   logic        assign_done;
   logic        update_start;
   logic        update_done;
-  logic        grid_to_tracker;
+  logic        grid_to_tracker_next;
   logic        clear_start;
   logic        clear_done;
   logic        track_init_start;
@@ -253,7 +253,7 @@ module pianette #(
     .assign_done        (assign_done),
     .update_start       (update_start),
     .update_done        (update_done),
-    .grid_to_tracker    (grid_to_tracker),
+    .grid_to_tracker_next (grid_to_tracker_next),
     .clear_start        (clear_start),
     .clear_done         (clear_done),
     .track_init_start   (track_init_start),
@@ -372,7 +372,7 @@ module pianette #(
     .count_done        (count_done),
     .clear_start       (clear_start),
     .clear_done        (clear_done),
-    .grid_to_tracker   (grid_to_tracker),
+    .grid_to_tracker_next (grid_to_tracker_next),
     .tg_ce             (tg_ce),
     .tg_we             (tg_we),
     .tg_addr           (tg_addr),

@@ -23,12 +23,35 @@ set ::env(SIGNOFF_SDC_TCL) [file normalize [file dirname [file readlink [exec wh
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
+# Object queries that match nothing are failures. OpenSTA reports them
+# through its logger, which the Tcl redirect does not catch, so the queries
+# are wrapped and their results counted.
+set current_sdc ""
+set unmatched {}
+foreach query {get_ports get_pins get_cells get_nets get_clocks} {
+  rename $query matched_$query
+  proc $query {args} [string map [list QUERY $query] {
+    global current_sdc unmatched
+    set found [matched_QUERY {*}$args]
+    if {[llength $found] == 0 && $current_sdc ne ""} {
+      lappend unmatched "$current_sdc: QUERY $args matches nothing"
+    }
+    return $found
+  }]
+}
+
 # Constraints, one mode at a time
 foreach sdc $::env(SDC) {
   set log [file join [file dirname $::env(ODB)] [file rootname [file tail $sdc]]_read.log]
+  set current_sdc $sdc
   sta::redirect_file_begin $log
   set status [catch {read_sdc $sdc} message]
   sta::redirect_file_end
+  set current_sdc ""
+  foreach message $unmatched {
+    fail $message
+  }
+  set unmatched {}
   if {$status} {
     fail "$sdc: $message"
     continue
