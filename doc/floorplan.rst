@@ -29,20 +29,20 @@ this from the database at the start of the floorplan step.
 =====================================  ======================  =====
 Quantity                               Value                   Run
 =====================================  ======================  =====
-logic cells (no buffers, no ties)      74,429                  003
-of which flip-flops / clock gates      11,460 / 106            003
-cell area                              1,151,264 um2           003
-macro area (16 SRAMs)                  1,371,865 um2           003
-core                                   2685.12 x 1678.32 um    003
-core area                              4,506,491 um2           003
-utilization at the floorplan           0.560                   003
-utilization placed, with scan          0.62                    003
-die                                    2700.48 x 1693.44 um    003
+logic cells (no buffers, no ties)      74,608                  007
+of which flip-flops / clock gates      11,396 / 104            007
+cell area                              1,133,501 um2           007
+macro area (16 SRAMs)                  1,371,865 um2           007
+core                                   2675.52 x 1674.54 um    007
+core area                              4,480,265 um2           007
+utilization at the floorplan           0.559                   007
+utilization placed, with scan          0.62                    007
+die                                    2690.88 x 1689.66 um    007
 =====================================  ======================  =====
 
 The design is more than twice the 33,000 cells that were planned. The
 derivation follows the netlist, so the outline has grown with it, and the
-corridor is 1,116 um wide instead of about 800 um.
+corridor is 1,107 um wide instead of about 800 um.
 
 Macro columns
 -------------
@@ -60,24 +60,24 @@ along the south edge of the core. The east column holds eight. The parent
 table stands in the middle of the corridor.
 
 =====================  ===========================  ======  ====  ==================
-Role                   Instance                     Column  Orn.  Origin (um)
+Role                   Instance                     Column  Orn.  Origin (um), 007
 =====================  ===========================  ======  ====  ==================
-detection list         u_ingest.u_list              west    R0    (7.68, 1494.54)
-grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1183.54)
-grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1062.96)
-grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 751.95)
-grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 631.37)
-grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 320.37)
-grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 199.79)
-grid bank 6            u_neighbor.g_bank[6]         east    R0    (1908.32, 1567.10)
-grid bank 7            u_neighbor.g_bank[7]         east    MX    (1908.32, 1226.84)
-grid bank 8            u_neighbor.g_bank[8]         east    R0    (1908.32, 1106.26)
-accumulator sums       u_accum.u_sums               east    MX    (1908.32, 765.99)
-accumulator extents    u_accum.u_extents            east    R0    (1908.32, 645.41)
-track state            u_tracker.g_memory[0]        east    MX    (1908.32, 359.57)
-track covariance       u_tracker.g_memory[1]        east    R0    (1908.32, 293.41)
-track gate terms       u_tracker.g_memory[2]        east    MX    (1908.32, 7.56)
-parent table           u_label.u_table              middle  R0    (1231.84, 751.05)
+detection list         u_ingest.u_list              west    R0    (7.68, 1490.76)
+grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1180.70)
+grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1060.12)
+grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 750.06)
+grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 629.48)
+grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 319.42)
+grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 198.84)
+grid bank 6            u_neighbor.g_bank[6]         east    R0    (1898.72, 1563.32)
+grid bank 7            u_neighbor.g_bank[7]         east    MX    (1898.72, 1224.00)
+grid bank 8            u_neighbor.g_bank[8]         east    R0    (1898.72, 1103.42)
+accumulator sums       u_accum.u_sums               east    MX    (1898.72, 764.10)
+accumulator extents    u_accum.u_extents            east    R0    (1898.72, 643.52)
+track state            u_tracker.g_memory[0]        east    MX    (1898.72, 358.62)
+track covariance       u_tracker.g_memory[1]        east    R0    (1898.72, 292.46)
+track gate terms       u_tracker.g_memory[2]        east    MX    (1898.72, 7.56)
+parent table           u_label.u_table              middle  R0    (1227.04, 749.16)
 =====================  ===========================  ======  ====  ==================
 
 The macros are found in the database by master and owning unit, and the grid
@@ -113,7 +113,7 @@ pins. Every channel of a column is held to the column's smallest channel, so
 the columns need 1,449.4 um (west) and 1,292.4 um (east) of core height. The
 floorplan script checks both against the outline, and the macro script
 spreads the rest of the height evenly over each column's four channels:
-192.23 um in the west and 221.49 um in the east (run 003).
+191.28 um in the west and 220.54 um in the east (run 007).
 
 Pins
 ----
@@ -134,8 +134,8 @@ where its logic sits: the detection input is written to the detection list,
 and the object words and safety flags come from the tracker. A port in front
 of any other channel has its net cross the column to reach that logic, and
 over a macro pair no vertical layer is free. In run 003 the detection pins
-were spread over all four west channels, and such nets made up most of the
-global-route overflow over the west column (run 006). Pins use Metal3 on the
+were spread over all four west channels, and such nets were the ones most
+often found in the global-route overflow over the west column (run 006). Pins use Metal3 on the
 west and east edges and Metal2 on the north and south edges.
 
 Power grid
@@ -153,7 +153,7 @@ TopMetal1 have to pass beside the Metal5 straps. Each strap is centred half a
 row off the followpins, which leaves about 0.6 um between a strap and the Metal5
 landing of the nearest stack. A strap laid over or next to a followpin blocks
 every stack along that row, and pdngen then stops with "Unable to repair all
-channels" (run 001). For the same reason the SRAM grid's halo is 1 um, half
+channels" (runs 001 and 006). For the same reason the SRAM grid's halo is 1 um, half
 the 2 um by which rows are cut back from the macros. At 2 um the followpin of
 the first row beside a macro lost all its stacks over the column and fed its
 cells along Metal1 from the corridor.
@@ -182,6 +182,8 @@ power, slow corner              249 mW          003
 static drop VDD / VSS           1.01% / 0.83%   003
 same, every cell connected      4.31% / 0.94%   006
 new grid, every cell connected  0.99% / 0.94%   006
+power, slow corner              246 mW          007
+static drop VDD / VSS, placed   0.87% / 0.62%   007
 ==============================  ==============  =====
 
 Clock plan
@@ -196,8 +198,24 @@ of four macros, fed from the tree net whose arrival puts the macros 0.4 to
 binds more than its address and write data, which have time to spare. Each
 group's tap is moved by its measured error until the group is within 0.05 ns
 of 0.5 ns. Every SRAM came out 0.448 to 0.561 ns ahead on the scratch
-design (run 004) and 0.437 to 0.571 ns ahead on the block (run 005). The constraints are read again once the tree exists, so that port
+design (run 004) and 0.437 to 0.571 ns ahead on the block (run 005). In run
+007 the group of the detection list and grid banks 0 to 2 averaged 0.400 ns,
+inside the group tolerance, while banks 1 and 2 alone were 0.389 and 0.382 ns
+ahead. The constraints are read again once the tree exists, so that port
 budgets count from the mean clock arrival, and timing repair follows.
+
+Placement
+---------
+
+Cells take about half of the area left free by the macros, and the placement
+density is 0.55, so the placer has little room to crowd any one area. The
+channels are dead ends for routing. A net with cells in two channels of one
+column has no vertical layer over the macro pair between them, so it has to
+leave one channel by its mouth and enter the other, and global route counts
+every such net that it takes straight across the pair as overflow. Run 007
+has about 490 such nets in each column, and up to 284 of them cross one
+height of the west column. These nets, and not the channel mouths, carry
+most of the overflow that remains (run 007).
 
 Scan
 ----
@@ -215,9 +233,9 @@ synchroniser's first stage.
 =============================  ===================  =====
 Figure                         Value                Run
 =============================  ===================  =====
-scan flip-flops                11,460               003
-chain lengths                  1,910 each           003
-behind the test clock mux      75                   003
+scan flip-flops                11,396               007
+chain lengths                  1,899 to 1,900       007
+behind the test clock mux      75                   007
 =============================  ===================  =====
 
 Checks

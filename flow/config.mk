@@ -62,6 +62,8 @@ export MAX_ROUTING_LAYER = Metal5
 # Placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+# Cells take about half of the area that the macros leave free, so a target
+# just above that keeps them from crowding the channel mouths.
 export PLACE_DENSITY = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

@@ -4,3 +4,6 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 003,2026-12-24,place,-3.453,-918.08,,,,4506491,74429,full file list; clock mux cut by mode; error-injection paths of 11.5 ns in the RTL
 004,2026-12-24,cts,0.008,0.0,0.050,,,3011244,22155,scratch top; SRAMs 0.45 to 0.56 ns ahead on four early branches
 005,2026-12-24,cts (stopped),-3.106,,,,,4506491,74429,run 003 placement; SRAMs 0.44 to 0.57 ns ahead; repair stalled on the RTL path
+006,2026-12-24,place,,,,29739,,4506491,74429,run 003 netlist; core Metal5 straps half a row off the followpins; SRAM halo 1 um; supplies connected; shift clock mux; pins by channel; density 0.55; overflow after two congestion passes
+007,2026-12-25,global route (stopped),-0.349,-0.36,0.049,about 20000,,4480265,74608,RTL timing commit; placed -0.546 ns at 8.68 and -0.883 ns at 8.333; SRAMs 0.38 to 0.56 ns ahead; global route did not converge over the macro columns
+008,2026-12-25,place,-8.054,-395.56,,,,4482677,74829,per-bank grid hand-over copies; frame paths gone; a tracker divider stage mapped as a 35-cell chain misses by 8 ns

@@ -9,30 +9,40 @@ valid/ready stream. Track memories carry SEC-DED and the per-frame memories
 parity. It is one flat block in IHP SG13G2 with 16 SRAMs, signed off at
 115.2 MHz and then raised to 120 MHz by timing ECO.
 
-![Placed layout, run 003](doc/figures/placed_run003.png)
+![Layout after the clock tree, run 007](doc/figures/cts_run007.png)
 
-Placed database of run 003: SRAMs in colour by unit (detection list orange,
+Database of run 007 after the clock tree: SRAMs in colour by unit (detection list orange,
 grid banks blue, parent table purple, accumulator green, track memories red),
 standard-cell density in grey, ports in yellow.
 
-**Status: not signed off.** The design is placed but not yet routed, and the
-placed timing misses the base clock. The table below gives each target and
-where it stands.
+**Status: not signed off.** The block has been placed and given a clock tree,
+but global route does not converge over the macro columns, so there is no
+routed database, no GDS and no ECO yet. The table gives each target and where
+it stands, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Base clock, setup at slow corner | 8.68 ns, placed WNS within 5% of the period (-0.43 ns) | WNS -3.453 ns, TNS -918 ns | run 003 |
-| 120 MHz revision by ECO | 8.333 ns within 5% of instances | not started | |
+| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | best -0.546 ns (TNS -7.29 ns); the current RTL's placement -8.054 ns, one divider stage | runs 007, 008 |
+| Base clock after the tree | setup and hold met at slow and fast corners | setup -0.349 ns (slow), hold +0.107 / +0.049 ns | run 007 |
+| Global route | no overflow | about 20,000 tracks over the macro columns, not converging | run 007 |
+| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.883 ns | run 007 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame) | bench `workload` |
-| Gating lanes | 1 to 3, nearest 33,000 cells | 1 | first synthesis |
-| Cells | about 33,000 (locked ceiling 66,000 x 1.5 logic cells) | 69,951 logic cells at one lane | first synthesis |
-| Utilization | 56% at 1.6:1 | 0.560, core 2685.12 x 1678.32 um | run 003 |
-| Static IR drop | 3% per rail, 2.8% at 115.2 MHz | 1.01% VDD, 0.83% VSS, estimate with assumed activity | run 003 |
-| Scan | six chains within 5% | 6 x 1,910 flip-flops | run 003 |
+| Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
+| Cells | about 33,000 (locked ceiling 66,000, 1.5 times for logic cells) | 74,829 logic cells (69,951 at the first synthesis) | runs 008, 020 |
+| Utilization | 56% at 1.6:1 | 0.559, core 2675.52 x 1674.54 um | run 007 |
+| Static IR drop | 3% per rail, 2.8% at 115.2 MHz | 0.87% VDD, 0.62% VSS placed, estimate at an assumed activity | run 007 |
+| Scan | six chains within 5% | 6 chains of 1,899 or 1,900 | run 007 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.382 to 0.556 ns | run 007 |
 | Bench | every run passes | 12 of 12 pass | `signoff --only design,bench` |
-| Coverage | 90% lines and branches | passes | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | passes (survivors listed in the verification notes) | `signoff --only mutants` |
-| DRC, LVS, routing, hold, power | clean, met | not run | |
+| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
+| Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
+| Routing, DRC, LVS, power, gate-level simulation, equivalence | clean, met | not run | |
+
+Every open item stands in `signoff/pending` with its figure. The next work is
+the floorplan (about 490 nets in each column join logic in two or more
+channels, and nothing vertical can cross a macro pair), then the divider stage
+and the hold-buffer chain behind the remaining setup misses.
 
 ## Documents
 
@@ -55,8 +65,10 @@ constraints, macros and supplies, `signoff run --early` on the placed
 database, the floorplan and scan check, and the project's own checks on inputs
 they must reject.
 
-`make signoff` rebuilds the block from a clean checkout to GDS and runs the
-full sign-off and the project's own checks. It takes hours and runs outside CI.
+`make signoff` rebuilds the block from a clean checkout to GDS, writes the
+hand-off views (`make views`) and runs the full sign-off and the project's own
+checks. It takes hours and runs outside CI. Neither target has been run to the
+end yet, because routing does not complete.
 `make cases` regenerates the test cases from the reference model, and
 `make budget` prints the phase cycles of a full frame.
 
