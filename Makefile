@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
 ECO_CONFIG := signoff/pianette_eco.toml
 
-.PHONY: views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
+.PHONY: check-divider views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
 
 .DEFAULT_GOAL := help
 include flow/flow.mk
@@ -30,6 +30,19 @@ budget:
 # function checks on the sources
 ci-function:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# divider checked exhaustively, and seen to fail with one quotient digit wrong
+UNIT_BUILD := build/units
+check-divider:
+	verilator --binary -Wno-fatal --top-module tracker_divider_tb -Mdir $(UNIT_BUILD)/divider \
+		tests/units/tracker_divider_tb.sv rtl/tracker_divider.sv -o divider_tb
+	$(UNIT_BUILD)/divider/divider_tb
+	mkdir -p $(UNIT_BUILD)/divider_bad
+	sed "s/divide_select = {2'd2, minus_two/divide_select = {2'd1, minus_two/" rtl/tracker_divider.sv > $(UNIT_BUILD)/divider_bad/tracker_divider.sv
+	! cmp -s rtl/tracker_divider.sv $(UNIT_BUILD)/divider_bad/tracker_divider.sv
+	verilator --binary -Wno-fatal --top-module tracker_divider_tb -Mdir $(UNIT_BUILD)/divider_bad \
+		tests/units/tracker_divider_tb.sv $(UNIT_BUILD)/divider_bad/tracker_divider.sv -o divider_tb
+	! $(UNIT_BUILD)/divider_bad/divider_tb
 
 # TopMetal2 spacing check seen to fail on a bad input
 check-tm2-fault:
@@ -66,7 +79,7 @@ xcheck: ci-flow
 	vvp -n build/tests/xcheck | tee build/tests/xcheck.log
 	grep -q "XCHECK PASS" build/tests/xcheck.log
 
-test: ci-function check-tm2-fault check-xcheck-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
+test: ci-function check-divider check-tm2-fault check-xcheck-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
 
 # four-state reset check seen to fail on a bad input
 check-xcheck-fault:
