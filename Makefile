@@ -5,7 +5,7 @@ KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
 ECO_CONFIG := signoff/pianette_eco.toml
 
-.PHONY: check-divider views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
+.PHONY: clock-report check-clock-fault sram-pair-drc check-sram-pair-fault feed-points scan-flush check-scan-fault check-divider views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
 
 .DEFAULT_GOAL := help
 include flow/flow.mk
@@ -88,6 +88,40 @@ check-xcheck-fault:
 	vvp -n build/tests/xcheck_bad | tee build/tests/xcheck_bad.log
 	grep -q "XCHECK FAIL" build/tests/xcheck_bad.log
 
+# scan flush on the netlist of a database, the final one unless SCAN_ODB names another
+SCAN_ODB ?= $(FLOW_RESULTS)/6_final.odb
+scan-flush:
+	$(PYTHON) scripts/scan_flush.py $(SCAN_ODB) --work build/scan
+
+# scan flush seen to fail on a netlist with two chains broken
+check-scan-fault:
+	PYTHON=$(PYTHON) tests/cases/scan_bad/run.sh build/tests/scan_bad $(SCAN_ODB)
+
+# clock arrivals after the tree, one corner a run
+CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_CORNER ?= slow
+clock-report:
+	mkdir -p build/clock
+	set -o pipefail; CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$(CLOCK_CORNER) openroad -threads 4 -no_init -exit \
+		scripts/clock_report.tcl | tee build/clock/clock_$(CLOCK_CORNER).log
+
+# clock report seen to fail before the tree and with SRAMs clocked late
+check-clock-fault:
+	tests/cases/clock_bad/run.sh $(FLOW_RESULTS) build/clock/clock_bad
+
+# back-to-back SRAM pair against one macro, kit DRC main rule set
+sram-pair-drc:
+	mkdir -p build/drc
+	set -o pipefail; $(KLAYOUT_PYTHON) scripts/sram_pair_drc.py --gap 1.8 --out build/drc | tee build/drc/sram_pair.log
+
+# pair DRC seen to fail on an abutting pair
+check-sram-pair-fault:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/cases/sram_pair_bad/run.sh build/drc/sram_pair_bad
+
+# feed points of the IR-drop analysis, from the routed database
+feed-points:
+	openroad -python -no_init -exit scripts/feed_points.py $(FLOW_RESULTS)/6_final.odb signoff/feed_points.toml
+
 # hand-off views of the base revision: GDS, LEF, Liberty per corner, netlist,
 # SPEF and SDC, in build/views. Each Liberty view is written in a session of
 # its own corner, because with several corners loaded the fast view takes the
@@ -98,16 +132,21 @@ views:
 	mkdir -p $(VIEWS)
 	for corner in slow fast; do \
 		$(ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(FLOW_RESULTS)/pianette_$$corner.lib $(VIEWS)/ 2>/dev/null || \
-		cp $(FLOW_RESULTS)/pianette_typ.lib $(VIEWS)/pianette_$$corner.lib; \
+		cp $(FLOW_RESULTS)/pianette_$$corner.lib $(VIEWS)/ || exit 1; \
 	done
 	cp $(FLOW_RESULTS)/pianette.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
 		$(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
 
 # whole rebuild to GDS, then the sign-off and the project's own checks
 signoff: views
-	signoff run $(CONFIG)
+	mkdir -p build
+	signoff run $(CONFIG); echo $$? > build/signoff.status
 	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
 	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FLOW_RESULTS)/6_final.gds
 	openroad -python -no_init -exit scripts/check_floorplan.py --results $(FLOW_RESULTS) \
 		--odb $(FLOW_RESULTS)/6_final.odb --config $(FLOW_CONFIG)
+	$(MAKE) scan-flush check-scan-fault
+	$(MAKE) clock-report CLOCK_CORNER=slow
+	$(MAKE) clock-report CLOCK_CORNER=fast
+	$(MAKE) check-clock-fault sram-pair-drc check-sram-pair-fault
+	test "$$(cat build/signoff.status)" = 0

@@ -25,7 +25,7 @@ Phase      Work                                         Unit            Cycles, 
 count      one detection a cycle: detection-list read,  ``u_neighbor``  521
            3 x 3 grid read, 18 compares, neighbour
            count, core flag written to the parent table
-label      neighbour lists again, unions of core        ``u_label``     1,289
+label      neighbour lists again, unions of core        ``u_label``     1,545
            neighbours, border points attached
 resolve    final label of each detection, one           ``u_label``,    1,032
            accumulator update every other cycle         ``u_accum``
@@ -44,7 +44,7 @@ clusters of four with 64 live tracks (``python3 model/pianette.py --budget``).
 The clustering and tracker sections give each phase's schedule and its formula.
 ``GATING_LANES`` is 1, the setting whose first synthesis came nearest the
 planned size (69,951 logic cells at one lane, 74,412 at two and 79,024 at
-three), so a full frame takes 11,931 cycles.
+three), so a full frame takes 12,187 cycles (insert tail of 6 included).
 
 The requirement is 5,000 + 8,192 / lanes cycles from the last detection to the
 trailer, which is 13,192 cycles at one lane and 9,096 at two. The reference model counts every

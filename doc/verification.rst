@@ -43,19 +43,25 @@ Each run is one simulation, chosen with ``+test``. The reset runs play the
 Plusargs                                    Case          What it checks
 ==========================================  ============  =================================================
 ``+test=workload``                          workload      four full frames back to back with ``obj_ready``
-                                                          high, prints ``FIGURE frame_cycles`` and
+                                                          high, each frame's cycles equal to the model's,
+                                                          prints ``FIGURE frame_cycles`` and
                                                           ``FIGURE gating_lanes``
 ``+test=backpressure +seed=3``              backpressure  gaps in ``det_valid`` and a random ``obj_ready``
 ``+test=grid``                              grid          the grid corner cases of the model, a third
                                                           detection in a full bin, the Doppler window and
-                                                          the pair unit at their limits
+                                                          the pair unit at their limits, births confirmed
+                                                          at once (one hit to confirm)
 ``+test=ecc``                               ecc           corrected and uncorrectable track-memory errors
                                                           at chosen tracks, a lone live track 8, a
                                                           prediction clamped at 0, a track whose rate
                                                           variance passes 65,536
-``+test=parity``                            parity        a parity error in each per-frame memory kind and
-                                                          in a cost field that only a rescan reads
-``+test=review``                            review        mid-frame settings, parent-table loop, contention
+``+test=parity``                            parity        a parity error in each per-frame memory kind, in
+                                                          a cost field that only a rescan reads and in a
+                                                          cluster-list word
+``+test=review``                            review        mid-frame settings, parent-table loop, contention,
+                                                          shifts below 7 and ``CORE_MIN`` 0, a two-bit
+                                                          parent-table flip that keeps parity, a track held
+                                                          at range 65,535 for 20 frames
 ``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``
 ``+test=registers +seed=2``                 own frames    the register map and the error flag
 ``+test=reset_clk +seed=4``                 backpressure  ``rst_n`` alone
@@ -85,6 +91,9 @@ Every object word and trailer is compared with ``obj.hex`` in order. When the
 expected trailer has its valid bit clear, trailer bits 21:0 are left out of the
 compare. The case's gating lanes must equal ``CAPABILITY``.
 
+The case generator also writes ``cycles.hex``, the model's cycle count for each
+frame, and the bench compares it with the frames it measures (see below).
+
 After the last trailer the bench checks what the case implies for the flags and
 counters.
 
@@ -106,6 +115,41 @@ Item                   Expected value
 ``ERRORS``             corrected count as above. Uncorrectable and parity counts
                        are zero when the case has no error
 =====================  ==========================================================
+
+Frame cycles
+------------
+
+A frame is timed from the cycle of its last transfer to the cycle its trailer
+is taken. With ``obj_ready`` high this is the span the reference model counts,
+from the last transfer to the reopened ingest. The check runs in every run that
+plays a case from reset with ``obj_ready`` held high (``workload``, ``grid``,
+``ecc``, ``parity``, ``review`` and ``random``) and fails on any frame outside
+its tolerance.
+
+The model is cycle-exact from the start of count to the trailer. It takes the
+insert tail, from the last transfer to ``ingest_done``, as a fixed 6 cycles. The
+RTL's tail depends on the last transfer and on the bank queues:
+
+=========================================================  ==========  =============
+Last transfer                                              RTL tail    RTL - model
+=========================================================  ==========  =============
+a detection inserted into an idle bank queue               6           0
+no insert (null transfer, beyond the 512th, outside grid)  3           -3
+an insert behind a burst into one bank                     up to 10    up to +4
+=========================================================  ==========  =============
+
+The last row was measured with a frame whose detections all fall into one bank,
+which keeps every queue of the insert path full. Every workload frame ends with
+an insert into an idle queue, so its frames must match the model exactly, and
+``FIGURE frame_cycles`` (12,187 at one lane) must equal the model's worst frame.
+In the other cases a frame passes from 3 cycles below to 4 cycles above the
+model. For example, frame 1 of the ``review`` case ends with a run of pairs in
+one bank and takes 1,106 cycles against the model's 1,102.
+
+The check catches changes that leave every object word alone but cost cycles.
+A mutant that stops the union engine from accepting the previous detection's
+root as a find result adds 1,219 cycles to the workload's worst frame and fails
+five runs.
 
 Checks in every run
 -------------------
@@ -235,42 +279,80 @@ What is not checked
   cycle.
 * When ``det_ready`` must be high, apart from idle after initialisation. Stalls
   from a full insert queue are allowed anywhere.
-* The processing budget. The workload run prints the worst frame, and the
-  sign-off goal judges it.
+* Frame cycles under a random ``obj_ready``, in the reset runs and in the
+  registers run.
+* The processing budget itself. The workload run prints the worst frame, and
+  the sign-off goal judges it.
+
+Coverage
+--------
+
+The sign-off coverage check runs all twelve runs on the RTL and counts lines and
+branches. Its run on this revision gives:
+
+==========  ========  ================
+Measure     Reached   Points
+==========  ========  ================
+lines       98.6 %    2,541 of 2,577
+branches    97.1 %    982 of 1,011
+==========  ========  ================
+
+Four exclusions in the sign-off configuration take out code that no legal input
+reaches: the default arm of the frame-control phase case, the lane compares of
+the assign offer queue and of the gate's track load, which are constant at one
+gating lane, and the miss count held at 15, since a live track is deleted before
+its count reaches the limit of at most 15.
+
+What is still not reached:
+
+* Rare paths of the union engine and of resolve: a find that follows a second
+  pointer, ties among the lowest candidates, a union below the running root, the
+  unlink of the previous root, and a chase that meets a parity error. The cases
+  build chains of at most two links.
+* The test-mode reset bypass, because ``test_mode`` is held low.
+* A parity error in the assign threshold field, and the rescan that waits on a
+  busy offer queue.
+* In the tracker filter and divider, the arms for a negative cross covariance, a
+  covariance or gain at its ceiling, a zero denominator, a negative span, and an
+  updated position outside 0 to 65,535. Only tracks that coast far longer than
+  any case allows reach these values.
 
 Mutants
 -------
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
-logic. On the current RTL the runs catch 28 of 30 and 16 of 20. The
+logic. On the current RTL the runs catch 28 of 30 and 17 of 20. The
 survivors of that draw, and what was found for each, are below. Each was
 tried by hand in a copy of the RTL as well, against the same runs.
 
-=====================================================  ================================================
-Survivor                                               Finding
-=====================================================  ================================================
-``u_neighbor`` compare clock-gate enable stuck at 1    The compare result registers are read only in the
-                                                       cycle after a load, so loading them while idle
-                                                       costs power and changes no output.
-``u_accum.multiply_count`` load condition inverted     It feeds only the count field of the cluster-list
-                                                       word, which the tracker never decodes, and the
-                                                       two load points hold the same count at one cluster
-                                                       every three cycles. Not seen at the pins.
-``u_label.u_union.final_root_query_only`` condition    It sets only the query-only bit of a parent entry,
-                                                       which is copied but never decides anything.
-``u_tracker.u_filter`` clamp compare ``< 0`` as ``< 1``  A sum of exactly 0 gives 0 either way. The clamp
-                                                       branch itself is covered by an ecc frame.
-``u_accum.sums_inject`` with ``update_write`` at 0     Not yet examined: a new draw after the timing
-                                                       changes. Listed as a weakness.
-``u_label.u_union.lane_error`` known-root compare      Not yet examined: a new draw after the timing
-                                                       changes. Listed as a weakness.
-=====================================================  ================================================
+=========================================================  ================================================
+Survivor                                                   Finding
+=========================================================  ================================================
+``u_neighbor`` compare clock-gate enable stuck at 1        The compare result registers are read only in the
+                                                           cycle after a load, so loading them while idle
+                                                           costs power and changes no output.
+``u_accum.multiply_count`` load condition inverted         It feeds only the count field of the cluster-list
+                                                           word, which the tracker never decodes, and the
+                                                           two load points hold the same count at one cluster
+                                                           every three cycles. Not seen at the pins.
+``u_label.u_union.final_root_query_only`` condition        It sets only the query-only bit of a parent entry,
+                                                           which is copied but never decides anything.
+``u_tracker.u_filter`` clamp compare ``< 0`` as ``< 1``    A sum of exactly 0 gives 0 either way. The clamp
+                                                           branch itself is covered by an ecc frame.
+``u_accum.sums_inject``, ``!update_write`` stuck at 1      The term guards the list-write match against an
+in the list-write term                                     update write in the same cycle. Resolve ends only
+                                                           when no update write is pending, and list writes
+                                                           start in the centroid phase after it, so the two
+                                                           never meet and no input can show the change.
+=========================================================  ================================================
 
-An earlier draw left ``u_label.u_union.push_valid`` alive. Its mutant queues a
-root item that links the same trees, so clusters and objects are unchanged
-and only the label phase grows (the workload's worst frame from 12,187 to
-12,886 cycles). The bench does not compare frame cycles with the model, so it
-misses this kind of change. That is a known weakness of the bench.
+The earlier survivor in ``u_label.u_union.lane_error`` (the compare of a parent
+with the previous detection's root stuck at 0) is now caught. The engine then
+queues a chase that reaches the same root, so every object word is unchanged,
+but the label phase grows and the frame-cycle check fails in five runs. The
+earlier ``push_valid`` survivor, which took the workload's worst frame from
+12,187 to 12,886 cycles, is of the same kind and now fails the workload run's
+exact compare.
 
 Running
 -------

@@ -91,6 +91,11 @@ module grid_bank (
   logic        insert_write;
 
   logic        inject_match;
+  logic        inject_bank;
+  logic        tracker_hit;
+  logic        clear_hit;
+  logic        insert_hit;
+  logic        write_hit;
   logic        slot0_match;
   logic        slot1_match;
   logic        slot0_self;
@@ -189,14 +194,31 @@ module grid_bank (
   end
 
   // error injection on every write to this bank
-  assign inject_match = ce && we && inj_mem == bank_number && (!inj_addr_en || inj_addr == addr);
+  // The address is compared for each write source apart and the hit taken
+  // through the same priority as the port select, so the compares run beside
+  // the select instead of after it.
+  assign inject_bank = inj_mem == bank_number;
+  assign tracker_hit = tracker_ce && tracker_we && (!inj_addr_en || inj_addr == tracker_addr);
+  assign clear_hit = !inj_addr_en || inj_addr == clear_addr;
+  assign insert_hit = !inj_addr_en || inj_addr == stage2_request[39:32];
+
+  always_comb begin
+    if (tracker_select) begin
+      write_hit = tracker_hit;
+    end else if (clear_active) begin
+      write_hit = clear_hit;
+    end else begin
+      write_hit = insert_write && insert_hit;
+    end
+  end
+
+  assign inject_match = inject_bank && write_hit;
   assign inj_done = inject_match && inj_armed;
   assign inj_skipped = inject_match && inj_counting && !inj_armed;
 
   // The insert write is flipped by its own address match, so the full-bin test
   // that enables it stays off the data pins and the forward register.
-  assign insert_flip = inj_armed && inj_mem == bank_number
-                    && (!inj_addr_en || inj_addr == stage2_request[39:32]);
+  assign insert_flip = inj_armed && inject_bank && insert_hit;
   assign insert_word = insert_flip ? merged_word ^ inj_mask : merged_word;
   assign port_word = inj_done ? wdata ^ inj_mask : wdata;
   assign write_word = (tracker_select || clear_active) ? port_word : insert_word;

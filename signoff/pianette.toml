@@ -78,3 +78,24 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after the first global placement, so the synthesized netlist has neither"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "frame_control"
+text = ["default: state <= PHASE_INIT;"]
+reason = "state is only ever loaded with the named phase codes, so the default arm of the phase case cannot be entered"
+
+[[coverage.exclude]]
+module = "tracker_assign"
+text = ["if (32'(queue_index) == k) begin", "if (32'(queue_index) == LANES - 1) begin"]
+reason = "at one gating lane the offer queue is cleared in the cycle its index leaves 0, so the index is 0 whenever the queue is busy"
+
+[[coverage.exclude]]
+module = "tracker_gate"
+text = ["if (32'(load_lane) == LANES - 1) begin"]
+reason = "at one gating lane a load lasts one cycle and starts with lane 0, so the lane is always the last one while loading"
+
+[[coverage.exclude]]
+module = "tracker_filter"
+text = ["assign misses_next = (misses == 4'd15) ? 4'd15 : misses + 4'd1;"]
+reason = "a miss count is stored only below the miss limit, which is at most 15, and an injected flip of a track word is either corrected or deletes the track, so a live track never holds 15 misses"

@@ -42,6 +42,11 @@ module pianette_tb;
   localparam int  GRID_WORDS      = 256;
   localparam int  MAX_DETECTIONS  = 512;
 
+  // The model takes the insert tail as 6 cycles. It is 3 when the last transfer
+  // inserts nothing and up to 10 behind a burst into one bank.
+  localparam int  INSERT_TAIL_BELOW = 3;
+  localparam int  INSERT_TAIL_ABOVE = 4;
+
   // Case file depths, count word included
   localparam int DET_DEPTH    = 8193;
   localparam int OBJ_DEPTH    = 2049;
@@ -128,10 +133,16 @@ module pianette_tb;
   logic [79:0] inject_mem  [TABLE_DEPTH];
   logic [75:0] midcfg_mem  [TABLE_DEPTH];
   logic [31:0] meta_mem    [16];
+  logic [19:0] cycles_mem  [FRAME_LIMIT + 1];
   int          det_frame_start [FRAME_LIMIT];
   int          obj_frame_end   [FRAME_LIMIT];
   int          case_frames;
   bit          case_grid_injection;
+
+  // Frame cycles against the model, last transfer to trailer taken
+  bit          cycle_check;
+  int          cycle_below;
+  int          cycle_above;
 
   // Synthetic frames
   logic [65:0] own_mem [OWN_DEPTH];
@@ -387,6 +398,18 @@ module pianette_tb;
     expect_position++;
   endfunction
 
+  function automatic void compare_frame_cycles(input int frame, input int cycles);
+    int expected;
+    if (frame < 0 || frame >= case_frames) begin
+      return;
+    end
+    expected = int'(cycles_mem[frame + 1]);
+    if (cycles < expected - cycle_below || cycles > expected + cycle_above) begin
+      fail($sformatf("case %s frame %0d took %0d cycles from its last transfer to the trailer, model %0d",
+                     case_name, frame, cycles, expected));
+    end
+  endfunction
+
   function automatic void take_object(input logic [64:0] word);
     int detections;
     last_progress = cycle;
@@ -436,6 +459,9 @@ module pianette_tb;
       if (!safety_error && !status_clear_pending) begin
         fail("trailer with its valid bit clear while safety_error is low");
       end
+    end
+    if (expect_case && cycle_check) begin
+      compare_frame_cycles(trailers_taken - expect_first_frame, int'(cycle - last_accept_cycle));
     end
     if (cycle - last_accept_cycle > worst_frame_cycles) begin
       worst_frame_cycles = cycle - last_accept_cycle;
@@ -1021,12 +1047,14 @@ module pianette_tb;
     inject_mem[0] = '1;
     midcfg_mem[0] = '1;
     meta_mem[0] = '1;
+    cycles_mem[0] = '1;
     $readmemh({folder, "det.hex"}, det_mem);
     $readmemh({folder, "obj.hex"}, obj_mem);
     $readmemh({folder, "cfg.hex"}, cfg_mem);
     $readmemh({folder, "inject.hex"}, inject_mem);
     $readmemh({folder, "midcfg.hex"}, midcfg_mem);
     $readmemh({folder, "meta.hex"}, meta_mem);
+    $readmemh({folder, "cycles.hex"}, cycles_mem);
     if (det_mem[0] >= 66'(DET_DEPTH) || obj_mem[0] >= 65'(OBJ_DEPTH) ||
         cfg_mem[0] >= 44'(TABLE_DEPTH) || inject_mem[0] >= 80'(TABLE_DEPTH) ||
         midcfg_mem[0] >= 76'(TABLE_DEPTH) || meta_mem[0] < 5 || meta_mem[0] > 15) begin
@@ -1051,9 +1079,10 @@ module pianette_tb;
       end
     end
     case_frames = frame;
-    if (frame != int'(meta_mem[1]) || trailers != frame || frame == 0) begin
-      fail($sformatf("case %s: %0d frames in det.hex, %0d trailers in obj.hex, meta gives %0d",
-                     case_name, frame, trailers, meta_mem[1]));
+    if (frame != int'(meta_mem[1]) || trailers != frame || frame == 0 ||
+        cycles_mem[0] != 20'(frame)) begin
+      fail($sformatf("case %s: %0d frames in det.hex, %0d trailers in obj.hex, %0d in cycles.hex, meta gives %0d",
+                     case_name, frame, trailers, cycles_mem[0], meta_mem[1]));
       finish_run();
     end
 
@@ -1338,7 +1367,11 @@ module pianette_tb;
       ready_mode = 1;
       ready_percent = 40 + random_below(50);
     end
+    cycle_check = ready_mode == 0;
+    cycle_below = INSERT_TAIL_BELOW;
+    cycle_above = INSERT_TAIL_ABOVE;
     play_case(case_frames, 0);
+    cycle_check = 1'b0;
     ready_mode = 0;
     check_case_end(0);
   endtask
@@ -1417,6 +1450,7 @@ module pianette_tb;
   // ------------------------------------------------------------------
 
   task automatic test_workload();
+    int model_worst;
     initial_reset();
     read_capability();
     $display("FIGURE gating_lanes %0d", gating_lanes);
@@ -1424,8 +1458,22 @@ module pianette_tb;
     check_case_lanes();
     error_allowed = meta_mem[5] != 0;
     worst_frame_cycles = 0;
+    cycle_check = 1'b1;
+    cycle_below = 0;
+    cycle_above = 0;
     play_case(case_frames, 0);
+    cycle_check = 1'b0;
     $display("FIGURE frame_cycles %0d", worst_frame_cycles);
+    model_worst = 0;
+    for (int frame = 1; frame <= case_frames; frame++) begin
+      if (int'(cycles_mem[frame]) > model_worst) begin
+        model_worst = int'(cycles_mem[frame]);
+      end
+    end
+    $display("model frame_cycles %0d", model_worst);
+    if (worst_frame_cycles != longint'(model_worst)) begin
+      fail($sformatf("frame_cycles %0d, the model gives %0d", worst_frame_cycles, model_worst));
+    end
     check_case_end(0);
   endtask
 
@@ -2271,6 +2319,9 @@ module pianette_tb;
     own_query_only_total = 0;
     case_frames = 0;
     case_grid_injection = 1'b0;
+    cycle_check = 1'b0;
+    cycle_below = 0;
+    cycle_above = 0;
     start_new_frame();
 
     if (!$value$plusargs("test=%s", test_name)) begin

@@ -1,0 +1,33 @@
+#!/bin/sh
+# The clock report must fail on a database before the tree, and on a copy of
+# the database after the tree whose SRAMs are clocked behind the registers.
+# Usage: tests/cases/clock_bad/run.sh RESULTS_DIR SCRATCH_DIR
+set -u
+results=$1
+scratch=$2
+here=$(dirname "$0")
+mkdir -p "$scratch"
+failures=0
+
+# expect_failure NAME ODB PATTERN
+expect_failure() {
+  CLOCK_ODB=$2 CLOCK_CORNER=slow openroad -threads 4 -no_init -exit scripts/clock_report.tcl \
+    > "$scratch/$1.log" 2>&1
+  status=$?
+  grep '^Clock: verdict' "$scratch/$1.log"
+  if [ "$status" -eq 0 ] || ! grep -q "^Clock: verdict FAIL.*$3" "$scratch/$1.log"; then
+    echo "clock_bad: $1 was not rejected for '$3' (status $status)"
+    failures=$((failures + 1))
+  else
+    echo "clock_bad: $1 rejected as expected"
+  fi
+}
+
+expect_failure placed "$results/3_place.odb" "no clock tree"
+
+LATE_IN=$results/4_cts.odb LATE_OUT=$scratch/sram_late.odb \
+  openroad -threads 4 -no_init -exit "$here/sram_late.tcl" > "$scratch/sram_late_build.log" 2>&1 || exit 2
+grep '^sram_late:' "$scratch/sram_late_build.log"
+expect_failure sram_late "$scratch/sram_late.odb" "behind the mean"
+
+[ "$failures" -eq 0 ]
