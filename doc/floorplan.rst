@@ -113,7 +113,10 @@ pins. Every channel of a column is held to the column's smallest channel, so
 the columns need 1,449.4 um (west) and 1,292.4 um (east) of core height. The
 floorplan script checks both against the outline, and the macro script
 spreads the rest of the height evenly over each column's four channels:
-191.28 um in the west and 220.54 um in the east (run 007).
+191.28 um in the west and 220.54 um in the east (run 007). The smallest
+channels were derived with the global router's earlier layer shares. With the
+present ones (0.80 of Metal3 and 0.95 of Metal5 usable, see Placement) the
+routing heights fall to 83 and 76 um, so the minimums are on the safe side.
 
 Pins
 ----
@@ -207,15 +210,39 @@ budgets count from the mean clock arrival, and timing repair follows.
 Placement
 ---------
 
-Cells take about half of the area left free by the macros, and the placement
-density is 0.55, so the placer has little room to crowd any one area. The
-channels are dead ends for routing. A net with cells in two channels of one
-column has no vertical layer over the macro pair between them, so it has to
-leave one channel by its mouth and enter the other, and global route counts
-every such net that it takes straight across the pair as overflow. Run 007
-has about 490 such nets in each column, and up to 284 of them cross one
-height of the west column. These nets, and not the channel mouths, carry
-most of the overflow that remains (run 007).
+The channels are dead ends for routing. A net with cells in two channels of
+one column has no vertical layer over the macro pair between them, so it has
+to leave one channel by its mouth and enter the other, and global route counts
+every such net that it takes straight across the pair as overflow. With the
+placer free to use the whole channel, run 007 had about 490 such nets in each
+column, and up to 284 of them crossed one height of the west column.
+
+We keep the logic near the mouths instead. A soft placement blockage covers
+each channel from the core edge to 300 um short of the corridor, so the global
+placer leaves it empty, while repair buffers and tie cells may still be put
+there. The 300 um mouth is what the free area allows: the blockages take
+0.75 mm2, and the cells then fill about 64% of what is left before the tree.
+An open strip at the core edge was tried and dropped, because the placer
+filled it with unrelated logic (run 009 spread one tracker divider stage from
+the west edge to the corridor).
+
+A net with loads in the mouths of two or more channels of one column is
+split after global placement: each channel's loads get a buffer on the
+corridor edge at that channel's mouth, so that the net runs in the corridor
+and each branch stays in its channel. In run 012 this split 147 nets with 262
+buffers. It made no measurable difference to global route with the earlier
+layer shares (15,318 tracks of overflow after two passes against 15,420), and
+it is kept because it costs little and keeps the branches out of the columns.
+
+The global router's capacity was the real limit. With 0.65 of Metal2, 0.50 of
+Metal3 and 0.15 of Metal4 and Metal5 held back, it left about 7,000 tracks of
+overflow after 30 passes (runs 009 and 010). Holding back 0.30, 0.20, 0.05 and
+0.05 routes the same placement with none, in under two minutes (run 012).
+
+The SRAMs' fixed inputs (byte masks, BIST inputs and A_DLY) are driven by tie
+cells. The placer pulls them to the edge of the keep-out, up to 800 um from
+their pins, so after global placement each tie that feeds one macro is put
+back in front of its pin and legalized there.
 
 Scan
 ----

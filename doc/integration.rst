@@ -74,7 +74,10 @@ block. TopMetal2 is left free inside the block. The static IR-drop analysis of
 the block assumes the SoC's TopMetal2 straps in VDD and VSS pairs every 120 um,
 so that the block is fed at every crossing of a TopMetal2 strap with a
 TopMetal1 strap of the same net, and counts the drop from those crossings
-inward. The specification's limit of 3% per rail covers the block alone. The
+inward. The VDD strap of each pair is taken at 60 um plus a multiple of 120 um
+from the die's south edge and the VSS strap 10 um above it, which gives 630
+feed points on each net (generated into the sign-off configuration by
+scripts/feed_points.py). The specification's limit of 3% per rail covers the block alone. The
 SoC's own drop down to those crossings adds to it, so the SoC's budget for its
 grid must leave that 3% to the block.
 

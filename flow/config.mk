@@ -65,7 +65,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # Cells take about half of the area that the macros leave free, so a target
 # just above that keeps them from crowding the channel mouths.
 export PLACE_DENSITY = 0.55
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ties.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
@@ -79,6 +79,10 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
+# Timing is repaired after the tree, and the last misses are mended by ECO on
+# the routed database with extracted parasitics. Global-route estimates read
+# setup pessimistically here, so the flow's repair at that stage is skipped.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

@@ -7,3 +7,6 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 006,2026-12-24,place,,,,29739,,4506491,74429,run 003 netlist; core Metal5 straps half a row off the followpins; SRAM halo 1 um; supplies connected; shift clock mux; pins by channel; density 0.55; overflow after two congestion passes
 007,2026-12-25,global route (stopped),-0.349,-0.36,0.049,about 20000,,4480265,74608,RTL timing commit; placed -0.546 ns at 8.68 and -0.883 ns at 8.333; SRAMs 0.38 to 0.56 ns ahead; global route did not converge over the macro columns
 008,2026-12-25,place,-8.054,-395.56,,,,4482677,74829,per-bank grid hand-over copies; frame paths gone; a tracker divider stage mapped as a 35-cell chain misses by 8 ns
+009,2026-12-25,place,-1.508,-16.00,,13739,,4500851,75320,radix-4 divider; channel keep-outs tried on run 008 netlist (overflow after two passes); divider spread by an open strip at the core edge
+010,2026-12-25,global route (stopped),-0.997,-104.59,-0.068,not converged,,4500851,75320,"keep-outs to the core edge, SRAM ties at their pins; injection path in the grid banks; after the tree setup +0.003 ns; 30 passes without convergence"
+011,2026-12-25,cts,-0.548,-1.49,0.050,15420,,4500851,75320,injection compare beside the port select; placed misses only in u_label (35-cell table-enable path); after the tree setup +0.012 ns

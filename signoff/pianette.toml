@@ -1,5 +1,5 @@
 # Base revision, 115.2 MHz
-include = "signoff/pianette.limits.toml"
+include = ["signoff/pianette.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 

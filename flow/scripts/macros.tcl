@@ -67,3 +67,65 @@ foreach {role master unit choice orient} $::plan_corridor {
   $inst setPlacementStatus FIRM
   puts [format "Macros: %-20s %-8s %-2s at (%.2f, %.2f)  %s" $role corridor $orient $x $y [$inst getName]]
 }
+
+# Channel keep-outs
+# The logic that reads and feeds a bank belongs at its channel's mouth in the
+# corridor. Left free, the global placer spreads it along the whole channel,
+# and the nets that join two channels of one column then have to cross the
+# macro pair between them, where no vertical layer is free (run 007: about
+# 20,000 tracks of global-route overflow over the columns). A soft blockage
+# over each channel's outer part keeps the global placer out and still lets
+# repair buffers in. The keep-out reaches the core edge, because any open
+# strip there fills with unrelated logic (run 009: a tracker divider stage
+# spread from the west edge to the corridor).
+proc channel_keepouts {side core_llx core_lly core_urx core_ury} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set column_width 0.0
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x_lo [expr {[$box xMin] / double($dbu)}]
+    set x_hi [expr {[$box xMax] / double($dbu)}]
+    set in_column [expr {$side eq "west" ? abs($x_lo - $core_llx) < 0.5 : abs($x_hi - $core_urx) < 0.5}]
+    if {!$in_column} continue
+    set column_width [expr {max($column_width, $x_hi - $x_lo)}]
+    lappend spans [list [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+  set spans [lsort -real -index 0 $spans]
+  set bottom $core_lly
+  set gaps {}
+  foreach span $spans {
+    lassign $span y_lo y_hi
+    if {$y_lo - $bottom > $::channel_keepout_min_gap_um} {
+      lappend gaps [list $bottom $y_lo]
+    }
+    set bottom [expr {max($bottom, $y_hi)}]
+  }
+  if {$core_ury - $bottom > $::channel_keepout_min_gap_um} {
+    lappend gaps [list $bottom $core_ury]
+  }
+  set depth [expr {$column_width - $::channel_mouth_um}]
+  if {$side eq "west"} {
+    set x_lo $core_llx
+    set x_hi [expr {$core_llx + $depth}]
+  } else {
+    set x_lo [expr {$core_urx - $depth}]
+    set x_hi $core_urx
+  }
+  foreach gap $gaps {
+    lassign $gap y_lo y_hi
+    set blockage [odb::dbBlockage_create $block \
+      [expr {round($x_lo * $dbu)}] [expr {round($y_lo * $dbu)}] \
+      [expr {round($x_hi * $dbu)}] [expr {round($y_hi * $dbu)}]]
+    $blockage setSoft
+    puts [format "Macros: %s channel keep-out (%.2f, %.2f) to (%.2f, %.2f)" $side $x_lo $y_lo $x_hi $y_hi]
+  }
+  if {[llength $gaps] == 0} {
+    error "macro plan: no channel found in the $side column"
+  }
+}
+
+channel_keepouts west $core_llx $core_lly $core_urx $core_ury
+channel_keepouts east $core_llx $core_lly $core_urx $core_ury

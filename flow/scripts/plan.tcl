@@ -62,3 +62,8 @@ proc plan_macro {master unit choice} {
   }
   return [[ord::get_db_block] findInst $name]
 }
+
+# Channel keep-outs: the open mouth at the corridor, and the smallest gap
+# between macros that counts as a channel
+set ::channel_mouth_um 300.0
+set ::channel_keepout_min_gap_um 20.0
