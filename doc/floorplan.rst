@@ -115,8 +115,8 @@ floorplan script checks both against the outline, and the macro script
 spreads the rest of the height evenly over each column's four channels:
 191.28 um in the west and 220.54 um in the east (run 007). The smallest
 channels were derived with the global router's earlier layer shares. With the
-present ones (0.80 of Metal3 and 0.95 of Metal5 usable, see Placement) the
-routing heights fall to 83 and 76 um, so the minimums are on the safe side.
+present ones (0.90 of Metal3 and 0.95 of Metal5 usable, see Placement) the
+routing heights fall to 79 and 72 um, so the minimums are on the safe side.
 
 Pins
 ----
@@ -237,7 +237,9 @@ it is kept because it costs little and keeps the branches out of the columns.
 The global router's capacity was the real limit. With 0.65 of Metal2, 0.50 of
 Metal3 and 0.15 of Metal4 and Metal5 held back, it left about 7,000 tracks of
 overflow after 30 passes (runs 009 and 010). Holding back 0.30, 0.20, 0.05 and
-0.05 routes the same placement with none, in under two minutes (run 012).
+0.05 routes the placement with none in under two minutes, and after the tree
+the same shares left about 80 tracks at the mouth of the north-east channel,
+which 0.10 on Metal3 removes (run 012).
 
 The SRAMs' fixed inputs (byte masks, BIST inputs and A_DLY) are driven by tie
 cells. The placer pulls them to the edge of the keep-out, up to 800 um from

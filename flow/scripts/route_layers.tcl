@@ -1,9 +1,10 @@
 # Global-route capacity
-# Metal2 and Metal3 keep a share for pin access and the SRAM channels. A
-# larger share (0.65 on Metal2, 0.50 on Metal3, 0.15 above) left 7,000 tracks
-# of overflow after 30 passes, and these shares reach none (run 012).
+# Metal2 keeps a share for pin access. Larger shares (0.65 on Metal2, 0.50 on
+# Metal3, 0.15 above) left 7,000 tracks of overflow after 30 passes, and 0.20
+# on Metal3 left about 80 at the mouth of the north-east channel after the
+# tree; these shares reach none (run 012).
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.30
-set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal3 0.10
 set_global_routing_layer_adjustment Metal4 0.05
 set_global_routing_layer_adjustment Metal5 0.05
