@@ -282,15 +282,15 @@ Phase cycles
 The model counts every phase as the units schedule it. Cycles run from the
 start pulse to the done pulse.
 
-========  ==========================  =========  =======
-Phase     Rule                        Typical    Dense
-========  ==========================  =========  =======
-count     *N* + 8                     520        520
-label     from the model              1,544      2,175
-resolve   about 2 *N* + 7             1,031      1,031
-centroid  3 *L* + 18 (2 when *L* = 0)  402        213
-total                                 3,497      3,939
-========  ==========================  =========  =======
+========  ============================  =========  =======
+Phase     Rule                          Typical    Dense
+========  ============================  =========  =======
+count     *N* + 8                       520        520
+label     from the model                1,544      2,175
+resolve   about 2 *N* + 7               1,031      1,031
+centroid  3 *L* + 18 (2 when *L* = 0)   402        213
+total                                   3,497      3,939
+========  ============================  =========  =======
 
 The typical frame holds 512 detections in 128 clusters of four detections that
 are neighbours of each other and have consecutive indices, with the reset

@@ -29,20 +29,20 @@ this from the database at the start of the floorplan step.
 =====================================  ======================  =====
 Quantity                               Value                   Run
 =====================================  ======================  =====
-logic cells (no buffers, no ties)      74,608                  007
-of which flip-flops / clock gates      11,396 / 104            007
-cell area                              1,133,501 um2           007
-macro area (16 SRAMs)                  1,371,865 um2           007
-core                                   2675.52 x 1674.54 um    007
-core area                              4,480,265 um2           007
-utilization at the floorplan           0.559                   007
-utilization placed, with scan          0.62                    007
-die                                    2690.88 x 1689.66 um    007
+logic cells (no buffers, no ties)      75,967                  011
+of which flip-flops / clock gates      11,485 / 104            011
+cell area                              1,146,400 um2           011
+macro area (16 SRAMs)                  1,371,865 um2           011
+core                                   2682.72 x 1678.32 um    011
+core area                              4,502,463 um2           011
+utilization at the floorplan           0.559                   011
+die                                    2698.08 x 1693.44 um    011
+die area                               4,569,037 um2           011
 =====================================  ======================  =====
 
 The design is more than twice the 33,000 cells that were planned. The
 derivation follows the netlist, so the outline has grown with it, and the
-corridor is 1,107 um wide instead of about 800 um.
+corridor is 1,114 um wide instead of about 800 um.
 
 Macro columns
 -------------
@@ -60,24 +60,24 @@ along the south edge of the core. The east column holds eight. The parent
 table stands in the middle of the corridor.
 
 =====================  ===========================  ======  ====  ==================
-Role                   Instance                     Column  Orn.  Origin (um), 007
+Role                   Instance                     Column  Orn.  Origin (um), 011
 =====================  ===========================  ======  ====  ==================
-detection list         u_ingest.u_list              west    R0    (7.68, 1490.76)
-grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1180.70)
-grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1060.12)
-grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 750.06)
-grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 629.48)
-grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 319.42)
-grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 198.84)
-grid bank 6            u_neighbor.g_bank[6]         east    R0    (1898.72, 1563.32)
-grid bank 7            u_neighbor.g_bank[7]         east    MX    (1898.72, 1224.00)
-grid bank 8            u_neighbor.g_bank[8]         east    R0    (1898.72, 1103.42)
-accumulator sums       u_accum.u_sums               east    MX    (1898.72, 764.10)
-accumulator extents    u_accum.u_extents            east    R0    (1898.72, 643.52)
-track state            u_tracker.g_memory[0]        east    MX    (1898.72, 358.62)
-track covariance       u_tracker.g_memory[1]        east    R0    (1898.72, 292.46)
-track gate terms       u_tracker.g_memory[2]        east    MX    (1898.72, 7.56)
-parent table           u_label.u_table              middle  R0    (1227.04, 749.16)
+detection list         u_ingest.u_list              west    R0    (7.68, 1494.54)
+grid bank 0            u_neighbor.g_bank[0]         west    MX    (7.68, 1183.54)
+grid bank 1            u_neighbor.g_bank[1]         west    R0    (7.68, 1062.96)
+grid bank 2            u_neighbor.g_bank[2]         west    MX    (7.68, 751.95)
+grid bank 3            u_neighbor.g_bank[3]         west    R0    (7.68, 631.37)
+grid bank 4            u_neighbor.g_bank[4]         west    MX    (7.68, 320.37)
+grid bank 5            u_neighbor.g_bank[5]         west    R0    (7.68, 199.79)
+grid bank 6            u_neighbor.g_bank[6]         east    R0    (1905.92, 1567.10)
+grid bank 7            u_neighbor.g_bank[7]         east    MX    (1905.92, 1226.84)
+grid bank 8            u_neighbor.g_bank[8]         east    R0    (1905.92, 1106.26)
+accumulator sums       u_accum.u_sums               east    MX    (1905.92, 765.99)
+accumulator extents    u_accum.u_extents            east    R0    (1905.92, 645.41)
+track state            u_tracker.g_memory[0]        east    MX    (1905.92, 359.57)
+track covariance       u_tracker.g_memory[1]        east    R0    (1905.92, 293.41)
+track gate terms       u_tracker.g_memory[2]        east    MX    (1905.92, 7.56)
+parent table           u_label.u_table              middle  R0    (1230.64, 751.05)
 =====================  ===========================  ======  ====  ==================
 
 The macros are found in the database by master and owning unit, and the grid
@@ -113,7 +113,7 @@ pins. Every channel of a column is held to the column's smallest channel, so
 the columns need 1,449.4 um (west) and 1,292.4 um (east) of core height. The
 floorplan script checks both against the outline, and the macro script
 spreads the rest of the height evenly over each column's four channels:
-191.28 um in the west and 220.54 um in the east (run 007). The smallest
+192.23 um in the west and 221.49 um in the east (run 011). The smallest
 channels were derived with the global router's earlier layer shares. With the
 present ones (0.90 of Metal3 and 0.95 of Metal5 usable, see Placement) the
 routing heights fall to 79 and 72 um, so the minimums are on the safe side.

@@ -8,14 +8,14 @@ can rely on. Pins and registers are specified in the interface document.
 Clocks
 ------
 
-========== ========== =========================================================
-Clock      Period     Source
-========== ========== =========================================================
-``clk``    8.68 ns    three times the ADC sample rate (38.4 MSa/s); 8.333 ns
-                      in the 120 MHz revision (40 MSa/s)
-``reg_clk`` 20 ns     register bus clock, asynchronous to ``clk``
-``clk``    40 ns      scan shift
-========== ========== =========================================================
+=========== ========== =========================================================
+Clock       Period     Source
+=========== ========== =========================================================
+``clk``     8.68 ns    three times the ADC sample rate (38.4 MSa/s); 8.333 ns
+                       in the 120 MHz revision (40 MSa/s)
+``reg_clk`` 20 ns      register bus clock, asynchronous to ``clk``
+``clk``     40 ns      scan shift
+=========== ========== =========================================================
 
 The SDC uses 8.68 ns for 115.2 MHz (8.6806 ns), which is 0.01% tighter. Setup
 uncertainty is 3% of the period and hold uncertainty 50 ps, at the slow corner

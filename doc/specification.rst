@@ -24,7 +24,7 @@ Phase      Work                                         Unit            Cycles, 
 =========  ===========================================  ==============  ==================
 count      one detection a cycle: detection-list read,  ``u_neighbor``  521
            3 x 3 grid read, 18 compares, neighbour
-           count, core flag written to the parent table
+           count, core flag to the parent table
 label      neighbour lists again, unions of core        ``u_label``     1,545
            neighbours, border points attached
 resolve    final label of each detection, one           ``u_label``,    1,032
@@ -240,22 +240,22 @@ Internal interfaces
 The frame control starts each phase with a one-cycle pulse and the unit that
 ends it returns a one-cycle pulse, never in the cycle of the start.
 
-===============  ======================  ==================  ==================
-Phase            Start                   Done                From
-===============  ======================  ==================  ==================
-ingest           ``ingest_open`` (level)  ``ingest_done``    ``u_ingest``
-count            ``count_start``         ``count_done``      ``u_neighbor``
-label            ``label_start``         ``label_done``      ``u_label``
-resolve          ``resolve_start``       ``resolve_done``    ``u_accum``
-centroid         ``centroid_start``      ``centroid_done``   ``u_accum``
-predict          ``predict_start``       ``predict_done``    ``u_tracker``
-gate             ``gate_start``          ``gate_done``       ``u_tracker``
-assign           ``assign_start``        ``assign_done``     ``u_tracker``
-update           ``update_start``        ``update_done``     ``u_tracker``
-trailer          ``trailer_start``       ``trailer_done``    ``u_output``
-grid clear       ``clear_start``         ``clear_done``      ``u_neighbor``
-track init       ``track_init_start``    ``track_init_done`` ``u_tracker``
-===============  ======================  ==================  ==================
+===============  ======================  ===================  ==================
+Phase            Start                   Done                 From
+===============  ======================  ===================  ==================
+ingest           ``ingest_open``, level  ``ingest_done``      ``u_ingest``
+count            ``count_start``         ``count_done``       ``u_neighbor``
+label            ``label_start``         ``label_done``       ``u_label``
+resolve          ``resolve_start``       ``resolve_done``     ``u_accum``
+centroid         ``centroid_start``      ``centroid_done``    ``u_accum``
+predict          ``predict_start``       ``predict_done``     ``u_tracker``
+gate             ``gate_start``          ``gate_done``        ``u_tracker``
+assign           ``assign_start``        ``assign_done``      ``u_tracker``
+update           ``update_start``        ``update_done``      ``u_tracker``
+trailer          ``trailer_start``       ``trailer_done``     ``u_output``
+grid clear       ``clear_start``         ``clear_done``       ``u_neighbor``
+track init       ``track_init_start``    ``track_init_done``  ``u_tracker``
+===============  ======================  ===================  ==================
 
 ``u_ingest`` also gives ``frame_first`` (a pulse in the cycle the first transfer
 of a frame is accepted), ``last_accepted`` (a pulse with the last transfer) and

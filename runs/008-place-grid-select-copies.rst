@@ -32,14 +32,15 @@ two compare-and-subtract steps of 10 bits in series, is close enough to the
 edge that the area-oriented mapping can lose it. The stage needs to be split
 (one quotient bit a stage, or a faster compare) before the next placement.
 
-==================================  ===================  ===================
-Figure, placed, slow corner         Run 007              Run 008
-==================================  ===================  ===================
-WNS / TNS at 8.68 ns                -0.546 / -7.29 ns    -8.054 / -395.6 ns
-worst group at 8.68 ns              u_frame -> u_regs    u_tracker divider
-next group at 8.68 ns               u_frame -> u_neighbor -0.429  u_neighbor -0.521
-WNS / TNS at 8.333 ns               -0.883 / -81.5 ns    -8.391 / -502.5 ns
-==================================  ===================  ===================
+==================================  ======================  ===================
+Figure, placed, slow corner         Run 007                 Run 008
+==================================  ======================  ===================
+WNS / TNS at 8.68 ns                -0.546 / -7.29 ns       -8.054 / -395.6 ns
+worst group at 8.68 ns              u_frame -> u_regs       u_tracker divider
+next group at 8.68 ns               u_frame -> u_neighbor,  u_neighbor -0.521
+                                    -0.429
+WNS / TNS at 8.333 ns               -0.883 / -81.5 ns       -8.391 / -502.5 ns
+==================================  ======================  ===================
 
 Apart from the divider, the worst path at 8.68 ns is -0.521 ns inside
 u_neighbor. Not run: the clock tree and routing on this placement.
