@@ -34,6 +34,7 @@ ci-function:
 # divider checked exhaustively, and seen to fail with one quotient digit wrong
 UNIT_BUILD := build/units
 check-divider:
+	mkdir -p $(UNIT_BUILD)/divider
 	verilator --binary -Wno-fatal --top-module tracker_divider_tb -Mdir $(UNIT_BUILD)/divider \
 		tests/units/tracker_divider_tb.sv rtl/tracker_divider.sv -o divider_tb
 	$(UNIT_BUILD)/divider/divider_tb
