@@ -108,7 +108,10 @@ Plan review
      - At least 1.8 um between back-to-back macros. One placed pair goes through
        the DRC deck before the outline is frozen.
      - floorplan check in CI, DRC of a placed pair, DRC of the full GDS
-     - open: the floorplan check passes (gaps of 1.8 um); no DRC run of a pair or of a GDS yet
+     - partly closed: the floorplan check passes (gaps of 1.8 um) and a pair of
+       256x64 macros 1.8 um apart adds no violation to one macro's under the
+       kit's DRC deck (main rule set, scripts/sram_pair_drc.py); DRC of the
+       full GDS in run 012
    * - 12
      - The west column had no height margin, and a cell area under 0.545 mm2
        made the outline too short for it.
@@ -116,7 +119,8 @@ Plan review
      - Bank 6 moved to the east column. Channels are sized from their nets, and
        the minimum core height is checked against the outline.
      - floorplan check in CI
-     - closed: the columns need 1,389 and 1,272 um of a 1,674 um core
+     - closed: the columns need 1,449.4 and 1,292.4 um of a 1,678.32 um core
+       (run 011)
    * - 13
      - The grid is frozen with the base but judged again at 120 MHz, where a
        2.9% drop becomes about 3.02%.

@@ -279,3 +279,28 @@ high and ``inj_mem`` names that memory, the next word written is XORed with
 and the tracker ``ecc_corrected`` and ``ecc_uncorrectable``, as one-cycle pulses.
 The working settings (``cfg_*``) come from ``u_regs``, which loads them on
 ``frame_first``.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the commit "Own checks, frame-cycle check and a shorter
+injection path in the grid banks" (630f4a7). From there on an RTL change needs
+a reason from a report, a review finding or a failing test. The outline that
+56% utilization at 1.6:1 gives from that commit's synthesized netlist is fixed
+with it:
+
+=====================  =======================
+Item                   Value
+=====================  =======================
+die                    2698.08 x 1693.44 um
+core                   2682.72 x 1678.32 um
+die_area_um2           4,569,037
+core origin            (7.68, 7.56) um
+utilization            0.559
+=====================  =======================
+
+Before the freeze a back-to-back pair of 256x64 macros at the 1.8 um gap was
+run through the kit's DRC deck (main rule set) and added no violation to
+those of one macro alone, and both macro columns were checked against the
+core height: the west column needs 1,449.4 um and the east 1,292.4 um of the
+1,678.32 um.

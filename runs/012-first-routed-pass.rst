@@ -1,0 +1,64 @@
+012 First routed pass
+=====================
+
+The netlist and placement of run 011 (RTL 630f4a7, the frozen RTL) were
+placed again from global placement with the channel branch buffers, given a
+clock tree and routed. This is the block's first full pass to GDS.
+
+Channel branch buffers
+----------------------
+
+After global placement, 147 nets with loads in the mouths of two or more
+channels of one column were split with 262 buffers on the corridor edge. Two
+passes of global route on the placed database gave 15,318 tracks of overflow,
+against 15,420 for run 011 without them, so the split does not explain the
+overflow. The overflow lay mostly on Metal4, vertical, along the columns'
+inner edges and over the columns, where the detours of the cross-channel nets
+run.
+
+Global-route shares
+-------------------
+
+The router's capacity was the limit. On the placed database, 30 passes with
+the shares held back on Metal2 to Metal5 lowered from 0.65, 0.50, 0.15, 0.15
+gave:
+
+=============================  ===============================  ==========
+Shares held back, Metal2 to 5  Overflow                         Time
+=============================  ===============================  ==========
+0.65, 0.50, 0.15, 0.15         about 7,000 after 30 passes      33 min
+                               (run 009's netlist)
+0.45, 0.35, 0.10, 0.10         not converged in 30 passes       stopped
+0.30, 0.20, 0.05, 0.05         0                                1 min 42 s
+0.05 on every layer            0                                1 min 13 s
+=============================  ===============================  ==========
+
+After the tree, 0.30 and 0.20 left about 80 tracks at the mouth of the
+north-east channel (horizontal, between grid banks 6 and 7) through two rounds
+of 30 passes, and 0.10 on Metal3 removed them. The flow's global route then
+converged::
+
+    Metal2          524824        244669           46.62%             0 /  0 /  0
+    Metal3          906858        463001           51.06%             0 /  0 /  0
+    Metal4          729129        171884           23.57%             0 /  0 /  0
+    Metal5          877159        156678           17.86%             0 /  0 /  0
+    Total          3037970       1036232           34.11%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 9538840 um
+
+Antenna repair found 505 violations and inserted 661 diodes, after which
+check_antennas found none at global route.
+
+Placement and tree
+------------------
+
+Placed timing is that of run 011 within 0.03 ns (WNS -0.574 ns at 8.68 ns, all
+in u_label). After the tree, repair brought setup to +0.001 ns and hold to
++0.050 ns with 859 hold buffers. The project's clock report on the database
+after the tree, slow corner::
+
+    Clock: clk slow 11410 registers, insertion delay min 2.903 mean 3.173 1% 2.928 99% 3.503 max 3.551 ns, spread 0.648 ns
+    Clock: 16 SRAMs ahead by 0.370 to 0.570 ns, mean 0.471 ns
+    Clock: verdict pass, slow corner, every SRAM ahead of the mean, 3 outside 0.4 to 0.6 ns
+
+The parent table (0.370 ns) and grid banks 6 and 7 (0.381 and 0.390 ns) are
+just short of the 0.4 ns target.
