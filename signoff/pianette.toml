@@ -99,3 +99,59 @@ reason = "at one gating lane a load lasts one cycle and starts with lane 0, so t
 module = "tracker_filter"
 text = ["assign misses_next = (misses == 4'd15) ? 4'd15 : misses + 4'd1;"]
 reason = "a miss count is stored only below the miss limit, which is at most 15, and an injected flip of a track word is either corrected or deletes the track, so a live track never holds 15 misses"
+
+# Crossings between reg_clk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_cdc.request", "u_reg_cdc.ack_core"]
+reason = "four-phase request and acknowledge of the register port, each through a two-stage synchroniser (sync_2ff) into the other clock"
+modes = ["func"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.request_we", "u_reg_cdc.request_addr", "u_reg_cdc.request_wdata"]
+to = ["u_reg_cdc.acc_we", "u_reg_cdc.acc_addr", "u_reg_cdc.acc_wdata"]
+reason = "the front end freezes the fields while its request is up, and clk copies them only on the synchronised request"
+modes = ["func"]
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_cdc.rdata_core"]
+to = ["u_reg_cdc.reg_rdata"]
+reason = "read data is held from the access until the request falls, and reg_clk takes it on the rising synchronised acknowledge"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2", "u_reg_cdc.u_core_reset.stage1", "u_reg_cdc.u_core_reset.stage2"]
+reason = "rst_n is asserted asynchronously and released through two-stage reset synchronisers in clk"
+modes = ["func"]
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_cdc.u_front_reset.stage1", "u_reg_cdc.u_front_reset.stage2"]
+reason = "reg_rst_n is asserted asynchronously and released through a two-stage reset synchroniser in reg_clk"
+modes = ["func"]
+
+# Ports and bits that the design does not use
+[[allow]]
+what = "unread_input"
+names = ["det_data[48]", "det_data[49]"]
+reason = "the two low magnitude bits are not kept: the detection list stores the query-only flag and parity in their place"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "the register port addresses 32-bit words, so the byte offset is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[23]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]"]
+reason = "no writable register field lies in these bits of the register map"
+
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[26]", "reg_rdata[27]", "reg_rdata[29]"]
+reason = "no register field lies in these bits, so they read as zero"
