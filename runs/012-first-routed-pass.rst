@@ -62,3 +62,45 @@ after the tree, slow corner::
 
 The parent table (0.370 ns) and grid banks 6 and 7 (0.381 and 0.390 ns) are
 just short of the 0.4 ns target.
+
+Detailed routing
+----------------
+
+The router's first pass took 52 minutes on eight threads and left 88,773
+violations, nearly all on Metal2 and Metal3::
+
+    Viol/Layer      Metal1   Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5
+    Metal Spacing        0      0  18477      0    958      0    619      0    411
+    Recheck            146      0   7382      0   5239      0   2178      0    827
+    Short                0    150  31804    220  16988     20   1560     99   1569
+
+Global route now leaves Metal4 and Metal5 at 24% and 18% of their capacity and
+puts the wire on Metal2 and Metal3, which the router then has to spread. The
+second pass stood at 72,551 violations at 60%. Routing was still running when
+this record was written; its outcome, the GDS and the full sign-off run belong
+to the next record.
+
+Sign-off pre-run after the tree
+-------------------------------
+
+The logic checks were run on the database after the tree with a copy of the
+configuration that names it (not committed):
+
+=============  ======================================================================
+Check          Outcome
+=============  ======================================================================
+size           pass
+equiv          pass (compared with scan_en and test_mode at 0)
+structure      fail: 10 unread inputs and 3 constant outputs not listed; pass once
+               they were allowed with their reasons
+crossings      fail: 73 crossings with no entry; pass once the register port's
+               synchronisers, its held fields and both resets were listed
+gatesim        20 of 24: reset_clk and reset_both fail from the all-ones start
+               (and from seed 3 after the tree) with safety_error high while
+               rst_n is asserted
+rtl            fail: 787 registers of the RTL have no partner in the netlist, and
+               reg_rdata[28], 3,791 registers and 1,001 macro inputs stay unmatched
+=============  ======================================================================
+
+Not run: the full sign-off run, the scan flush and the clock report on a final
+netlist, DRC and LVS of a GDS.

@@ -9,4 +9,5 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 008,2026-12-25,place,-8.054,-395.56,,,,4482677,74829,per-bank grid hand-over copies; frame paths gone; a tracker divider stage mapped as a 35-cell chain misses by 8 ns
 009,2026-12-25,place,-1.508,-16.00,,13739,,4500851,75320,radix-4 divider; channel keep-outs tried on run 008 netlist (overflow after two passes); divider spread by an open strip at the core edge
 010,2026-12-25,global route (stopped),-0.997,-104.59,-0.068,not converged,,4500851,75320,"keep-outs to the core edge, SRAM ties at their pins; injection path in the grid banks; after the tree setup +0.003 ns; 30 passes without convergence"
-011,2026-12-25,cts,-0.548,-1.49,0.050,15420,,4500851,75320,injection compare beside the port select; placed misses only in u_label (35-cell table-enable path); after the tree setup +0.012 ns
+011,2026-12-25,cts,-0.548,-1.49,0.050,15420,,4502463,75967,injection compare beside the port select; placed misses only in u_label (35-cell table-enable path); after the tree setup +0.012 ns
+012,2026-12-25,detailed route (running),0.001,0.0,0.050,0,88773 after the first pass,4502463,75967,channel branch buffers; global-route shares 0.30/0.10/0.05/0.05 route with no overflow; after the tree setup and hold from the flow report; SRAMs 0.370 to 0.570 ns ahead

@@ -9,40 +9,56 @@ valid/ready stream. Track memories carry SEC-DED and the per-frame memories
 parity. It is one flat block in IHP SG13G2 with 16 SRAMs, signed off at
 115.2 MHz and then raised to 120 MHz by timing ECO.
 
-![Layout after the clock tree, run 007](doc/figures/cts_run007.png)
+![Layout of run 012](doc/figures/layout_run012.png)
 
-Database of run 007 after the clock tree: SRAMs in colour by unit (detection list orange,
-grid banks blue, parent table purple, accumulator green, track memories red),
-standard-cell density in grey, ports in yellow.
+Database of run 012 after global route: SRAMs in colour by unit (detection list orange, grid
+banks blue, parent table purple, accumulator green, track memories red),
+standard-cell density in grey, ports in yellow. The channels between the
+macros are kept free of logic except at their mouths.
 
-**Status: not signed off.** The block has been placed and given a clock tree,
-but global route does not converge over the macro columns, so there is no
-routed database, no GDS and no ECO yet. The table gives each target and where
-it stands, with the run that measured it.
+**Status: not signed off.** The first full pass (run 012) has been placed,
+given a clock tree and routed globally with no overflow. Its detailed routing
+was still running when this revision was written, so there is no GDS, no full
+sign-off run and no ECO yet. The RTL is frozen at 630f4a7, with the
+outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The table gives
+each target and where it stands, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | best -0.546 ns (TNS -7.29 ns); the current RTL's placement -8.054 ns, one divider stage | runs 007, 008 |
-| Base clock after the tree | setup and hold met at slow and fast corners | setup -0.349 ns (slow), hold +0.107 / +0.049 ns | run 007 |
-| Global route | no overflow | about 20,000 tracks over the macro columns, not converging | run 007 |
-| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.883 ns | run 007 |
-| Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame) | bench `workload` |
+| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path) | run 011 |
+| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns (flow's report, both corners) | run 012 |
+| Global route | no overflow | none (after lowering the shares held back on Metal2 to Metal5) | run 012 |
+| Detailed route | no violation | running: 88,773 after the first pass, 72,551 at 60% of the second | run 012 |
+| Logic checks on the database after the tree | pass | size, equivalence, structure and crossings pass; gate-level bench 20 of 24 (two reset runs from an all-ones start); RTL match incomplete (merged registers) | run 012, sign-off pre-run |
+| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.885 ns | run 011 |
+| Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 33,000 (locked ceiling 66,000, 1.5 times for logic cells) | 74,829 logic cells (69,951 at the first synthesis) | runs 008, 020 |
-| Utilization | 56% at 1.6:1 | 0.559, core 2675.52 x 1674.54 um | run 007 |
-| Static IR drop | 3% per rail, 2.8% at 115.2 MHz | 0.87% VDD, 0.62% VSS placed, estimate at an assumed activity | run 007 |
-| Scan | six chains within 5% | 6 chains of 1,899 or 1,900 | run 007 |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.382 to 0.556 ns | run 007 |
+| Cells | about 33,000 (locked ceiling 66,000, 1.5 times for logic cells) | 75,967 logic cells (69,951 at the first synthesis); no function was cut | runs 011, 020 |
+| Utilization | 56% at 1.6:1 | 0.559, core 2682.72 x 1678.32 um | run 011 |
+| Scan | six chains within 5% | 6 chains of 1,914 or 1,915 | run 012 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.370 to 0.570 ns after the tree, slow corner; three below 0.4 ns | run 012 |
 | Bench | every run passes | 12 of 12 pass | `signoff --only design,bench` |
-| Coverage | 90% of lines and branches | passes | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 16 of 20 | `signoff --only mutants` |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.1% of branches | `signoff --only coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
-| Routing, DRC, LVS, power, gate-level simulation, equivalence | clean, met | not run | |
 
 Every open item stands in `signoff/pending` with its figure. The next work is
-the floorplan (about 490 nets in each column join logic in two or more
-channels, and nothing vertical can cross a macro pair), then the divider stage
-and the hold-buffer chain behind the remaining setup misses.
+to finish detailed routing (Metal2 and Metal3 carry most of the router's
+violations, since the global router now holds back less of them), then the
+full sign-off run in both modes and the project's checks on the final
+netlist, the two gate-level reset runs, register names kept through
+synthesis for the RTL match, and the label unit's table-enable path that
+keeps placed timing 0.12 ns short of its bound.
+
+Known weaknesses, apart from the open items:
+
+- Synthesis merges the nine per-bank copies of the grid hand-over select in
+  the neighbour unit into one register, although the RTL keeps them apart
+  (run 010). The paths it feeds now meet timing after the tree.
+- The channel branch buffers made no measurable difference to global route
+  (run 012). They are kept because they cost little.
+- The three SRAMs below the 0.4 ns clock advance, the label path and the
+  gate-level reset runs are listed, not fixed.
 
 ## Documents
 
@@ -67,8 +83,9 @@ they must reject.
 
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the
 hand-off views (`make views`) and runs the full sign-off and the project's own
-checks. It takes hours and runs outside CI. Neither target has been run to the
-end yet, because routing does not complete.
+checks. It takes hours and runs outside CI. It has not been run to the end:
+run 012 was taken through the flow's stages one by one, and its detailed
+routing had not finished at this revision.
 `make cases` regenerates the test cases from the reference model, and
 `make budget` prints the phase cycles of a full frame.
 
