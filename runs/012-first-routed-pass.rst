@@ -76,9 +76,16 @@ violations, nearly all on Metal2 and Metal3::
 
 Global route now leaves Metal4 and Metal5 at 24% and 18% of their capacity and
 puts the wire on Metal2 and Metal3, which the router then has to spread. The
-second pass stood at 72,551 violations at 60%. Routing was still running when
+second pass took 50 minutes and left 54,891::
+
+    Viol/Layer      Metal2   Via2 Metal3 Metal4   Via4 Metal5
+    Metal Spacing    15376      0    485    515      0     46
+    Short            29802      1   6407   1328      1    925
+
+Metal3 cleared quickly, Metal2 hardly at all. Routing was still running when
 this record was written; its outcome, the GDS and the full sign-off run belong
-to the next record.
+to the next record. If Metal2 does not clear, the next attempt holds back more
+of Metal2 and lets global route use Metal4 and Metal5 fully.
 
 Sign-off pre-run after the tree
 -------------------------------

@@ -28,7 +28,7 @@ each target and where it stands, with the run that measured it.
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path) | run 011 |
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns (flow's report, both corners) | run 012 |
 | Global route | no overflow | none (after lowering the shares held back on Metal2 to Metal5) | run 012 |
-| Detailed route | no violation | running: 88,773 after the first pass, 72,551 at 60% of the second | run 012 |
+| Detailed route | no violation | running: 88,773 after the first pass, 54,891 after the second (mostly Metal2 shorts) | run 012 |
 | Logic checks on the database after the tree | pass | size, equivalence, structure and crossings pass; gate-level bench 20 of 24 (two reset runs from an all-ones start); RTL match incomplete (merged registers) | run 012, sign-off pre-run |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.885 ns | run 011 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
