@@ -85,7 +85,10 @@ second pass took 50 minutes and left 54,891::
 Metal3 cleared quickly, Metal2 hardly at all. Routing was still running when
 this record was written; its outcome, the GDS and the full sign-off run belong
 to the next record. If Metal2 does not clear, the next attempt holds back more
-of Metal2 and lets global route use Metal4 and Metal5 fully.
+of Metal2 and lets global route use Metal4 and Metal5 fully. A global route of
+the database after the tree with 0.45, 0.10, 0 and 0 held back converged with
+no overflow in 14 passes and put 15% less wire on Metal2 (demand 207,049
+against 244,669) and more on Metal4 (205,673 against 171,884).
 
 Sign-off pre-run after the tree
 -------------------------------
