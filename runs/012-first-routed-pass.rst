@@ -112,5 +112,16 @@ rtl            fail: 787 registers of the RTL have no partner in the netlist, an
                reg_rdata[28], 3,791 registers and 1,001 macro inputs stay unmatched
 =============  ======================================================================
 
+A rerun of the failing gate-level case with a probe on the reset synchroniser
+printed, at the one failing check::
+
+    DBG t=503.44 rst_n=0 stage1=1 stage2=1 core=1 n223=0 n116050=1 test_mode=0
+
+rst_n is asserted in the very time step of the falling clk edge on which the
+bench samples its reset checks, so the netlist's reset path (synchroniser,
+test mux, reset tree) has not yet acted; at the next edge safety_error is
+clear. The RTL's shorter reset path wins the same race. The bench's reset
+checks should sample after the assertion has settled.
+
 Not run: the full sign-off run, the scan flush and the clock report on a final
 netlist, DRC and LVS of a GDS.

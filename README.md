@@ -29,7 +29,7 @@ each target and where it stands, with the run that measured it.
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns (flow's report, both corners) | run 012 |
 | Global route | no overflow | none (after lowering the shares held back on Metal2 to Metal5) | run 012 |
 | Detailed route | no violation | running: 88,773 after the first pass, 54,891 after the second (mostly Metal2 shorts) | run 012 |
-| Logic checks on the database after the tree | pass | size, equivalence, structure and crossings pass; gate-level bench 20 of 24 (two reset runs from an all-ones start); RTL match incomplete (merged registers) | run 012, sign-off pre-run |
+| Logic checks on the database after the tree | pass | size, equivalence, structure and crossings pass; gate-level bench 20 of 24 (two reset runs from an all-ones start, a sampling race in the bench); RTL match incomplete (merged registers) | run 012, sign-off pre-run |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.885 ns | run 011 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
