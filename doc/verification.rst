@@ -19,6 +19,14 @@ Inputs change 1 ns after a rising edge of their clock, and the monitors sample
 on the falling edge. The netlists have no delays, so this keeps every input
 change away from the edges their clock trees deliver.
 
+A sample taken less than 1 ns after a reset pin falls does not judge the
+reset level of the outputs. A reset can fall in the time step of a sampling
+edge, and a netlist clears its outputs only after its reset path has acted.
+A process that waits for a reset's release starts waiting only after the
+assertion, because Verilator 5.046 otherwise loses the falling edge for every
+flip-flop on that reset (the asynchronous clear then waits for the next clock
+edge).
+
 Nothing is judged before the first reset has been asserted. Every bench
 variable is set at time 0, and the monitors start after the first clock edge,
 because gate-level runs start the bench's variables at random as well as the
@@ -156,7 +164,7 @@ Checks in every run
 
 Detection and object streams:
 
-* ``det_ready`` and ``obj_valid`` are low while ``rst_n`` is low, and
+* ``det_ready`` and ``obj_valid`` are low from 1 ns after ``rst_n`` falls until it rises, and
   ``det_ready`` stays low for the first 256 cycles after its release, since the
   grid cannot be clear before then.
 * ``det_ready`` is low from the cycle after a frame's last transfer up to and
@@ -172,14 +180,16 @@ Detection and object streams:
 
 Safety flags:
 
-* ``safety_error`` and ``safety_corrected`` are low while ``rst_n`` is low.
+* ``safety_error`` and ``safety_corrected`` are low from 1 ns after ``rst_n``
+  falls until it rises.
 * ``safety_error`` does not fall except during a write of 1 to
   ``STATUS.error``, and it is high whenever an invalid trailer is taken.
 * ``safety_error`` does not rise in a run or part of a run without an error.
 
 Register port:
 
-* ``reg_ack`` is low while either reset pin is low.
+* ``reg_ack`` is low from 1 ns after either reset pin falls until that pin
+  rises.
 * ``reg_ack`` rises only while ``reg_req`` is high, once per request (again only
   after a reset), and falls only after ``reg_req`` has fallen or with a reset.
 * ``reg_rdata`` holds while ``reg_ack`` is high and is zero for a write.

@@ -34,6 +34,7 @@ module pianette_tb;
   localparam real REG_HALF_PERIOD = 10.0;
   localparam real REG_CLK_PHASE   = 3.3;
   localparam real RESET_LENGTH    = 100.0;
+  localparam real RESET_SETTLE    = 1.0;
   localparam real SHORT_RESET_START  = 4.0;
   localparam real SHORT_RESET_LENGTH = 10.0;
   localparam real TIME_LIMIT      = 30.0e6;
@@ -359,6 +360,33 @@ module pianette_tb;
   end
 
   // ------------------------------------------------------------------
+  // Reset settling
+  // ------------------------------------------------------------------
+  // Outputs are checked for their reset level once the pin has been low for
+  // RESET_SETTLE. A reset can fall in the time step of a sampling edge, and a
+  // netlist clears its outputs through the reset synchroniser, the test-mode mux
+  // and the reset buffer tree some delta cycles after the bench has sampled.
+
+  realtime clk_reset_fall;
+  realtime reg_reset_fall;
+
+  always @(negedge rst_n) begin
+    clk_reset_fall = $realtime;
+  end
+
+  always @(negedge reg_rst_n) begin
+    reg_reset_fall = $realtime;
+  end
+
+  function automatic bit clk_reset_settled();
+    return !rst_n && $realtime >= clk_reset_fall + RESET_SETTLE;
+  endfunction
+
+  function automatic bit reg_reset_settled();
+    return !reg_rst_n && $realtime >= reg_reset_fall + RESET_SETTLE;
+  endfunction
+
+  // ------------------------------------------------------------------
   // Clock-domain monitor
   // ------------------------------------------------------------------
 
@@ -475,10 +503,12 @@ module pianette_tb;
   function automatic void watch_clk_side();
     // reset
     if (!rst_n) begin
-      if (det_ready) fail("det_ready high while rst_n is asserted");
-      if (obj_valid) fail("obj_valid high while rst_n is asserted");
-      if (safety_error) fail("safety_error high while rst_n is asserted");
-      if (safety_corrected) fail("safety_corrected high while rst_n is asserted");
+      if (clk_reset_settled()) begin
+        if (det_ready) fail("det_ready high while rst_n is asserted");
+        if (obj_valid) fail("obj_valid high while rst_n is asserted");
+        if (safety_error) fail("safety_error high while rst_n is asserted");
+        if (safety_corrected) fail("safety_corrected high while rst_n is asserted");
+      end
       since_release = 0;
       obj_stalled = 1'b0;
       error_was_high = 1'b0;
@@ -551,7 +581,7 @@ module pianette_tb;
   function automatic void watch_register_port();
     bit in_reset;
     in_reset = !rst_n || !reg_rst_n;
-    if (in_reset && reg_ack) begin
+    if ((clk_reset_settled() || reg_reset_settled()) && reg_ack) begin
       fail("reg_ack high while a reset is asserted");
     end
     if (reg_req && !req_previous) begin
@@ -1666,6 +1696,11 @@ module pianette_tb;
         empty_frame_after_reset();
       end
       if (probe_read_status) begin
+        // Start waiting for the release only after the assertion. Verilator 5.046
+        // updates the shared edge detector of rst_n when a process starts to wait on
+        // it, so a wait begun in the time step of the fall hides that edge from every
+        // flip-flop, which then clears on its next clock edge instead.
+        #(RESET_SETTLE);
         @(posedge rst_n);
         reg_expect(ADDR_STATUS, 32'hF0, 32'hFFFF_FFFB, "STATUS in the first cycle after the reset");
       end
@@ -1703,11 +1738,11 @@ module pianette_tb;
     #(SHORT_RESET_START);
     expect_case = 1'b0;
     rst_n = 1'b0;
-    #(DRIVE_DELAY);
+    #(RESET_SETTLE);
     if (reg_ack) begin
       fail("reg_ack still high after rst_n was asserted");
     end
-    #(SHORT_RESET_LENGTH - DRIVE_DELAY);
+    #(SHORT_RESET_LENGTH - RESET_SETTLE);
     rst_n = 1'b1;
     for (int edge_number = 1; edge_number <= 2; edge_number++) begin
       @(negedge reg_clk);
@@ -2224,6 +2259,8 @@ module pianette_tb;
     // every bench variable is set here, because gate-level runs start them at random
     rst_n = 1'b1;
     reg_rst_n = 1'b1;
+    clk_reset_fall = 0.0;
+    reg_reset_fall = 0.0;
     det_valid = 1'b0;
     det_data = '0;
     det_last = 1'b0;
