@@ -4,7 +4,7 @@
 export DESIGN_NAME = pianette
 export DESIGN_NICKNAME = pianette
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 8
+export NUM_CORES = 7
 
 ifndef PROJECT_ROOT
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)

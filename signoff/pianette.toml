@@ -3,10 +3,15 @@ include = ["signoff/pianette.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 patience = 4
 
+# Another run's results: -D results=build/flow_NAME/results/ihp-sg13g2/pianette/base
+[vars]
+results = "build/flow/results/ihp-sg13g2/pianette/base"
+final = "6_final"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/pianette/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/pianette/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/pianette/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/$final.odb"
+gds = "$results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

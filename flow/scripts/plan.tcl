@@ -65,5 +65,8 @@ proc plan_macro {master unit choice} {
 
 # Channel keep-outs: the open mouth at the corridor, and the smallest gap
 # between macros that counts as a channel
-set ::channel_mouth_um 300.0
+# With a 300 um mouth the placer packed the corridor to over 70% in a third of
+# its area and detailed routing stalled on Metal2 (run 012). A 500 um mouth
+# still routes globally with no overflow, while 680 um did not (run 013).
+set ::channel_mouth_um 500.0
 set ::channel_keepout_min_gap_um 20.0
