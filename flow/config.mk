@@ -45,6 +45,7 @@ export SKIP_REPORT_METRICS = 1
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8680
 export REMOVE_ABC_BUFFERS = 1
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_registers.tcl
 
 # Floorplan
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl

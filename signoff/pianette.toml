@@ -84,6 +84,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and the chains stitched after the first global placement, so the synthesized netlist has neither"
 
+# Constant flip-flops
+[[retimed]]
+registers = ["u_neighbor.g_bank*.u_bank.queue_entry*[31]", "u_neighbor.g_bank*.u_bank.stage1_request[31]", "u_neighbor.g_bank*.u_bank.stage2_request[31]", "u_tracker.u_filter.back_table_scale*[7]"]
+reason = "these flip-flops have no reset and only ever load a 1 (the set flag of the slot word, the top bit of every gate-scale entry), so synthesis replaces them by that constant and the bits they feed rest on the random runs"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "frame_control"
