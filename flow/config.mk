@@ -85,6 +85,7 @@ export SETUP_SLACK_MARGIN = 0.0
 # setup pessimistically here, so the flow's repair at that stage is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
