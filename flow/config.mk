@@ -4,7 +4,7 @@
 export DESIGN_NAME = pianette
 export DESIGN_NICKNAME = pianette
 export PLATFORM = ihp-sg13g2
-export NUM_CORES = 7
+export NUM_CORES = 8
 
 ifndef PROJECT_ROOT
 PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
@@ -85,7 +85,6 @@ export SETUP_SLACK_MARGIN = 0.0
 # setup pessimistically here, so the flow's repair at that stage is skipped.
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/detail_route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
