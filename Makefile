@@ -101,9 +101,10 @@ check-scan-fault:
 # clock arrivals after the tree, one corner a run
 CLOCK_ODB ?= $(FLOW_RESULTS)/4_cts.odb
 CLOCK_CORNER ?= slow
+CLOCK_SPEF ?=
 clock-report:
 	mkdir -p build/clock
-	set -o pipefail; CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$(CLOCK_CORNER) openroad -threads 4 -no_init -exit \
+	set -o pipefail; CLOCK_ODB=$(CLOCK_ODB) CLOCK_CORNER=$(CLOCK_CORNER) CLOCK_SPEF=$(CLOCK_SPEF) openroad -threads 4 -no_init -exit \
 		scripts/clock_report.tcl | tee build/clock/clock_$(CLOCK_CORNER).log
 
 # clock report seen to fail before the tree and with SRAMs clocked late
@@ -147,7 +148,9 @@ signoff: views
 	openroad -python -no_init -exit scripts/check_floorplan.py --results $(FLOW_RESULTS) \
 		--odb $(FLOW_RESULTS)/6_final.odb --config $(FLOW_CONFIG)
 	$(MAKE) scan-flush check-scan-fault
-	$(MAKE) clock-report CLOCK_CORNER=slow
-	$(MAKE) clock-report CLOCK_CORNER=fast
+	$(MAKE) clock-report CLOCK_CORNER=slow CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
+		CLOCK_SPEF=build/signoff/pianette/parasitics/slow_1p08V_125C.spef
+	$(MAKE) clock-report CLOCK_CORNER=fast CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
+		CLOCK_SPEF=build/signoff/pianette/parasitics/fast_1p32V_m40C.spef
 	$(MAKE) check-clock-fault sram-pair-drc check-sram-pair-fault
 	test "$$(cat build/signoff.status)" = 0

@@ -218,13 +218,21 @@ placer free to use the whole channel, run 007 had about 490 such nets in each
 column, and up to 284 of them crossed one height of the west column.
 
 We keep the logic near the mouths instead. A soft placement blockage covers
-each channel from the core edge to 300 um short of the corridor, so the global
-placer leaves it empty, while repair buffers and tie cells may still be put
-there. The 300 um mouth is what the free area allows: the blockages take
-0.75 mm2, and the cells then fill about 64% of what is left before the tree.
-An open strip at the core edge was tried and dropped, because the placer
-filled it with unrelated logic (run 009 spread one tracker divider stage from
-the west edge to the corridor).
+the outer part of each channel, from the core edge to 500 um short of the
+corridor, so the global placer leaves it empty, while repair buffers and tie
+cells may still be put there. The blockages take 0.47 mm2. The mouth is a
+balance between two limits. With 300 um mouths (0.80 mm2 of blockage) the
+cells filled about 72% of what was left, and a third of the corridor stood
+above 70% in 50 um bins (run 012). With 680 um mouths global route did not
+converge after the tree (run 014), because more of the cross-channel nets
+then run over the columns. At 500 um, the 50 um bins above 70% fall from 443
+to 110 on the placed database and global route converges with no overflow
+(run 013). The detailed router's first passes leave the same count either
+way, and its remaining violations gather in the corridor beside the parent
+table, where the cells are sparse and the wires crowd (run 013). An open strip at the
+core edge was tried and dropped, because the placer filled it with unrelated
+logic (run 009 spread one tracker divider stage from the west edge to the
+corridor).
 
 A net with loads in the mouths of two or more channels of one column is
 split after global placement: each channel's loads get a buffer on the

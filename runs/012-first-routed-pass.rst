@@ -125,3 +125,14 @@ checks should sample after the assertion has settled.
 
 Not run: the full sign-off run, the scan flush and the clock report on a final
 netlist, DRC and LVS of a GDS.
+
+Correction
+----------
+
+The gate-level reset failures were not a same-step race. rst_n fell 0.90 ns
+(reset_clk) and 3.34 ns (reset_both) before the failing sample. A wait on the
+release of rst_n that the bench began in the time step of its fall made
+Verilator 5.046 miss that falling edge for every flip-flop on the reset, so
+they cleared a clock later. The bench now starts that wait 1 ns after the
+assertion, and all 24 gate-level items pass (run 013). Detailed routing of
+this run was stopped in its third pass.

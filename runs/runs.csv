@@ -10,4 +10,7 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 009,2026-12-25,place,-1.508,-16.00,,13739,,4500851,75320,radix-4 divider; channel keep-outs tried on run 008 netlist (overflow after two passes); divider spread by an open strip at the core edge
 010,2026-12-25,global route (stopped),-0.997,-104.59,-0.068,not converged,,4500851,75320,"keep-outs to the core edge, SRAM ties at their pins; injection path in the grid banks; after the tree setup +0.003 ns; 30 passes without convergence"
 011,2026-12-25,cts,-0.548,-1.49,0.050,15420,,4502463,75967,injection compare beside the port select; placed misses only in u_label (35-cell table-enable path); after the tree setup +0.012 ns
-012,2026-12-25,detailed route (running),0.001,0.0,0.050,0,88773 after the first pass,4502463,75967,channel branch buffers; global-route shares 0.30/0.10/0.05/0.05 route with no overflow; after the tree setup and hold from the flow report; SRAMs 0.370 to 0.570 ns ahead
+012,2026-12-25,detailed route (stopped in the third pass),0.001,0.0,0.050,0,88773 after the first pass,4502463,75967,channel branch buffers; global-route shares 0.30/0.10/0.05/0.05 route with no overflow; after the tree setup and hold from the flow report; SRAMs 0.370 to 0.570 ns ahead
+013,2026-12-25,GDS and full sign-off run,-5.078,-1094,-0.309,0,10128 router violations after four passes (limited); 9381 checker markers,4502463,75967,"500 um channel mouths; placed WNS -1.032 ns; after the tree setup +0.006 ns, hold +0.050 ns, SRAMs 0.425 to 0.546 ns ahead; slack from the sign-off run, func slow corner; no repair after the tree"
+014,2026-12-25,global route (stopped),-1.058,-138.05,0.050,2778 after 25 passes,,4502463,75967,"680 um channel mouths; placed figures; global route diverged over the macro columns"
+015,2026-12-25,detailed route (stopped in the first pass),0.001,0.0,0.050,0,30468 at 60% of the first pass,4502463,75967,"run 012 after the tree with 0.45/0.10/0/0 held back at global route; 15% fewer first-pass violations than run 012"

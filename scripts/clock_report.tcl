@@ -1,5 +1,5 @@
 # Clock arrivals of a database after the tree, one corner a run
-# Usage (project root): CLOCK_ODB=... [CLOCK_CORNER=slow|fast] [CLOCK_SDC=...] openroad -threads 4 -no_init -exit scripts/clock_report.tcl
+# Usage (project root): CLOCK_ODB=... [CLOCK_CORNER=slow|fast] [CLOCK_SDC=...] [CLOCK_SPEF=...] openroad -threads 4 -no_init -exit scripts/clock_report.tcl
 
 proc stop {message} {
   puts "Clock: verdict FAIL, $message"
@@ -83,19 +83,27 @@ proc main {} {
   set block [ord::get_db_block]
 
   # Parasitics
+  # Extracted parasitics of the corner where given (CLOCK_SPEF), else estimates
   source $env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-  if {[grt::have_routes]} {
-    set parasitics global_routing
+  if {[info exists env(CLOCK_SPEF)] && $env(CLOCK_SPEF) ne ""} {
+    if {![file exists $env(CLOCK_SPEF)]} {
+      stop "cannot find $env(CLOCK_SPEF)"
+    }
+    read_spef -corner $corner $env(CLOCK_SPEF)
+    set parasitics "extracted ([file tail $env(CLOCK_SPEF)])"
+  } elseif {[grt::have_routes]} {
+    estimate_parasitics -global_routing
+    set parasitics "estimated from global_routing"
   } else {
-    set parasitics placement
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
   }
-  estimate_parasitics -$parasitics
 
   # Constraints with propagated clocks
   set ::clock_tree_built 1
   read_sdc $sdc
   set mode [expr {[info exists ::pianette_mode] ? $::pianette_mode : [file rootname [file tail $sdc]]}]
-  puts "Clock: [file tail $env(CLOCK_ODB)], $corner corner, mode $mode, parasitics estimated from $parasitics"
+  puts "Clock: [file tail $env(CLOCK_ODB)], $corner corner, mode $mode, parasitics $parasitics"
 
   # Registers by clock
   # Macros are kept apart from the flip-flops, and the lockup latches (level

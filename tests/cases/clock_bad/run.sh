@@ -1,6 +1,7 @@
 #!/bin/sh
-# The clock report must fail on a database before the tree, and on a copy of
-# the database after the tree whose SRAMs are clocked behind the registers.
+# The clock report must fail on a database before the tree, with a SPEF that
+# is missing, and on a copy of the database after the tree whose SRAMs are
+# clocked behind the registers.
 # Usage: tests/cases/clock_bad/run.sh RESULTS_DIR SCRATCH_DIR
 set -u
 results=$1
@@ -9,9 +10,9 @@ here=$(dirname "$0")
 mkdir -p "$scratch"
 failures=0
 
-# expect_failure NAME ODB PATTERN
+# expect_failure NAME ODB PATTERN [SPEF]
 expect_failure() {
-  CLOCK_ODB=$2 CLOCK_CORNER=slow openroad -threads 4 -no_init -exit scripts/clock_report.tcl \
+  CLOCK_ODB=$2 CLOCK_CORNER=slow CLOCK_SPEF=${4:-} openroad -threads 4 -no_init -exit scripts/clock_report.tcl \
     > "$scratch/$1.log" 2>&1
   status=$?
   grep '^Clock: verdict' "$scratch/$1.log"
@@ -24,6 +25,7 @@ expect_failure() {
 }
 
 expect_failure placed "$results/3_place.odb" "no clock tree"
+expect_failure no_spef "$results/4_cts.odb" "cannot find" "$scratch/missing.spef"
 
 LATE_IN=$results/4_cts.odb LATE_OUT=$scratch/sram_late.odb \
   openroad -threads 4 -no_init -exit "$here/sram_late.tcl" > "$scratch/sram_late_build.log" 2>&1 || exit 2

@@ -9,56 +9,72 @@ valid/ready stream. Track memories carry SEC-DED and the per-frame memories
 parity. It is one flat block in IHP SG13G2 with 16 SRAMs, signed off at
 115.2 MHz and then raised to 120 MHz by timing ECO.
 
-![Layout of run 012](doc/figures/layout_run012.png)
+![Layout of run 013](doc/figures/layout_run013.png)
 
-Database of run 012 after global route: SRAMs in colour by unit (detection list orange, grid
+Database of run 013 after detailed routing: SRAMs in colour by unit (detection list orange, grid
 banks blue, parent table purple, accumulator green, track memories red),
-standard-cell density in grey, ports in yellow. The channels between the
-macros are kept free of logic except at their mouths.
+standard-cell density in grey, ports in yellow. The outer parts of the
+channels between the macros are kept free of logic, and their 500 um mouths
+at the corridor are open.
 
-**Status: not signed off.** The first full pass (run 012) has been placed,
-given a clock tree and routed globally with no overflow. Its detailed routing
-was still running when this revision was written, so there is no GDS, no full
-sign-off run and no ECO yet. The RTL is frozen at 630f4a7, with the
-outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The table gives
-each target and where it stands, with the run that measured it.
+**Status: not signed off.** The first full pass (run 013) has been placed,
+given a clock tree, routed globally with no overflow and routed in detail for
+four passes of the router, which leave 10,128 violations, mostly on Metal2.
+Its GDS has been through a full sign-off run in both modes (@VERDICT@); every
+miss stands in `signoff/pending`. No ECO has been made. The RTL is frozen at
+630f4a7, with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2).
+The table gives each target and where it stands, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path) | run 011 |
-| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns (flow's report, both corners) | run 012 |
-| Global route | no overflow | none (after lowering the shares held back on Metal2 to Metal5) | run 012 |
-| Detailed route | no violation | running: 88,773 after the first pass, 54,891 after the second (mostly Metal2 shorts) | run 012 |
-| Logic checks on the database after the tree | pass | size, equivalence, structure and crossings pass; gate-level bench 20 of 24 (two reset runs from an all-ones start, a sampling race in the bench); RTL match incomplete (merged registers) | run 012, sign-off pre-run |
+| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | best -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path); -1.032 ns with the wider channel mouths | runs 011, 013 |
+| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.006 ns, hold +0.050 ns (flow's report, both corners) | run 013 |
+| Base clock at sign-off | setup and hold met in every mode and corner | func setup -5.078 ns at the slow corner (1,567 endpoints, nets lengthened by routing and not repaired); func hold -0.309 ns (slow) to -0.210 ns (fast); shift hold -2.903 ns at the register port behind the test clock mux | run 013, full sign-off run |
+| Global route | no overflow | none | run 013 |
+| Detailed route | no violation | 10,128 router violations after four passes (the run was limited to four, about 22 minutes each on 14 threads); 9,381 markers in the sign-off check, two in three beside the parent table | run 013 |
+| Logic checks | pass | size, equivalence, structure and crossings pass; RTL match fails on run 013's netlist (805 RTL registers without a partner, synthesized before register arrays were mapped word by word), passes on the synthesized netlist with the mapping (pre-run) | run 013, full sign-off run |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.885 ns | run 011 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 33,000 (locked ceiling 66,000, 1.5 times for logic cells) | 75,967 logic cells (69,951 at the first synthesis); no function was cut | runs 011, 020 |
-| Utilization | 56% at 1.6:1 | 0.559, core 2682.72 x 1678.32 um | run 011 |
-| Scan | six chains within 5% | 6 chains of 1,914 or 1,915 | run 012 |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.370 to 0.570 ns after the tree, slow corner; three below 0.4 ns | run 012 |
+| Cells | about 33,000 (locked ceiling 66,000, 1.5 times for logic cells) | 75,967 logic cells (75,502 once register arrays are mapped word by word); no function was cut | runs 011, 020 |
+| Utilization | 56% at 1.6:1 | 0.559, core 2682.72 x 1678.32 um | run 013 |
+| Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on the final netlist | run 013 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.425 to 0.546 ns after the tree, slow corner; 0.351 to 0.545 ns on the routed database with extracted parasitics, four below 0.4 ns | run 013 |
+| IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
 | Bench | every run passes | 12 of 12 pass | `signoff --only design,bench` |
+| Gate-level bench | every run from every start | 24 of 24 on run 012's database after the tree; 24 of 24 on run 013's synthesized and final netlists | full sign-off run |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.1% of branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work is
-to finish detailed routing (Metal2 and Metal3 carry most of the router's
-violations, since the global router now holds back less of them), then the
-full sign-off run in both modes and the project's checks on the final
-netlist, the two gate-level reset runs, register names kept through
-synthesis for the RTL match, and the label unit's table-enable path that
-keeps placed timing 0.12 ns short of its bound.
+the route. The router was still converging when it was stopped (10,128
+violations after its fourth pass), and two in three of the sign-off checker's
+markers lie in the corridor west of and beside the parent table, where the
+cells fill less than half the area, so wires and not cells crowd it. Next come
+repair of the nets that routing lengthened (the flow now repairs nothing after
+the tree, which leaves the slew, capacitance and setup misses), the antenna
+repair after detailed routing, a clock branch for the register port that
+holds its skew in shift, chain ends on flip-flops with a reset, a run that
+carries the synthesis mapping of register arrays for the RTL match, the 120
+MHz ECO, and the label unit's table-enable path that keeps placed timing 0.12
+ns short of its bound.
 
 Known weaknesses, apart from the open items:
 
 - Synthesis merges the nine per-bank copies of the grid hand-over select in
   the neighbour unit into one register, although the RTL keeps them apart
-  (run 010). The paths it feeds now meet timing after the tree.
+  (run 010). The paths it feeds meet timing after the tree.
+- The SRAM pins sit on the routing grid in one direction only for grid banks
+  0, 3, 6 and 7 and the parent table (their rows of pins miss the horizontal
+  tracks), so the router reaches about 600 of their pins by planar access
+  alone. Snapping the macros' y positions to the track pitch would avoid it.
+- Run 013 was placed on seven threads and routed on 14, and its router was
+  limited to four passes on the command line. The flow is now pinned at eight
+  threads with the router's full 64 passes, so `make signoff` repeats run
+  013's settings but not its exact database.
 - The channel branch buffers made no measurable difference to global route
   (run 012). They are kept because they cost little.
-- The three SRAMs below the 0.4 ns clock advance, the label path and the
-  gate-level reset runs are listed, not fixed.
 
 ## Documents
 
@@ -84,8 +100,9 @@ they must reject.
 `make signoff` rebuilds the block from a clean checkout to GDS, writes the
 hand-off views (`make views`) and runs the full sign-off and the project's own
 checks. It takes hours and runs outside CI. It has not been run to the end:
-run 012 was taken through the flow's stages one by one, and its detailed
-routing had not finished at this revision.
+run 013 was taken through the flow's stages one by one, with the router
+limited to four passes, and the sign-off run and the project's checks were
+then run on its database by hand.
 `make cases` regenerates the test cases from the reference model, and
 `make budget` prints the phase cycles of a full frame.
 
