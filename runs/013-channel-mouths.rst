@@ -113,7 +113,46 @@ Sign-off run
 The full sign-off run (signoff/pianette.toml, both modes, every corner) read
 run 013's GDS, database and synthesized netlist, on ten cores:
 
-@SIGNOFF_TABLE@
+=============  ========  ===================================================================
+Check          Outcome   Figure or first miss
+=============  ========  ===================================================================
+lock, design   pass
+bench          pass      16 of 16
+coverage       pass
+mutants        pass
+gatesim        pass      every run from three random starts and all ones, synthesized and
+                         final netlists
+size           pass
+equiv          pass      final netlist against the synthesized one
+rtl            miss      805 RTL registers without a partner (synthesized before register
+                         arrays were mapped word by word), 4,005 registers and 1,061 macro
+                         inputs unmatched
+structure      pass
+crossings      pass
+placement      pass
+macros         pass
+grid           pass
+routing        miss      9,381 checker markers (4,531 Metal2 shorts, 2,488 Metal2 spacing)
+antenna        miss      226 nets, worst ratio 276 (at most 200)
+power          pass
+ir             pass      0.07% on VDD, 0.06% on VSS at the 630 feed points a rail
+corners        pass
+parasitics     pass
+slack          miss      func setup -5.078 ns slow; func hold -0.309 ns slow to -0.210 ns
+                         fast; shift hold -2.903 ns slow at reg_req
+clocks         miss      clock slew 440 ps typical (at most 150 ps); shift port skew
+                         2.861 ns slow (at most 1.2 ns)
+electrical     miss      448 pins over slew and 236 over capacitance at the slow corner
+sdc            pass
+constrained    pass
+exceptions     pass
+lvs            miss      444 shorts, one of them VDD to VSS; the other items pass
+drc            running   the kit's deck, one rule set a process, was still running when this
+                         record was written (the latch-up rule set passed after 31 minutes)
+=============  ========  ===================================================================
+
+"Pass" here means every item passed apart from the note that the pending row
+for the check is no longer needed; those rows were removed.
 
 The setup and electrical misses have one cause in the flow. Timing repair ran
 last after the tree, on placement estimates, and the flow skips repair at

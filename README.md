@@ -20,8 +20,9 @@ at the corridor are open.
 **Status: not signed off.** The first full pass (run 013) has been placed,
 given a clock tree, routed globally with no overflow and routed in detail for
 four passes of the router, which leave 10,128 violations, mostly on Metal2.
-Its GDS has been through a full sign-off run in both modes (@VERDICT@); every
-miss stands in `signoff/pending`. No ECO has been made. The RTL is frozen at
+Its GDS has been through a sign-off run of every check in both modes, of
+which the kit's DRC deck was still running at this revision; every miss found
+so far stands in `signoff/pending`. No ECO has been made. The RTL is frozen at
 630f4a7, with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2).
 The table gives each target and where it stands, with the run that measured it.
 
