@@ -101,7 +101,10 @@ Pass   Violations       Metal2 of them   Minutes
 =====  ===============  ===============  ===========
 
 The stop after pass 3 was forced, not reached: the router was still
-converging. The database after the fourth pass has 226 nets and 244 pins
+converging. Started again on the routed database (four threads, beside the
+sign-off run), it held at 10,668 for three passes and reached 7,078 in its
+fourth, when it was stopped; each new start of the router repeats its gentle
+first passes before the rip-up widens again. The database after the fourth pass has 226 nets and 244 pins
 over the antenna rule, because the repair after detailed routing was left
 out. Fill cells were inserted, the final report ran, and the GDS was
 written. The flow's own drop analysis, fed over every TopMetal1 strap, read
