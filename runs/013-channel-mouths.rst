@@ -150,8 +150,9 @@ sdc            pass
 constrained    pass
 exceptions     pass
 lvs            miss      444 shorts, one of them VDD to VSS; the other items pass
-drc            running   the kit's deck, one rule set a process, was still running when this
-                         record was written (the latch-up rule set passed after 31 minutes)
+drc            miss      3,097 NW.b1 markers in the six 1.8 um gaps between back-to-back
+                         SRAM pairs; two M2.d areas; the metal rule set and two extra ones
+                         were still running when this record was written
 =============  ========  ===================================================================
 
 "Pass" here means every item passed apart from the note that the pending row
@@ -190,6 +191,13 @@ Four-state reset check                 fail: every scan_out is unknown for all 2
 The clock report now reads the extracted parasitics of the sign-off run
 (CLOCK_SPEF). With the estimates from global route it had put grid banks 6 and
 7 behind the mean at the fast corner; with extraction they are ahead.
+
+The well rules flag every back-to-back SRAM pair: NW.b1 wants 1.8 um of PWell
+between NWells of different nets, and the macros' NWells come closer than
+that across the 1.8 um gap, 258 markers a pair in each of the six gaps. The
+project's pair check had passed the 1.8 um gap because it ran only the main
+table of the kit's deck, which leaves the well rules out, so the check and
+the gap both need to change.
 
 What was not run
 ----------------
