@@ -108,10 +108,12 @@ Plan review
      - At least 1.8 um between back-to-back macros. One placed pair goes through
        the DRC deck before the outline is frozen.
      - floorplan check in CI, DRC of a placed pair, DRC of the full GDS
-     - partly closed: the floorplan check passes (gaps of 1.8 um) and a pair of
-       256x64 macros 1.8 um apart adds no violation to one macro's under the
-       kit's DRC deck (main rule set, scripts/sram_pair_drc.py); DRC of the
-       full GDS in run 012
+     - open: the floorplan check passes (gaps of 1.8 um) and a pair of 256x64
+       macros 1.8 um apart adds no violation under the main table of the
+       kit's deck (scripts/sram_pair_drc.py), but DRC of the full GDS (run
+       013) finds NW.b1 (PWell between NWells of different nets under 1.8 um)
+       in all six gaps, a rule that the main table leaves out. The gap and
+       the pair check must both change.
    * - 12
      - The west column had no height margin, and a cell area under 0.545 mm2
        made the outline too short for it.
