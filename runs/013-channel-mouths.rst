@@ -151,8 +151,9 @@ constrained    pass
 exceptions     pass
 lvs            miss      444 shorts, one of them VDD to VSS; the other items pass
 drc            miss      3,097 NW.b1 markers in the six 1.8 um gaps between back-to-back
-                         SRAM pairs; two M2.d areas; the metal rule set and two extra ones
-                         were still running when this record was written
+                         SRAM pairs; 1,896 metal markers where the router stopped (1,494
+                         M2.b); two M2.d areas; two extra rule sets were still running when
+                         this record was written
 =============  ========  ===================================================================
 
 "Pass" here means every item passed apart from the note that the pending row

@@ -4,7 +4,7 @@
 The flow as it stands after run 013 was run from synthesis in a folder of its
 own: register arrays mapped word by word before synthesis (for the RTL
 match), 500 um channel mouths, and every stage on eight threads. It ran beside
-run 013's sign-off run and was still running when this record was written.
+run 013's sign-off run, through global route.
 
 Synthesis gives 75,502 logic cells (75,967 before), and placement packs the
 corridor much as run 013 did (123 of the 50 um bins above 70%, against 110).
@@ -25,5 +25,14 @@ placed WNS at 8.68 ns       -0.548 ns    -1.032 ns    -0.795 ns
 placed TNS                  -1.49 ns     -9.94 ns     -5.00 ns
 ==========================  ===========  ===========  ===========
 
-Not reached when this record was written: the clock tree, routing and the
-sign-off run of this netlist.
+After the tree, repair left one setup miss of -0.016 ns (the parent table's
+enable) and met hold with 810 buffers. Global route converged with no
+overflow::
+
+    Metal2          524379        245801           46.87%             0 /  0 /  0
+    Metal3          906858        498052           54.92%             0 /  0 /  0
+    Metal4          728663        176672           24.25%             0 /  0 /  0
+    Metal5          876892        211128           24.08%             0 /  0 /  0
+    Total          3036792       1131653           37.26%             0 /  0 /  0
+
+Detailed routing and the sign-off run of this netlist were not started.

@@ -21,9 +21,10 @@ at the corridor are open.
 given a clock tree, routed globally with no overflow and routed in detail for
 four passes of the router, which leave 10,128 violations, mostly on Metal2.
 Its GDS has been through a sign-off run of every check in both modes, of
-which the metal rule set of the kit's DRC deck was still running at this
+which two extra rule sets of the kit's DRC deck were still running at this
 revision; every miss found so far stands in `signoff/pending`. The well
-rules flag all six back-to-back SRAM gaps of 1.8 um (NW.b1). No ECO has been made. The RTL is frozen at
+rules flag all six back-to-back SRAM gaps of 1.8 um (NW.b1), and the metal
+rules find 1,896 markers where the router stopped. No ECO has been made. The RTL is frozen at
 630f4a7, with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2).
 The table gives each target and where it stands, with the run that measured it.
 
