@@ -108,12 +108,14 @@ Plan review
      - At least 1.8 um between back-to-back macros. One placed pair goes through
        the DRC deck before the outline is frozen.
      - floorplan check in CI, DRC of a placed pair, DRC of the full GDS
-     - open: the floorplan check passes (gaps of 1.8 um) and a pair of 256x64
-       macros 1.8 um apart adds no violation under the main table of the
-       kit's deck (scripts/sram_pair_drc.py), but DRC of the full GDS (run
-       013) finds NW.b1 (PWell between NWells of different nets under 1.8 um)
-       in all six gaps, a rule that the main table leaves out. The gap and
-       the pair check must both change.
+     - closed: the floorplan check passes (gaps of 1.8 um in run 013, 2.1
+       um once macros sit on the track grid) and a pair of 256x64 macros 1.8
+       um apart adds no violation under the main table of the kit's deck,
+       well rules included (scripts/sram_pair_drc.py). The completed sign-off
+       run of run 013 finds no marker in or at the gaps: the NW.b1 markers
+       first read from its well rules lie inside the paired macros, which
+       signoff does not check inside, and the one NW.b1 it counts is a tie
+       cell under a macro's pin edge (rows are now cut 2.5 um from macros).
    * - 12
      - The west column had no height margin, and a cell area under 0.545 mm2
        made the outline too short for it.

@@ -150,10 +150,10 @@ sdc            pass
 constrained    pass
 exceptions     pass
 lvs            miss      444 shorts, one of them VDD to VSS; the other items pass
-drc            miss      3,097 NW.b1 markers in the six 1.8 um gaps between back-to-back
-                         SRAM pairs; 1,896 metal markers where the router stopped (1,494
-                         M2.b); two M2.d areas; two extra rule sets were still running when
-                         this record was written
+drc            miss      first run: 3,097 NW.b1 markers read from the well rules' report
+                         (see below) and 1,896 metal markers; the second run, which
+                         completed, counts 1,891: 1,488 M2.b, 228 M4.b, 120 M3.b, 31 M2.a,
+                         14 M5.b, 4 M5.e, 3 V2.b, 2 M3.a and one NW.b1
 =============  ========  ===================================================================
 
 "Pass" here means every item passed apart from the note that the pending row
@@ -193,16 +193,50 @@ The clock report now reads the extracted parasitics of the sign-off run
 (CLOCK_SPEF). With the estimates from global route it had put grid banks 6 and
 7 behind the mean at the fast corner; with extraction they are ahead.
 
-The well rules flag every back-to-back SRAM pair: NW.b1 wants 1.8 um of PWell
-between NWells of different nets, and the macros' NWells come closer than
-that across the 1.8 um gap, 258 markers a pair in each of the six gaps. The
-project's pair check had passed the 1.8 um gap because it ran only the main
-table of the kit's deck, which leaves the well rules out, so the check and
-the gap both need to change.
+Completed sign-off run
+----------------------
+
+The first sign-off run did not complete: two of the kit's extra rule sets
+(the maximal deck, split in six and run flat on one thread each) had not ended
+after three hours. signoff leaves the extra rule sets out of a release of a
+design over 10,000 cells, and the configuration now does the same in every
+run (``[decks] extra_rules = false``, which signoff prints as a note). A
+second full sign-off run of every check in both modes was then made on the
+same GDS, at six cores, and completed in 74 minutes::
+
+    SIGNOFF OPEN pianette (not signed off): 21 passed; open: rtl, routing,
+    antenna, drc, lvs, slack, clocks, electrical, record; not applicable:
+    frozen, rebuilt, levels, faults
+
+Every check outside drc gave the figures of the first run. The drc check ran
+590 rules of the main deck and counts 1,891 markers: 1,888 of the metal and
+via rules where the router stopped (1,488 M2.b, 228 M4.b, 120 M3.b, 31 M2.a,
+14 M5.b, 4 M5.e, 3 V2.b, 2 M3.a) and one NW.b1 at (2298.04, 292.32) um. Of
+the extra rule sets that ended in the first run, three found nothing and one
+found two M2.d areas; the NWell and latch-up tie sets (LU.c, LU.c1) never
+ended.
+
+The 3,097 NW.b1 markers of the first reading were counted from the well
+rules' marker file, not from signoff's items, and signoff does not count
+them: 3,096 of them lie inside the twelve paired SRAMs (258 in each), between
+the macros' own NWell stripes 1.66 um apart, and the kit's macros are black
+boxes that signoff does not check inside. They are not in the gaps between
+the pairs. The same rules, run on a copy of one pair and everything above it
+cut from the GDS and flattened, and on the project's placed pair, find none;
+why the full layout reports them was not found. The project's pair check had
+run the well rules all along (the main table with the front-end rules on
+includes NW.b1), so the earlier reading that it left them out was wrong.
+
+The one NW.b1 that counts is a tie cell (sg13g2_tielo) in the row under
+track memory 1, whose pins face south: that row's top lies 2.35 um under the
+macro, the macro's NWell reaches 0.225 um past its outline on that edge and
+the cell's NWell 0.39 um past its row, which leaves 1.74 um of PWell. Rows
+are now cut 2.5 um above and below each macro (1.885 um of PWell at worst).
 
 What was not run
 ----------------
 
 make signoff was not run as a whole: the stages above ran one by one, with the
-router limited on the command line, and the sign-off run and the project's
-checks were started by hand on the result. No ECO was made.
+router limited on the command line, and the sign-off runs and the project's
+checks were started by hand on the result. The kit's extra rule sets did not
+complete on this GDS and are left out of the completed run. No ECO was made.

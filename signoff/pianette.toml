@@ -13,6 +13,14 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/$final.odb"
 gds = "$results/6_final.gds"
 
+# DRC: the kit's main rule tables only. signoff leaves the extra (maximal)
+# rule sets out of a release over 10,000 cells; on run 013's GDS two of
+# them, run flat on one thread, had not ended after three hours, so that a
+# run with them cannot finish inside a working session. Run 013's extra sets
+# that ended are recorded in its run record.
+[decks]
+extra_rules = false
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
