@@ -50,10 +50,19 @@ Macro columns
 Every SRAM has all its signal pins on one long edge: the south edge in R0 and
 the north edge in MX. The macros of a column are paired so that both pin
 edges of a pair face one horizontal channel, and the pairs stand back to back.
-Back-to-back macros are kept 1.8 um apart, because the kit's GDS has Metal2
-line ends 0.025 um from the edge opposite the pins, which the LEF outline
-does not show, and the Metal2 and NWell spacing across the gap must hold. Rows
-are cut 2 um clear of every macro, so no cell lands in those gaps.
+Back-to-back macros are kept at least 1.8 um apart, because the kit's GDS
+has Metal2 line ends 0.025 um from the edge opposite the pins, which the LEF
+outline does not show, and the Metal2 and NWell spacing across the gap must
+hold. Each macro is then moved down, by less than one 0.42 um track pitch,
+until the centres of its pins (0.26 um squares 0.13 um inside the pin edge)
+lie on a horizontal track; the last macro of a column moves up instead if
+that would take it off the core. This widens the back-to-back gaps to about
+2.1 um (run 017); in run 013 the pins of grid banks 0, 3, 6 and 7 and the
+parent table missed the tracks. Rows are cut 2 um clear of every macro at
+its sides and 2.5 um above and below it, so no cell lands in the gaps: a
+macro's NWell reaches 0.225 um past its outline on the pin edge and a cell's
+NWell 0.39 um past its row, and a row 2.35 um under track memory 1 left 1.74
+um of PWell, under the 1.8 um of NW.b1 (run 013).
 
 The west column holds seven macros. The last, grid bank 5, faces a channel
 along the south edge of the core. The east column holds eight. The parent
@@ -117,6 +126,10 @@ spreads the rest of the height evenly over each column's four channels:
 channels were derived with the global router's earlier layer shares. With the
 present ones (0.90 of Metal3 and 0.95 of Metal5 usable, see Placement) the
 routing heights fall to 79 and 72 um, so the minimums are on the safe side.
+Rows are now cut 2.5 um from a macro's pin edge instead of 2 um (see Macro
+columns), which makes each pin edge 13.8 um and the smallest channels 136
+and 126 um by the table; the plan keeps 135 and 125 um, which the present
+layer shares still cover, and the channels are 192.23 and 221.49 um.
 
 Pins
 ----
@@ -207,6 +220,17 @@ inside the group tolerance, while banks 1 and 2 alone were 0.389 and 0.382 ns
 ahead. The constraints are read again once the tree exists, so that port
 budgets count from the mean clock arrival, and timing repair follows.
 
+The register port's flip-flops take clk through the test clock mux in shift.
+The flow times them on reg_clk with the mux's clk input cut, so the tree
+builder finds no register behind that input and balanced it as a sink of its
+own, with a chain of about 30 delay buffers ahead of it: the flip-flops came
+2.9 ns after the mean in shift (run 013). After the tree the mux's clk input
+is moved to the tap whose slow-corner arrival, plus the mux and the port's
+own tree measured on reg_clk, lands them on the mean register arrival, and
+the delay buffers left without a load are removed. In run 017 the input
+moved from 5.18 ns to 2.46 ns, 0.02 ns from the wanted 2.44 ns, and 27 delay
+buffers went.
+
 Placement
 ---------
 
@@ -265,7 +289,15 @@ so that each chain starts at its scan_in pin and ends at its scan_out pin on
 the south edge. The register port's flip-flops, which take clk through the
 test clock mux in shift, form one run at the north end of the chain whose
 slab holds them, with a lockup latch on each side. No chain ends on a
-synchroniser's first stage.
+synchroniser's first stage. The last flip-flop of each chain drives scan_out
+in functional use, so it must be one that reset sets: about one flip-flop in
+seven has a reset, and the nearest to the chain's end whose name is a control
+state's (state, phase, valid, busy, count) among the last 500, or else the
+nearest with a reset, is moved to the end. In run 013 every chain ended on a
+datapath flip-flop without reset and the four-state check saw all six
+scan_out pins unknown after reset; in run 017 the chains end on such
+flip-flops as the output unit's object count and the tracker's phase flag,
+and the check passes on the netlist after the tree.
 
 =============================  ===================  =====
 Figure                         Value                Run

@@ -80,10 +80,12 @@ export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
-# Timing is repaired after the tree, and the last misses are mended by ECO on
-# the routed database with extracted parasitics. Global-route estimates read
-# setup pessimistically here, so the flow's repair at that stage is skipped.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Design and timing are repaired again after global route: with that repair
+# skipped, run 013 ended with 448 slew and 236 capacitance misses at the slow
+# corner on nets that routing lengthened (worst 3.40 ns at an SRAM data
+# input), which also cost it 5 ns of setup. The last misses are mended by ECO
+# on the routed database with extracted parasitics.
+export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl

@@ -144,6 +144,95 @@ for {set pass 0} {$pass < 3} {incr pass} {
   }
 }
 
+# Test clock mux: the clk input on a tap of its own
+# The flow times the register port on reg_clk, with the mux's clk input cut,
+# so the tree builder sees no register behind that input and balanced it as a
+# sink of its own: a chain of about 30 delay buffers ahead of it, which made
+# the register port's flip-flops 2.9 ns late in shift (run 013, port skew and
+# shift hold at reg_req). The input is moved to the tap whose arrival, plus
+# the mux and the register port's own tree, lands the flip-flops on the mean
+# register arrival; the delay buffers left without a load are removed.
+proc slow_arrival_of {pin_name clock} {
+  set pin [sta::find_pin $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times $clock slow]} {
+    return ""
+  }
+  return [expr {[dict get $times $clock slow] * 1e9}]
+}
+
+proc remove_unloaded_delay_buffers {block net} {
+  set removed 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![string match delaybuf_* [$driver getName]]} break
+    set upstream [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    incr removed
+    set net $upstream
+  }
+  return $removed
+}
+
+set front_net [$block findNet u_reg_cdc.front_clk]
+if {$front_net eq "NULL"} {
+  error "clock: no net u_reg_cdc.front_clk behind the test clock mux"
+}
+set clock_mux ""
+foreach iterm [$front_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set clock_mux [$iterm getInst]
+  }
+}
+if {$clock_mux eq "" || ![string match sg13g2_mux2* [[$clock_mux getMaster] getName]]} {
+  error "clock: the driver of u_reg_cdc.front_clk is not the test clock mux"
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set mux_name [$clock_mux getName]
+# The register port's sinks through its own tree, timed on reg_clk
+proc front_tree_delay {block mux_name} {
+  set x_arrival [slow_arrival_of "$mux_name/X" reg_clk]
+  set a0_arrival [slow_arrival_of "$mux_name/A0" reg_clk]
+  set total 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]] && ![string match sg13g2_df* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} continue
+    set arrival [slow_arrival_of "[$inst getName]/CLK" reg_clk]
+    if {$arrival eq ""} continue
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count == 0 || $x_arrival eq "" || $a0_arrival eq ""} {
+    error "clock: no reg_clk arrival behind the test clock mux"
+  }
+  return [list [expr {$total / $count - $a0_arrival}] $count]
+}
+lassign [front_tree_delay $block $mux_name] mux_and_tree front_count
+set old_net [[$clock_mux findITerm A1] getNet]
+set wanted [expr {$register_mean - $mux_and_tree}]
+puts [format "Clock: register port, %d flip-flops %.3f ns behind the mux input; clk wanted there at %.3f ns (now %.3f ns)" \
+  $front_count $mux_and_tree $wanted [slow_arrival "$mux_name/A1"]]
+lassign [$clock_mux getLocation] mux_x mux_y
+set mux_tap [choose_tap $taps $wanted $mux_x $mux_y]
+for {set pass 0} {$pass < 3} {incr pass} {
+  lassign $mux_tap net arrival
+  [$clock_mux findITerm A1] disconnect
+  [$clock_mux findITerm A1] connect $net
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set reached [slow_arrival "$mux_name/A1"]
+  set error [expr {$reached - $wanted}]
+  puts [format "Clock: test clock mux input on %s, clk there at %.3f ns (%+.3f ns)" [$net getName] $reached $error]
+  if {abs($error) < 0.05} break
+  set mux_tap [choose_tap $taps [expr {$arrival - $error}] $mux_x $mux_y]
+  if {[lindex $mux_tap 0] eq $net} break
+}
+puts "Clock: [remove_unloaded_delay_buffers $block $old_net] delay buffers without a load removed"
+
 # Port budgets follow the finished tree
 source $::env(PIANETTE_SDC)
 estimate_parasitics -placement

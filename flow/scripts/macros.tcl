@@ -13,6 +13,18 @@ proc snap {value} {
   return [expr {round($value * 100.0) / 100.0}]
 }
 
+# The SRAM pins are 0.26 um squares 0.13 um inside the edge that faces the
+# channel. A macro is moved down, by less than one pitch, until their centre
+# lies on a horizontal track (0.42 um from the die's origin): in run 013 the
+# pins of grid banks 0, 3, 6, 7 and the parent table missed the tracks.
+set ::pin_inset_um 0.13
+set ::track_pitch_y_um 0.42
+proc on_track {y macro_height orient} {
+  set pin [expr {$orient eq "MX" ? $macro_height - $::pin_inset_um : $::pin_inset_um}]
+  set tracks [expr {floor(($y + $pin) / $::track_pitch_y_um + 1e-6)}]
+  return [snap [expr {$tracks * $::track_pitch_y_um - $pin}]]
+}
+
 # Stack one column from the north edge. Macros go in pairs that face one
 # channel, and a single last macro faces a channel along the south edge.
 proc place_column {plan side core_llx core_lly core_urx core_ury} {
@@ -40,7 +52,11 @@ proc place_column {plan side core_llx core_lly core_urx core_ury} {
     set width [expr {[$master getWidth] / 1e3}]
     set macro_height [expr {[$master getHeight] / 1e3}]
     set x [expr {$side eq "west" ? $core_llx : $core_urx - $width}]
-    set y [expr {$top - $macro_height}]
+    set y [on_track [expr {$top - $macro_height}] $macro_height $orient]
+    while {$y < $core_lly - 1e-6} {
+      # The last macro stands on the core's edge: up to a track inside it
+      set y [snap [expr {$y + $::track_pitch_y_um}]]
+    }
     if {$index % 2 == 0} {
       set top [expr {$y - $channel}]
     } else {
@@ -62,7 +78,7 @@ foreach {role master unit choice orient} $::plan_corridor {
   set width [expr {[[$inst getMaster] getWidth] / 1e3}]
   set height [expr {[[$inst getMaster] getHeight] / 1e3}]
   set x [snap [expr {($core_llx + $core_urx - $width) / 2.0}]]
-  set y [snap [expr {($core_lly + $core_ury - $height) / 2.0}]]
+  set y [on_track [expr {($core_lly + $core_ury - $height) / 2.0}] $height $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   puts [format "Macros: %-20s %-8s %-2s at (%.2f, %.2f)  %s" $role corridor $orient $x $y [$inst getName]]

@@ -28,7 +28,7 @@ add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
 # The macros' VDD!, VDDARRAY! and VSS! pins run north-south on Metal4 at their
 # east ends. Metal5 straps cross them at a pitch below the shortest pin span
 # (19 um of VDDARRAY! on the 64x64 macro) and meet the TopMetal1 straps above.
-# The halo is held to half the 2 um row cut. At 2 um the followpin of the
+# The halo is held to half the 2 um row cut beside a macro. At 2 um the followpin of the
 # first row beside a macro lost every via stack over the column and fed its
 # cells along Metal1 from the corridor alone.
 define_pdn_grid -name sram_grid -macro -cells {RM_IHPSG13_1P_.*} -grid_over_boundary \

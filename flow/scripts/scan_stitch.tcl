@@ -126,14 +126,50 @@ for {set k 0} {$k < $chain_count} {incr k} {
   lappend chains $chain
 }
 
-# A chain that ends on a synchroniser's first stage fails the crossing check,
-# so such a last flip-flop trades places with the one before it.
+# The last flip-flop of a chain drives scan_out in functional use, so it has
+# to be one that reset sets: a datapath flip-flop without reset left every
+# scan_out unknown after reset in the four-state check (run 013). Only about
+# one flip-flop in seven has a reset, so the search walks back from the end:
+# the nearest one whose name is a control state's among the last 500, else
+# the nearest with a reset, is moved to the end. A synchroniser's first stage
+# never ends a chain, since the crossing check fails it, and the search stops
+# at the register port's lockup latches.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set master [driver_master [$reset getNet]]
+  return [expr {$master ne "" && ![string match sg13g2_tie* $master]}]
+}
+
+proc chain_end {chain} {
+  set fallback -1
+  set last [expr {[llength $chain] - 1}]
+  for {set i $last} {$i >= 0} {incr i -1} {
+    set inst [lindex $chain $i]
+    if {$inst eq "lockup"} break
+    set name [$inst getName]
+    if {[string match *stage1* $name] || ![has_reset $inst]} continue
+    if {$last - $i < 500 && [regexp {state|phase|valid|busy|count} $name]} {
+      return $i
+    }
+    if {$fallback < 0} {
+      set fallback $i
+    }
+  }
+  return $fallback
+}
+
 set fixed {}
 foreach chain $chains {
-  set last [lindex $chain end]
-  if {[string match *stage1* [$last getName]]} {
-    set chain [lreplace $chain end-1 end $last [lindex $chain end-1]]
+  set end [chain_end $chain]
+  if {$end < 0} {
+    error "scan: no flip-flop with a reset after the lockup latches of a chain"
   }
+  set last [lindex $chain $end]
+  set chain [linsert [lreplace $chain $end $end] end $last]
+  puts "Scan: chain ends on [$last getName]"
   lappend fixed $chain
 }
 set chains $fixed
