@@ -4,6 +4,16 @@ set ::clock_tree_built 1
 source $::env(PIANETTE_SDC)
 estimate_parasitics -placement
 
+# Long clock wires
+# The tree builder clusters a gated clock's few, scattered registers into
+# one leaf: in run 013 a buffer drove five settings registers of the register unit
+# over 570 um, 440 ps of clock slew at the typical corner against 150 ps, and
+# run 017's tree had 68 clock wires over 300 um. They get buffers before the
+# SRAM branch and the register port's tap are measured, so that both count
+# them (107 buffers on run 017's tree, tried on its database).
+repair_clock_nets -max_wire_length 300
+estimate_parasitics -placement
+
 # Early SRAM branch
 # The SRAMs are clocked 0.4 to 0.6 ns ahead of the registers at the slow corner,
 # which moves that much of the cycle from the address side, with time to
