@@ -3,7 +3,6 @@ SHELL := /bin/bash
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
-ECO_CONFIG := signoff/pianette_eco.toml
 
 .PHONY: clock-report check-clock-fault sram-pair-drc check-sram-pair-fault feed-points scan-flush check-scan-fault check-divider views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
 
@@ -13,10 +12,10 @@ PLACED_GP := $(FLOW_RESULTS)/3_3_place_gp.odb
 MODE_SDC := flow/constraints/func.sdc flow/constraints/shift.sdc
 
 help:
-	@echo "make test      CI: lock, design, bench, mutants, flow to global placement, early sign-off, floorplan check"
+	@echo "make test      CI: lock, design, bench, coverage, mutants, flow to global placement, early sign-off, floorplan check"
 	@echo "make cases     regenerate tests/cases from the reference model"
 	@echo "make budget    phase cycles of a full frame from the reference model"
-	@echo "make signoff   rebuild to GDS, ECO included, and run the sign-off and the project's own checks"
+	@echo "make signoff   rebuild to GDS and run the sign-off and the project's own checks (no ECO stage exists yet)"
 
 # reference model
 cases:
