@@ -14,4 +14,6 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 013,2026-12-25,GDS and full sign-off run,-5.078,-1094,-0.309,0,10128 router violations after four passes (limited); 9381 checker markers,4502463,75967,"500 um channel mouths; placed WNS -1.032 ns; after the tree setup +0.006 ns, hold +0.050 ns, SRAMs 0.425 to 0.546 ns ahead; slack from the sign-off run, func slow corner; no repair after the tree"
 014,2026-12-25,global route (stopped),-1.058,-138.05,0.050,2778 after 25 passes,,4502463,75967,"680 um channel mouths; placed figures; global route diverged over the macro columns"
 015,2026-12-25,detailed route (stopped in the first pass),0.001,0.0,0.050,0,30468 at 60% of the first pass,4502463,75967,"run 012 after the tree with 0.45/0.10/0/0 held back at global route; 15% fewer first-pass violations than run 012"
-016,2026-12-25,global route,-0.795,-5.00,0.050,0,,4502463,75502,"register arrays mapped word by word in synthesis; 500 um mouths; eight threads; label table-enable path again"
+016,2026-12-25,global route,-0.795,-5.00,0.050,0,,4500851,75502,"register arrays mapped word by word in synthesis; 500 um mouths; eight threads; label table-enable path again"
+017,2026-12-25,detailed route (in its ninth pass at this record),-0.251,-0.3,0.033,0,1196 router violations after eight passes,4500851,75502,"run 016 netlist; repair after global route; full router on eight threads; register-port clock tap; chains end on reset flip-flops; SRAM pins on tracks; placed WNS -0.903 ns; slack from the global-route repair"
+018,2026-12-25,global route,-0.004,-0.0,0.050,0,,4500851,75502,"flow at the head of main on four threads: rows 2.5 um from macros, clock wires over 300 um buffered; placed WNS -0.556 ns; slack from the global-route repair; 1,503 hold buffers after the tree"

@@ -25,58 +25,68 @@ modes (SIGNOFF OPEN: 21 checks pass, every miss stands in `signoff/pending`);
 the kit's extra DRC rule sets are left out, as signoff does at a release of
 over 10,000 cells, because two of them had not ended after three hours. DRC
 counts 1,888 metal and via markers where the router stopped and one NW.b1 at
-a tie cell under a macro's pin edge. No ECO has been made. The RTL is frozen at
+a tie cell under a macro's pin edge. Run 017, the flow with the fixes that
+run's misses called for, routes globally with no overflow and was in
+detailed routing at this revision (1,196 violations after eight passes, where
+run 013 had 10,128 after four). No ECO has been made. The RTL is frozen at
 630f4a7, with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2).
 The table gives each target and where it stands, with the run that measured it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | best -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path); -1.032 ns with the wider channel mouths | runs 011, 013 |
-| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.006 ns, hold +0.050 ns (flow's report, both corners) | run 013 |
+| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | best -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path); -0.556 ns on the same path with the flow at the head of main; -0.903 ns on one divider bit in run 017 | runs 011, 017, 018 |
+| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns (flow's repair, both corners; 680 hold buffers in run 017, 1,503 in run 018) | runs 017, 018 |
 | Base clock at sign-off | setup and hold met in every mode and corner | func setup -5.078 ns at the slow corner (1,567 endpoints, nets lengthened by routing and not repaired); func hold -0.309 ns (slow) to -0.210 ns (fast); shift hold -2.903 ns at the register port behind the test clock mux | run 013, full sign-off run |
-| Global route | no overflow | none | run 013 |
-| Detailed route | no violation | 10,128 router violations after four passes (the run was limited to four, about 22 minutes each on 14 threads); 9,381 markers in the sign-off check, two in three beside the parent table | run 013 |
+| Global route | no overflow | none; repair after it leaves setup at -0.251 ns (run 017) and -0.004 ns (run 018) on the global-route estimates, hold met | runs 013, 017, 018 |
+| Detailed route | no violation | run 017, full router on eight threads: 76,628 violations after its first pass and 1,196 after its eighth, still routing at this revision; run 013: 10,128 router violations after four passes (limited to four), 9,381 markers in the sign-off check | runs 013, 017 |
 | Logic checks | pass | size, equivalence, structure and crossings pass; RTL match fails on run 013's netlist (805 RTL registers without a partner, synthesized before register arrays were mapped word by word), passes on the synthesized netlist with the mapping (pre-run) | run 013, full sign-off run |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.885 ns | run 011 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
 | Cells | about 33,000 (locked ceiling 66,000, 1.5 times for logic cells) | 75,967 logic cells (75,502 once register arrays are mapped word by word); no function was cut | runs 011, 020 |
-| Utilization | 56% at 1.6:1 | 0.559, core 2682.72 x 1678.32 um | run 013 |
-| Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on the final netlist | run 013 |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.425 to 0.546 ns after the tree, slow corner; 0.351 to 0.545 ns on the routed database with extracted parasitics, four below 0.4 ns | run 013 |
+| Utilization | 56% at 1.6:1 | 0.559, core 2681.76 x 1678.32 um | runs 016 to 018 |
+| Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 013's final netlist and on run 017's after the tree, where every chain now ends on a flip-flop with a reset and the four-state check passes | runs 013, 017 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.395 to 0.585 ns after the tree, slow corner, the parent table alone below 0.4 ns (run 017); run 013: 0.351 to 0.545 ns on the routed database with extracted parasitics, four below 0.4 ns | runs 013, 017 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
-| Bench | every run passes | 12 of 12 pass | `signoff --only design,bench` |
+| Bench | every run passes | 16 of 16 items pass | run 013, full sign-off run |
 | Gate-level bench | every run from every start | 24 of 24 on run 012's database after the tree; 24 of 24 on run 013's synthesized and final netlists | full sign-off run |
 | Coverage | 90% of lines and branches | 98.6% of lines, 97.1% of branches | `signoff --only coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
-Every open item stands in `signoff/pending` with its figure. The next work is
-the route. The router was still converging when it was stopped (10,128
-violations after its fourth pass), and two in three of the sign-off checker's
-markers lie in the corridor west of and beside the parent table, where the
-cells fill less than half the area, so wires and not cells crowd it. Next come
-repair of the nets that routing lengthened (the flow now repairs nothing after
-the tree, which leaves the slew, capacitance and setup misses), the antenna
-repair after detailed routing, a clock branch for the register port that
-holds its skew in shift, chain ends on flip-flops with a reset, a run that
-carries the synthesis mapping of register arrays for the RTL match, the 120
-MHz ECO, and the label unit's table-enable path that keeps placed timing 0.12
-ns short of its bound.
+Every open item stands in `signoff/pending` with its figure; the rows name
+run 013, whose GDS is the only one through a sign-off run so far. Most of its misses came
+from the flow, and the flow now carries their fixes (runs 017 and 018): repair
+of design and timing after global route, the router's full passes and the
+antenna repair, the register port's clk input on a tap of its own (the tree
+builder had put about 30 delay buffers ahead of it), scan chains ending on
+flip-flops with a reset, SRAM pins on the track grid, rows cut 2.5 um from
+the macros' pin edges, buffered long clock wires, and the synthesis mapping
+of register arrays for the RTL match. Run 017 was in detailed routing at this
+revision. The next work is its GDS and sign-off run, the scripted ECO of the
+last misses on the routed database, the 120 MHz revision, and the label
+unit's table-enable path that keeps placed timing 0.12 ns short of its bound.
 
 Known weaknesses, apart from the open items:
 
 - Synthesis merges the nine per-bank copies of the grid hand-over select in
   the neighbour unit into one register, although the RTL keeps them apart
   (run 010). The paths it feeds meet timing after the tree.
-- The SRAM pins sit on the routing grid in one direction only for grid banks
-  0, 3, 6 and 7 and the parent table (their rows of pins miss the horizontal
-  tracks), so the router reaches about 600 of their pins by planar access
-  alone. Snapping the macros' y positions to the track pitch would avoid it.
 - Run 013 was placed on seven threads and routed on 14, and its router was
-  limited to four passes on the command line. The flow is now pinned at eight
-  threads with the router's full 64 passes, so `make signoff` repeats run
-  013's settings but not its exact database.
+  limited to four passes on the command line; run 018 ran on four threads.
+  The flow is pinned at eight threads with the router's full 64 passes, as
+  run 017 ran, so `make signoff` repeats run 017's settings and neither of
+  the others' databases.
+- Buffering clock wires over 300 um (run 018) widened the spread of register
+  clock arrivals from 0.928 to 1.236 ns and more than doubled the hold
+  buffers (1,503 against 680). The flow times no typical corner, so the
+  clock slew that signoff limits there (150 ps) is first seen at sign-off.
+- The kit's well rules, read from their own marker file, report 258 NW.b1
+  markers inside each of the twelve paired SRAMs of run 013, between the
+  macros' own NWell stripes; signoff does not check inside the kit's macros
+  and does not count them, and the same rules on a flattened copy of one pair
+  find none. Their cause was not found.
+- No ECO stage exists yet, although the 120 MHz revision needs one.
 - The channel branch buffers made no measurable difference to global route
   (run 012). They are kept because they cost little.
 
@@ -105,8 +115,9 @@ they must reject.
 hand-off views (`make views`) and runs the full sign-off and the project's own
 checks. It takes hours and runs outside CI. It has not been run to the end:
 run 013 was taken through the flow's stages one by one, with the router
-limited to four passes, and the sign-off run and the project's checks were
-then run on its database by hand.
+limited to four passes, and the sign-off runs and the project's checks were
+then run on its database by hand; run 017 ran the stages one by one from run
+016's synthesized netlist.
 `make cases` regenerates the test cases from the reference model, and
 `make budget` prints the phase cycles of a full frame.
 
