@@ -6,8 +6,9 @@ stream, bins them into a 48 x 48 range-azimuth grid, clusters them with a
 density-based search, tracks up to 64 objects with per-axis Kalman filters and
 global nearest-neighbour assignment, and sends the object list on a second
 valid/ready stream. Track memories carry SEC-DED and the per-frame memories
-parity. It is one flat block in IHP SG13G2 with 16 SRAMs, signed off at
-115.2 MHz and then raised to 120 MHz by timing ECO.
+parity. It is one flat block in IHP SG13G2 with 16 SRAMs and about 75,500
+logic cells, designed for a base revision at 115.2 MHz and a second revision at
+120 MHz that is reached by timing ECO on the routed base database.
 
 ![Layout of run 013](doc/figures/layout_run013.png)
 
