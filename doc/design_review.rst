@@ -90,9 +90,12 @@ Plan review
      - The locked cell figure of 66,000 lets synthesis hold 99,000 cells.
      - minor
      - None. The locked figure is a ceiling against runaway synthesis. The
-       planned 33,000 is tracked by the project's own count and ``GATING_LANES``.
+       planned size was corrected from 33,000 to about 75,500 logic cells after
+       trial synthesis, with ``GATING_LANES`` at 1, the setting nearest the
+       first estimate.
      - cell count at first synthesis, recorded in runs/
-     - recorded: 69,951 logic cells at one lane (run 020)
+     - recorded: 69,951 logic cells at one lane (run 020), 75,502 on the frozen
+       RTL (run 016), split by unit in run 022
    * - 10
      - Nothing held the 120 MHz revision to 8.333 ns or to the 5% instance
        limit.

@@ -40,7 +40,11 @@ die                                    2698.08 x 1693.44 um    011
 die area                               4,569,037 um2           011
 =====================================  ======================  =====
 
-The design is more than twice the 33,000 cells that were planned. The
+The netlist is more than twice the first estimate of 33,000 cells, so the
+planned size is corrected to about 75,500 logic cells, the flow's count of
+the frozen RTL once register arrays are mapped word by word (run 016). It
+stays well under the size limit. The Size section of the specification splits
+the cells by unit and gives the reason for each unit's growth. The
 derivation follows the netlist, so the outline has grown with it, and the
 corridor is 1,114 um wide instead of about 800 um.
 

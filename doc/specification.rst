@@ -6,10 +6,15 @@ corner-radar SoC. It takes the detections of one radar frame from the
 angle-estimation block, groups them into clusters with a density-based search,
 predicts and updates 64 tracks with per-axis Kalman filters, and sends the object
 list to the SoC. It is one flat block in IHP SG13G2 with 16 SRAMs and about
-33,000 standard cells, clocked at 115.2 MHz in the base revision and at 120 MHz
-in the second revision, which is reached by timing ECO on the routed base
-database. The pins and registers are specified in the interface document; this
-page covers what happens inside.
+75,500 logic cells. The pins and registers are specified in the interface
+document, and this page covers what happens inside.
+
+The block is designed for two revisions with the same RTL, outline, pins and
+power grid. The base revision runs ``clk`` at 115.2 MHz (8.68 ns in the
+constraints) and is built by the flow from the frozen RTL. The second revision
+runs ``clk`` at 120 MHz (8.333 ns) and is made by a timing ECO on the routed
+base database that changes at most 5% of its instances. ``reg_clk`` runs at
+50 MHz in both. Neither revision is signed off yet.
 
 Frame processing
 ----------------
@@ -43,8 +48,9 @@ The figures are the reference model's for a frame of 512 detections in 128
 clusters of four with 64 live tracks (``python3 model/pianette.py --budget``).
 The clustering and tracker sections give each phase's schedule and its formula.
 ``GATING_LANES`` is 1, the setting whose first synthesis came nearest the
-planned size (69,951 logic cells at one lane, 74,412 at two and 79,024 at
-three), so a full frame takes 12,187 cycles (insert tail of 6 included).
+first estimate of 33,000 cells (69,951 logic cells at one lane, 74,412 at two
+and 79,024 at three), so a full frame takes 12,187 cycles (insert tail of 6
+included).
 
 The requirement is 5,000 + 8,192 / lanes cycles from the last detection to the
 trailer, which is 13,192 cycles at one lane and 9,096 at two. The reference model counts every
@@ -304,3 +310,53 @@ run through the kit's DRC deck (main rule set) and added no violation to
 those of one macro alone, and both macro columns were checked against the
 core height: the west column needs 1,449.4 um and the east 1,292.4 um of the
 1,678.32 um.
+
+Size
+----
+
+The first estimate of the block was about 33,000 cells. The first synthesis at
+one gating lane gave 69,951 logic cells (run 020), and the flow's synthesis of
+the frozen RTL, with register arrays mapped word by word, gives 75,502 (run
+016). Buffers, delay cells and tie cells are not counted. The planned size is
+corrected to about 75,500 logic cells, and nothing was cut or added to reach
+it. The size limit in the specification's limits is unchanged at 1.5 times
+66,000, which is 99,000 logic cells, so the frozen RTL is 23,498 cells below
+it.
+
+The table splits the logic cells by unit. The flat netlist has anonymous gate
+names, so the split comes from a synthesis of the same RTL with the same
+scripts that keeps every module (run 022). Its units add up to 87,715 rather
+than 75,502, because flat synthesis optimises across the units and drives high
+fanout with buffers, which are not counted, while the kept modules more often
+duplicate or upsize gates, which are. The figures compare the units with their
+plans, and they do not add up to the flat count.
+
+======================  ======  ===========  ====================================================
+Unit                    Plan    Synthesized  Growth over the plan
+======================  ======  ===========  ====================================================
+ingest                  2,000   2,339        about as planned (binning, skid buffer, list write)
+neighbour search        6,500   26,713       each of the nine grid banks has its own insert engine
+                                             with write forwarding, capture registers and three
+                                             compare units (about 2,700 cells a bank), so that
+                                             one detection's 3 x 3 neighbourhood is searched
+                                             every cycle
+label                   2,500   9,233        the union-find engine settles three entries a cycle
+                                             (5,103), and the queue of search results keeps the
+                                             entry reads each one needs (2,698)
+accumulator             4,500   8,133        pipelined reciprocal (1,564) and centroid multiplier
+                                             (2,777), and the read-modify-write of resolve with
+                                             forwarding between updates of one cluster
+tracker                 13,000  38,406       filter engine with two gain dividers and two
+                                             multipliers (18,797), assignment by deferred
+                                             acceptance with rescans (8,753), gating (6,376, of
+                                             which the one lane is 4,025), SEC-DED coding of the
+                                             three track memories (2,661)
+output                  800     682          under the plan
+registers and crossing  2,500   2,003        under the plan (register file, crossing, reset
+                                             synchronisers, top-level gates)
+frame control           1,200   206          under the plan
+total                   33,000  87,715
+======================  ======  ===========  ====================================================
+
+The tracker and the neighbour search hold about three quarters of the logic.
+Each further gating lane would add about 4,000 to 4,600 cells (run 020).
