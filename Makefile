@@ -11,11 +11,24 @@ include flow/flow.mk
 PLACED_GP := $(FLOW_RESULTS)/3_3_place_gp.odb
 MODE_SDC := flow/constraints/func.sdc flow/constraints/shift.sdc
 
+# The ECO fragment stays out of make test, which CI runs on a clean checkout.
+ifeq ($(filter test,$(MAKECMDGOALS)),)
+-include eco/eco.mk
+endif
+
 help:
-	@echo "make test      CI: lock, design, bench, coverage, mutants, flow to global placement, early sign-off, floorplan check"
-	@echo "make cases     regenerate tests/cases from the reference model"
-	@echo "make budget    phase cycles of a full frame from the reference model"
-	@echo "make signoff   rebuild to GDS and run the sign-off and the project's own checks (no ECO stage exists yet)"
+	@echo "make test        CI: lock, design, bench, coverage, mutants, flow to global placement, early sign-off, floorplan check"
+	@echo "make cases       regenerate tests/cases from the reference model"
+	@echo "make budget      phase cycles of a full frame from the reference model"
+	@echo "make signoff     rebuild the base to GDS by content stamps, run the ECO to the 120 MHz revision, write the"
+	@echo "                 views of both, then run the sign-off and the project's own checks on both and fail if any fails"
+	@echo "make views       hand-off views of both revisions in build/views/base and build/views/eco"
+	@echo "make base-status which stages of the sign-off build (build/base) are up to date, and why not"
+	@echo "make base-STAGE  sign-off build through one stage: synth floorplan place cts grt route finish gds"
+	@echo "make adopt-base ADOPT=build/flow_NAME"
+	@echo "                 once, by hand: copy a run made from the committed inputs before stamps existed into"
+	@echo "                 build/base and stamp the stages it holds"
+	@echo "Thread counts: BUILD_THREADS=$(BUILD_THREADS) to global route, ROUTE_THREADS=$(ROUTE_THREADS) for the router, FINISH_THREADS=$(FINISH_THREADS) after it"
 
 # reference model
 cases:
@@ -73,11 +86,16 @@ SRAM_MODELS := $(foreach size,256x64 512x64 512x16 64x64,$(PDK_ROOT)/ihp-sg13g2/
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 CELL_MODELS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/*.v)
 
+# $(1) netlist, $(2) folder
+define xcheck_netlist
+	mkdir -p $(2)
+	iverilog -g2012 -DFUNCTIONAL -o $(2)/xcheck tests/xcheck/xcheck_tb.v $(1) $(CELL_MODELS) $(SRAM_MODELS)
+	vvp -n $(2)/xcheck | tee $(2)/xcheck.log
+	grep -q "XCHECK PASS" $(2)/xcheck.log
+endef
+
 xcheck: ci-flow
-	mkdir -p build/tests
-	iverilog -g2012 -DFUNCTIONAL -o build/tests/xcheck tests/xcheck/xcheck_tb.v $(XCHECK_NETLIST) $(CELL_MODELS) $(SRAM_MODELS)
-	vvp -n build/tests/xcheck | tee build/tests/xcheck.log
-	grep -q "XCHECK PASS" build/tests/xcheck.log
+	$(call xcheck_netlist,$(XCHECK_NETLIST),build/tests)
 
 test: ci-function check-divider check-tm2-fault check-xcheck-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
 
@@ -123,33 +141,180 @@ check-sram-pair-fault:
 feed-points:
 	openroad -python -no_init -exit scripts/feed_points.py $(FLOW_RESULTS)/6_final.odb signoff/feed_points.toml
 
-# hand-off views of the base revision: GDS, LEF, Liberty per corner, netlist,
-# SPEF and SDC, in build/views. Each Liberty view is written in a session of
-# its own corner, because with several corners loaded the fast view takes the
-# slow clock-to-output.
-VIEWS := build/views
-views:
-	$(ORFS) finish
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-		$(ORFS) do-generate_abstract CORNERS=$$corner && \
-		cp $(FLOW_RESULTS)/pianette_$$corner.lib $(VIEWS)/ || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/pianette.lef $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.v \
-		$(FLOW_RESULTS)/6_final.sdc $(FLOW_RESULTS)/6_final.spef $(VIEWS)/
+# Sign-off of both revisions
+# The base comes from the stamped build in build/base, and the 120 MHz
+# revision from the ECO fragment, which names its results folder
+# (ECO_RESULTS) and builds it from the base results with its own target.
+# Both are called with FLOW_WORK pointing at build/base, so that FLOW_RESULTS
+# is the stamped base there too.
+REVISIONS := base eco
+FINAL_FILES := 6_final.odb 6_final.sdc 6_final.v 6_final.gds
+ECO_TARGET ?= eco
+ECO_CLK_PERIOD_NS ?= 8.333
+relative = $(patsubst $(FLOW_ROOT)/%,%,$(abspath $(1)))
 
-# whole rebuild to GDS, then the sign-off and the project's own checks
-signoff: views
-	mkdir -p build
-	signoff run $(CONFIG); echo $$? > build/signoff.status
-	$(MAKE) xcheck XCHECK_NETLIST=$(FLOW_RESULTS)/6_final.v
-	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(FLOW_RESULTS)/6_final.gds
-	openroad -python -no_init -exit scripts/check_floorplan.py --results $(FLOW_RESULTS) \
-		--odb $(FLOW_RESULTS)/6_final.odb --config $(FLOW_CONFIG)
-	$(MAKE) scan-flush check-scan-fault
-	$(MAKE) clock-report CLOCK_CORNER=slow CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
-		CLOCK_SPEF=build/signoff/pianette/parasitics/slow_1p08V_125C.spef
-	$(MAKE) clock-report CLOCK_CORNER=fast CLOCK_ODB=$(FLOW_RESULTS)/6_final.odb \
-		CLOCK_SPEF=build/signoff/pianette/parasitics/fast_1p32V_m40C.spef
-	$(MAKE) check-clock-fault sram-pair-drc check-sram-pair-fault
-	test "$$(cat build/signoff.status)" = 0
+RESULTS_base = $(BASE_RESULTS)
+RESULTS_eco = $(ECO_RESULTS)
+SDC_base := flow/constraints
+SDC_eco := eco/constraints
+SIGNOFF_CONFIG_base := signoff/pianette.toml
+SIGNOFF_CONFIG_eco := signoff/pianette_eco.toml
+SIGNOFF_OUT_base := build/signoff/pianette
+SIGNOFF_OUT_eco := build/signoff/pianette_eco
+SIGNOFF_VARS_base = results=$(call relative,$(BASE_RESULTS))
+SIGNOFF_VARS_eco = results=$(call relative,$(ECO_RESULTS))
+
+# The shared SDC takes CLK_PERIOD_NS in place of the base period, so the base
+# is always read without it. Each sign-off configuration sets its own.
+period_base := -u CLK_PERIOD_NS
+period_eco = CLK_PERIOD_NS=$(ECO_CLK_PERIOD_NS)
+
+build-base:
+	@$(STARTED)
+	$(MAKE) base-gds
+	@$(PASSED)
+
+# A folder is named eco, so the ECO target must be phony or it never runs.
+.PHONY: $(ECO_TARGET)
+
+build-eco: build-base
+	@$(STARTED)
+	@test -f eco/eco.mk || { echo "ECO FAILED: eco/eco.mk is missing, so the 120 MHz revision cannot be built"; exit 1; }
+	@test -n "$(ECO_RESULTS)" || { echo "ECO FAILED: eco/eco.mk names no ECO_RESULTS folder"; exit 1; }
+	$(MAKE) $(ECO_TARGET)
+	@for file in $(FINAL_FILES); do \
+		test -f $(ECO_RESULTS)/$$file || { echo "ECO FAILED: $(ECO_RESULTS)/$$file is missing"; exit 1; }; \
+	done
+	@$(PASSED)
+
+# Hand-off views
+# Each Liberty view is written in a session of its own corner, because with
+# several corners loaded the fast view takes the slow clock-to-output and
+# hides hold misses. Each reads the SPEF of its corner. The ORFS calls name
+# plain make, so that make -n only prints them.
+VIEWS := build/views
+VIEW_WORK := $(FLOW_ROOT)/build/views/work
+VIEW_CORNER_NAMES := slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
+VIEW_ORFS = make $(call orfs_arguments,$(VIEW_WORK)/$*) NUM_CORES=$(FINISH_THREADS)
+VIEW_RESULTS = $(call results_of,$(VIEW_WORK)/$*)
+
+views:
+	+$(MAKE) -j1 $(addprefix views-,$(REVISIONS)) FLOW_WORK=$(BASE_WORK)
+
+$(addprefix views-,$(REVISIONS)): views-%: build-%
+	@$(STARTED)
+	rm -rf $(VIEWS)/$* $(VIEW_WORK)/$*
+	mkdir -p $(VIEWS)/$* $(VIEW_RESULTS)
+	cp $(RESULTS_$*)/6_final.odb $(RESULTS_$*)/6_final.sdc $(VIEW_RESULTS)/
+	env $(period_$*) $(VIEW_ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=extract_spef \
+		VIEW_DIR=$(abspath $(VIEWS)/$*) VIEW_CORNER_NAMES="$(VIEW_CORNER_NAMES)"
+	set -- $(VIEW_CORNER_NAMES); while [ $$# -gt 0 ]; do \
+		cp $(VIEWS)/$*/pianette_$$2.spef $(VIEW_RESULTS)/6_final.spef && \
+		env $(period_$*) $(VIEW_ORFS) CORNERS=$$1 do-generate_abstract && \
+		cp $(VIEW_RESULTS)/pianette_$$1.lib $(VIEWS)/$*/pianette_$$2.lib || exit 1; \
+		shift 2; \
+	done
+	cp $(VIEW_RESULTS)/pianette.lef $(VIEWS)/$*/pianette.lef
+	cp $(RESULTS_$*)/6_final.gds $(VIEWS)/$*/pianette.gds
+	cp $(RESULTS_$*)/6_final.v $(VIEWS)/$*/pianette.v
+	for mode in func shift; do \
+		env $(period_$*) $(VIEW_ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/scripts/write_mode_sdc.tcl \
+			RUN_LOG_NAME_STEM=sdc_$$mode VIEW_SDC=$(SDC_$*)/$$mode.sdc \
+			VIEW_SPEF=$(abspath $(VIEWS)/$*)/pianette_slow_1p08V_125C.spef \
+			VIEW_OUT=$(abspath $(VIEWS)/$*)/pianette_$$mode.sdc || exit 1; \
+	done
+	ls -l $(VIEWS)/$*
+	@$(PASSED)
+
+# Sign-off steps
+# make -k runs every step that its build allows, and each step leaves a mark
+# when it starts and when it passes, so that the summary tells a failed step
+# from one that never ran.
+STEP_STATUS := build/signoff_steps
+STARTED = mkdir -p $(STEP_STATUS) && rm -f $(STEP_STATUS)/$@.passed && touch $(STEP_STATUS)/$@.started
+PASSED = touch $(STEP_STATUS)/$@.passed
+CHECKS_PER_REVISION := run xcheck tm2 floorplan scan scan-fault clock-slow clock-fast
+SIGNOFF_STEPS := $(addprefix build-,$(REVISIONS)) $(addprefix views-,$(REVISIONS)) \
+	$(foreach check,$(CHECKS_PER_REVISION),$(addprefix signoff-$(check)-,$(REVISIONS))) \
+	signoff-clock-fault signoff-sram-pair signoff-sram-pair-fault
+
+$(addprefix signoff-run-,$(REVISIONS)): signoff-run-%: build-%
+	@$(STARTED)
+	env -u CLK_PERIOD_NS signoff run $(SIGNOFF_CONFIG_$*) $(addprefix -D ,$(SIGNOFF_VARS_$*)) \
+		-j $(FINISH_THREADS) --out $(SIGNOFF_OUT_$*)
+	@$(PASSED)
+
+$(addprefix signoff-xcheck-,$(REVISIONS)): signoff-xcheck-%: build-%
+	@$(STARTED)
+	$(call xcheck_netlist,$(RESULTS_$*)/6_final.v,build/tests/xcheck_$*)
+	@$(PASSED)
+
+$(addprefix signoff-tm2-,$(REVISIONS)): signoff-tm2-%: build-%
+	@$(STARTED)
+	$(KLAYOUT_PYTHON) scripts/check_tm2.py $(RESULTS_$*)/6_final.gds
+	@$(PASSED)
+
+$(addprefix signoff-floorplan-,$(REVISIONS)): signoff-floorplan-%: build-%
+	@$(STARTED)
+	openroad -python -no_init -exit scripts/check_floorplan.py --results $(RESULTS_$*) \
+		--odb $(RESULTS_$*)/6_final.odb --synth $(BASE_RESULTS)/1_synth.odb --config $(FLOW_CONFIG)
+	@$(PASSED)
+
+$(addprefix signoff-scan-,$(REVISIONS)): signoff-scan-%: build-%
+	@$(STARTED)
+	$(PYTHON) scripts/scan_flush.py $(RESULTS_$*)/6_final.odb --work build/scan/$*
+	@$(PASSED)
+
+$(addprefix signoff-scan-fault-,$(REVISIONS)): signoff-scan-fault-%: build-%
+	@$(STARTED)
+	PYTHON=$(PYTHON) tests/cases/scan_bad/run.sh build/tests/scan_bad_$* $(RESULTS_$*)/6_final.odb
+	@$(PASSED)
+
+# The clock reports read the parasitics of their revision's sign-off run, so
+# they come after it in SIGNOFF_STEPS, whatever its verdict.
+$(addprefix signoff-clock-slow-,$(REVISIONS)): signoff-clock-slow-%: build-%
+	@$(STARTED)
+	mkdir -p build/clock/$*
+	set -o pipefail; env $(period_$*) CLOCK_ODB=$(RESULTS_$*)/6_final.odb CLOCK_CORNER=slow \
+		CLOCK_SDC=$(SDC_$*)/func.sdc CLOCK_SPEF=$(SIGNOFF_OUT_$*)/parasitics/slow_1p08V_125C.spef \
+		openroad -threads $(FINISH_THREADS) -no_init -exit scripts/clock_report.tcl | tee build/clock/$*/clock_slow.log
+	@$(PASSED)
+
+$(addprefix signoff-clock-fast-,$(REVISIONS)): signoff-clock-fast-%: build-%
+	@$(STARTED)
+	mkdir -p build/clock/$*
+	set -o pipefail; env $(period_$*) CLOCK_ODB=$(RESULTS_$*)/6_final.odb CLOCK_CORNER=fast \
+		CLOCK_SDC=$(SDC_$*)/func.sdc CLOCK_SPEF=$(SIGNOFF_OUT_$*)/parasitics/fast_1p32V_m40C.spef \
+		openroad -threads $(FINISH_THREADS) -no_init -exit scripts/clock_report.tcl | tee build/clock/$*/clock_fast.log
+	@$(PASSED)
+
+signoff-clock-fault: build-base
+	@$(STARTED)
+	tests/cases/clock_bad/run.sh $(BASE_RESULTS) build/clock/clock_bad
+	@$(PASSED)
+
+signoff-sram-pair:
+	@$(STARTED)
+	$(MAKE) sram-pair-drc
+	@$(PASSED)
+
+signoff-sram-pair-fault:
+	@$(STARTED)
+	$(MAKE) check-sram-pair-fault
+	@$(PASSED)
+
+.PHONY: build-base build-eco $(addprefix views-,$(REVISIONS)) $(SIGNOFF_STEPS)
+
+# whole rebuild of both revisions, then every step, then the summary
+signoff:
+	rm -rf $(STEP_STATUS)
+	-$(MAKE) -k -j1 $(SIGNOFF_STEPS) FLOW_WORK=$(BASE_WORK)
+	@failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+		if [ -f $(STEP_STATUS)/$$step.passed ]; then result=pass; \
+		elif [ -f $(STEP_STATUS)/$$step.started ]; then result=FAILED; failed=1; \
+		else result="NOT RUN"; failed=1; fi; \
+		printf '%-30s %s\n' $$step "$$result"; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "make signoff: FAILED"; exit 1; fi; \
+	echo "make signoff: every step passed"

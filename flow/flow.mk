@@ -9,15 +9,19 @@ FLOW_DESIGN_JSON ?= $(FLOW_ROOT)/design.json
 SIGNOFF_SDC_TCL ?= $(dir $(realpath $(shell command -v signoff)))../sdc.tcl
 export SIGNOFF_SDC_TCL
 
-ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile \
+# ORFS make arguments for a work folder
+orfs_arguments = -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	DESIGN_JSON=$(FLOW_DESIGN_JSON) \
 	PROJECT_ROOT=$(FLOW_ROOT) \
-	WORK_HOME=$(FLOW_WORK) \
+	WORK_HOME=$(1) \
 	FLOW_VARIANT=base \
 	SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL)
 
-FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/pianette/base
+ORFS = $(MAKE) $(call orfs_arguments,$(FLOW_WORK))
+
+results_of = $(1)/results/ihp-sg13g2/pianette/base
+FLOW_RESULTS = $(call results_of,$(FLOW_WORK))
 
 .PHONY: synth floorplan place cts route final gds timing-placed ir-placed check-floorplan check-floorplan-fault
 
@@ -39,16 +43,21 @@ route:
 final gds:
 	cd $(FLOW_ROOT) && $(ORFS) finish
 
+# Flow scripts that only report, and so are no input of any stage
+TIMING_SCRIPT := timing_report.tcl
+IR_SCRIPT := ir_drop.tcl
+REPORT_SCRIPTS := $(TIMING_SCRIPT) $(IR_SCRIPT)
+
 # Placed timing in func mode at the slow corner, at the base period and the next revision's
 timing-placed:
-	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_report.tcl \
+	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(TIMING_SCRIPT) \
 		TIMING_ODB=3_place.odb RUN_LOG_NAME_STEM=timing_placed
-	cd $(FLOW_ROOT) && CLK_PERIOD_NS=8.333 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/timing_report.tcl \
+	cd $(FLOW_ROOT) && CLK_PERIOD_NS=8.333 $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(TIMING_SCRIPT) \
 		TIMING_ODB=3_place.odb RUN_LOG_NAME_STEM=timing_placed_8p333
 
 # Static drop of the placed database
 ir-placed:
-	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/ir_drop.tcl \
+	cd $(FLOW_ROOT) && $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/scripts/$(IR_SCRIPT) \
 		IR_ODB=3_place.odb IR_CORNER=slow RUN_LOG_NAME_STEM=ir_placed
 
 # Floorplan check, and its rejection of a database with one macro turned
@@ -60,3 +69,46 @@ check-floorplan:
 
 check-floorplan-fault:
 	$(FLOW_ROOT)/tests/cases/floorplan_bad/run.sh $(FLOW_RESULTS) $(FLOW_WORK)/tests/floorplan_bad
+
+# Sign-off build
+# The sign-off build has a work folder of its own, apart from the one that
+# make test and the stage targets above drive by file dates. Each stage is
+# run through the ORFS do- targets and skipped while its content stamp holds,
+# because file dates mean nothing in a checkout that is laid anew each session.
+BASE_WORK ?= $(FLOW_ROOT)/build/base
+BASE_RESULTS = $(call results_of,$(BASE_WORK))
+BASE_STAGES := $(addprefix base-,synth floorplan place cts grt route finish gds)
+.PHONY: $(BASE_STAGES) base-status adopt-base
+
+# Thread counts
+# Every stamp holds its stage's thread count, since a run repeats exactly only
+# at the thread count it was made with. Synthesis through global route takes
+# four, as the base database of runs 018 and 021 was made. The detailed router
+# takes twelve, because it runs alone and its first three passes took over
+# half an hour each on eight. The stages after it take eight, since the fill
+# stage repairs timing on the routed database and routes the touched nets
+# again.
+BUILD_THREADS ?= 4
+ROUTE_THREADS ?= 12
+FINISH_THREADS ?= 8
+STAGE_THREADS = synth=$(BUILD_THREADS),floorplan=$(BUILD_THREADS),place=$(BUILD_THREADS),cts=$(BUILD_THREADS),grt=$(BUILD_THREADS),route=$(ROUTE_THREADS),finish=$(FINISH_THREADS),gds=$(FINISH_THREADS)
+
+PYTHON ?= python3
+STAGE_STAMP = cd $(FLOW_ROOT) && $(PYTHON) scripts/stage_stamp.py --root $(FLOW_ROOT) \
+	--work $(BASE_WORK) --results $(BASE_RESULTS) --config $(FLOW_CONFIG) --design $(FLOW_DESIGN_JSON) \
+	--sdc-tcl $(SIGNOFF_SDC_TCL) --threads $(STAGE_THREADS) --report-scripts "$(REPORT_SCRIPTS)"
+
+# The stamp check also runs under make -n, and then only prints what it would do.
+dry_run = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+
+$(BASE_STAGES): base-%:
+	+$(STAGE_STAMP) build $* $(dry_run) -- $(MAKE) $(call orfs_arguments,$(BASE_WORK))
+
+base-status:
+	$(STAGE_STAMP) status
+
+# Stamps for a run made before stamps existed, once and by hand:
+# make adopt-base ADOPT=build/flow_NAME copies that run into BASE_WORK.
+adopt-base:
+	@test -n "$(ADOPT)" || { echo "adopt-base: name the run folder, ADOPT=build/flow_NAME"; exit 1; }
+	$(STAGE_STAMP) adopt $(abspath $(ADOPT))
