@@ -93,5 +93,9 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finishing
+# The fill stage first repairs slew, capacitance, setup and hold on extracted
+# parasitics and routes the touched nets again, since nothing after the
+# router times the routed wires.
+export PRE_FILLCELL_TCL = $(FLOW_SCRIPTS)/route_repair.tcl
 # Decap cells are kept out of the fill, which comes after detailed routing.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
