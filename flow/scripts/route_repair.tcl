@@ -33,6 +33,9 @@ proc report_routed_timing {label} {
 read_routed_parasitics
 report_routed_timing "routed"
 
+# Edited nets take global-route estimates, the others keep their extraction.
+est::set_parasitics_src detailed_routing
+
 # Masters, places and net members before the repair
 proc net_members {net} {
   set members {}
@@ -64,6 +67,8 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 global_route -start_incremental
+source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
+puts "Route repair: [remove_rebuffer_chains $block] rebuffer cells in strings removed"
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
