@@ -18,76 +18,82 @@ standard-cell density in grey, ports in yellow. The outer parts of the
 channels between the macros are kept free of logic, and their 500 um mouths
 at the corridor are open.
 
-**Status: not signed off.** The first full pass (run 013) has been placed,
-given a clock tree, routed globally with no overflow and routed in detail for
-four passes of the router, which leave 10,128 violations, mostly on Metal2.
-Its GDS has been through a complete sign-off run of every check in both
-modes (SIGNOFF OPEN: 21 checks pass, every miss stands in `signoff/pending`);
-the kit's extra DRC rule sets are left out, as signoff does at a release of
-over 10,000 cells, because two of them had not ended after three hours. DRC
-counts 1,888 metal and via markers where the router stopped and one NW.b1 at
-a tie cell under a macro's pin edge. Run 017, the flow with the fixes that
-run's misses called for, routes globally with no overflow and was in
-detailed routing at this revision (1,196 violations after eight passes, where
-run 013 had 10,128 after four). No ECO has been made. The RTL is frozen at
-630f4a7, with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2).
-The table gives each target and where it stands, with the run that measured it.
+**Status: neither revision is signed off.** The RTL is frozen at 630f4a7,
+with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The only
+GDS that has been through a complete sign-off run is still run 013's (SIGNOFF
+OPEN, 21 checks pass, every miss in `signoff/pending`), whose router was
+stopped after four passes. The base database of this revision is run 021:
+run 018's placement, tree and global route (the committed flow, four
+threads) taken through the full detailed router on twelve threads. Its first
+pass left 76,895 violations and its eleventh 111; at this revision the router
+was in its late passes with 17 left, in a few pin-access spots at the
+channel mouths, so run 021 has no GDS and no sign-off run yet. The 120 MHz
+revision has not been built: its ECO rounds, sign-off configuration and
+round log are in place, and it starts from run 021's final database.
+
+Timed at 8.333 ns on run 018's global route, the base misses on 324
+endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
+of 5,457 instances (5% of 109,139), so the RTL stays frozen (run 018 record).
+The table gives each target, where it stands and the run that measured it;
+the figures are from the commits that carry their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | best -0.548 ns, TNS -1.49 ns, only in the label unit (a 35-cell table-enable path); -0.556 ns on the same path with the flow at the head of main; -0.903 ns on one divider bit in run 017 | runs 011, 017, 018 |
-| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns (flow's repair, both corners; 680 hold buffers in run 017, 1,503 in run 018) | runs 017, 018 |
-| Base clock at sign-off | setup and hold met in every mode and corner | func setup -5.078 ns at the slow corner (1,567 endpoints, nets lengthened by routing and not repaired); func hold -0.309 ns (slow) to -0.210 ns (fast); shift hold -2.903 ns at the register port behind the test clock mux | run 013, full sign-off run |
-| Global route | no overflow | none; repair after it leaves setup at -0.251 ns (run 017) and -0.004 ns (run 018) on the global-route estimates, hold met | runs 013, 017, 018 |
-| Detailed route | no violation | run 017, full router on eight threads: 76,628 violations after its first pass and 1,196 after its eighth, still routing at this revision; run 013: 10,128 router violations after four passes (limited to four), 9,381 markers in the sign-off check | runs 013, 017 |
-| Logic checks | pass | size, equivalence, structure and crossings pass; RTL match fails on run 013's netlist (805 RTL registers without a partner, synthesized before register arrays were mapped word by word), passes on the synthesized netlist with the mapping (pre-run) | run 013, full sign-off run |
-| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not started; placed WNS at 8.333 ns -0.885 ns | run 011 |
+| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.556 ns on the label unit's table-enable path (run 018, the base's placement); best -0.548 ns (run 011) | runs 011, 018 |
+| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns with 1,503 hold buffers (flow's repair, both corners) | run 018 |
+| Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.004 ns on one endpoint, hold met after the repair there | run 018 |
+| Base clock at sign-off | setup and hold met in every mode and corner | not measured on the base database yet; run 013 (no repair after routing): func setup -5.078 ns, hold -0.309 ns | run 013 |
+| Detailed route | no violation | run 021: 76,895 after the first pass, 111 after the eleventh, 17 in the late passes at this revision | run 021 |
+| DRC, LVS, antennas | no marker, no short or open | not measured on run 021; run 013 failed all three where its router stopped | run 013 |
+| Full rebuild | within about five hours | not met: about 70 minutes to global route on four threads (run 018) and over four hours of detailed routing on twelve (run 021) | runs 018, 021 |
+| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
+| Clock slew at typical | at most 150 ps | run 018's tree: 271 ps on global route on 8 register pins; a leaf repair in place of the 300 um wire repair gives 82 ps with a 0.614 ns spread (proposed, not in the flow) | run 023 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,967 logic cells (75,502 once register arrays are mapped word by word); no function was cut | runs 011, 020 |
+| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,502 logic cells on the frozen RTL, split by unit in run 022; no function was cut | runs 016, 022 |
 | Utilization | 56% at 1.6:1 | 0.559, core 2681.76 x 1678.32 um | runs 016 to 018 |
-| Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 013's final netlist and on run 017's after the tree, where every chain now ends on a flip-flop with a reset and the four-state check passes | runs 013, 017 |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.395 to 0.585 ns after the tree, slow corner, the parent table alone below 0.4 ns (run 017); run 013: 0.351 to 0.545 ns on the routed database with extracted parasitics, four below 0.4 ns | runs 013, 017 |
+| Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.353 to 0.546 ns after the tree, slow corner, placement estimates | run 018 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
-| Bench | every run passes | 16 of 16 items pass | run 013, full sign-off run |
-| Gate-level bench | every run from every start | 24 of 24 on run 012's database after the tree; 24 of 24 on run 013's synthesized and final netlists | full sign-off run |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.1% of branches | `signoff --only coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20 | `signoff --only mutants` |
+| Bench | every run passes | 16 of 16 items pass | `make test` at fb98040 |
+| Gate-level bench | every run from every start | 24 of 24 on run 013's synthesized and final netlists | run 013, full sign-off run |
+| Coverage | 90% of lines and branches | 98.6% of lines, 97.1% of branches | `make test` at fb98040 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make test` at fb98040 |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
-Every open item stands in `signoff/pending` with its figure; the rows name
-run 013, whose GDS is the only one through a sign-off run so far. Most of its misses came
-from the flow, and the flow now carries their fixes (runs 017 and 018): repair
-of design and timing after global route, the router's full passes and the
-antenna repair, the register port's clk input on a tap of its own (the tree
-builder had put about 30 delay buffers ahead of it), scan chains ending on
-flip-flops with a reset, SRAM pins on the track grid, rows cut 2.5 um from
-the macros' pin edges, buffered long clock wires, and the synthesis mapping
-of register arrays for the RTL match. Run 017 was in detailed routing at this
-revision. The next work is its GDS and sign-off run, the scripted ECO of the
-last misses on the routed database, the 120 MHz revision, and the label
-unit's table-enable path that keeps placed timing 0.12 ns short of its bound.
+Every open item stands in `signoff/pending` with its figure. The next work
+is run 021's last router passes, the repair on its extracted parasitics in
+the fill stage, its GDS and sign-off run, then the ECO rounds of the 120 MHz
+revision on it. The next full run should carry the fixes that runs 021 and
+023 found: the leaf repair of the clock tree, shared tie cells and a density
+cap at the channel mouths for the router.
 
 Known weaknesses, apart from the open items:
 
 - Synthesis merges the nine per-bank copies of the grid hand-over select in
   the neighbour unit into one register, although the RTL keeps them apart
   (run 010). The paths it feeds meet timing after the tree.
-- Run 013 was placed on seven threads and routed on 14, and its router was
-  limited to four passes on the command line; run 018 ran on four threads.
-  The flow is pinned at eight threads with the router's full 64 passes, as
-  run 017 ran, so `make signoff` repeats run 017's settings and neither of
-  the others' databases.
-- Buffering clock wires over 300 um (run 018) widened the spread of register
-  clock arrivals from 0.928 to 1.236 ns and more than doubled the hold
-  buffers (1,503 against 680). The flow times no typical corner, so the
-  clock slew that signoff limits there (150 ps) is first seen at sign-off.
+- Run 021 was adopted for the stamped rebuild from stages made before
+  content stamps existed; its inputs equal the committed ones except the
+  fill stage's hook line in the flow settings, which no earlier stage reads.
+- The flow's repair after global route left strings of up to 18 rebuffer
+  cells on the accumulator reciprocal's remainder stages (about 2 ns); the
+  fill stage and the ECO remove such strings before they repair again.
+- The SRAM clock branch drives four macros from one buffer over up to
+  1,500 um: 487 ps of slew at the slow corner on placement estimates, near
+  the SRAMs' Liberty limit (run 023). No fix has been found that keeps the
+  parent table's advance.
 - The kit's well rules, read from their own marker file, report 258 NW.b1
   markers inside each of the twelve paired SRAMs of run 013, between the
   macros' own NWell stripes; signoff does not check inside the kit's macros
   and does not count them, and the same rules on a flattened copy of one pair
   find none. Their cause was not found.
-- No ECO stage exists yet, although the 120 MHz revision needs one.
+- Five mutants survive the bench (its bars are met): `update_write` stuck
+  at 0 in the accumulator's injection logic, the compare clock gate of grid
+  bank 0 held open, `sums1_valid` inverted in the accumulator's count
+  multiply, the query-only root select of the label unit's final join
+  stuck at 0, and a constant bit of the tracker filter's position sign
+  test. None has a better test yet.
 - The channel branch buffers made no measurable difference to global route
   (run 012). They are kept because they cost little.
 
