@@ -78,11 +78,12 @@ Pass     Violations  Run 017 (eight threads)
 11       111
 12       84
 16       58
-20       17
+20       26
+27       17
 =======  ==========  =======================
 
 Passes 0 to 2 took 27, 27 and 25 minutes, pass 12 took 28 minutes on a few
-threads, and passes 13 to 20 between one and nine minutes each. At this
+threads, and passes 13 to 28 between one and nine minutes each. At this
 record the router was in its late passes with 17 violations left, all Metal2
 shorts and spacing at cell pins beside the rails at the two channel mouths
 named above, so run 021 has no GDS, no repair on extracted parasitics and no
