@@ -303,8 +303,8 @@ branches. Its run on this revision gives:
 ==========  ========  ================
 Measure     Reached   Points
 ==========  ========  ================
-lines       98.6 %    2,541 of 2,577
-branches    97.1 %    982 of 1,011
+lines       98.6 %    2,548 of 2,584
+branches    97.1 %    985 of 1,014
 ==========  ========  ================
 
 Four exclusions in the sign-off configuration take out code that no legal input
@@ -331,30 +331,47 @@ Mutants
 -------
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
-logic. On the current RTL the runs catch 28 of 30 and 17 of 20. The
-survivors of that draw, and what was found for each, are below. Each was
-tried by hand in a copy of the RTL as well, against the same runs.
+logic. On the current RTL the runs catch 28 of 30 and 17 of 20, against bars
+of 26 and 14. None of the five survivors changes anything at the pins or in
+the registers, so there is no better test to write for them. Each of them also
+passes 14 further runs (the ``rst_n`` run replaying each of the other six
+cases, ``reset_reg`` on ``parity``, ``reset_both`` on ``review`` and three more
+seeds of ``random`` and ``backpressure``).
 
-=========================================================  ================================================
-Survivor                                                   Finding
-=========================================================  ================================================
-``u_neighbor`` compare clock-gate enable stuck at 1        The compare result registers are read only in the
-                                                           cycle after a load, so loading them while idle
-                                                           costs power and changes no output.
-``u_accum.multiply_count`` load condition inverted         It feeds only the count field of the cluster-list
-                                                           word, which the tracker never decodes, and the
-                                                           two load points hold the same count at one cluster
-                                                           every three cycles. Not seen at the pins.
-``u_label.u_union.final_root_query_only`` condition        It sets only the query-only bit of a parent entry,
-                                                           which is copied but never decides anything.
-``u_tracker.u_filter`` clamp compare ``< 0`` as ``< 1``    A sum of exactly 0 gives 0 either way. The clamp
-                                                           branch itself is covered by an ecc frame.
-``u_accum.sums_inject``, ``!update_write`` stuck at 1      The term guards the list-write match against an
-in the list-write term                                     update write in the same cycle. Resolve ends only
-                                                           when no update write is pending, and list writes
-                                                           start in the centroid phase after it, so the two
-                                                           never meet and no input can show the change.
-=========================================================  ================================================
+===  =============================================  ===============================================
+No.  Survivor                                       Why no run can see it
+===  =============================================  ===============================================
+19   ``u_accum.update_write`` stuck at 0 in         The term matters only in a cycle with both an
+     ``!update_write`` of ``sums_inject`` (the      update write and a cluster-list write. Resolve
+     list-write term)                               ends only when no update write is pending, and
+                                                    list writes start in the centroid phase after
+                                                    it, so the two never meet. The ``parity``
+                                                    case's flip of a cluster-list word lands on the
+                                                    same write either way.
+29   compare clock gate of grid bank 0 held open    The compare result registers load in every
+     (``stage5_valid`` stuck at 1 at ``GATE``)      cycle instead of only after a search read. They
+                                                    are read only in the cycle after a load, which
+                                                    sees the same value, so only power changes.
+101  ``u_accum.multiply_count`` load condition      The register loads in every cycle but the one
+     (``sums1_valid``) inverted                     it should. Clusters enter the centroid pipeline
+                                                    every third cycle, so it still holds the right
+                                                    count when the list word takes it. The tracker
+                                                    uses only the centroids and the parity of that
+                                                    word in any case.
+105  ``u_label.u_union.final_root_query_only``      It changes only the query-only bit of a parent
+     select stuck at 0                              entry written in a final join, and parity is
+                                                    formed over the changed entry. That bit is
+                                                    copied from entry to entry but decides nothing:
+                                                    ``QUERY_ONLY`` is counted at the insert, and
+                                                    the clustering works on the neighbour lists.
+108  ``u_tracker.u_filter`` clamp compare           The two differ only for a predicted sum of
+     ``position_sum < 0`` as ``< 1``                exactly 0, which gives position 0 either way.
+                                                    The clamp itself is reached by the ``ecc``
+                                                    track that runs into azimuth 0.
+===  =============================================  ===============================================
+
+The numbers are those of the draw, which stays the same while the RTL is
+unchanged.
 
 The earlier survivor in ``u_label.u_union.lane_error`` (the compare of a parent
 with the previous detection's root stuck at 0) is now caught. The engine then

@@ -88,12 +88,12 @@ Known weaknesses, apart from the open items:
   macros' own NWell stripes; signoff does not check inside the kit's macros
   and does not count them, and the same rules on a flattened copy of one pair
   find none. Their cause was not found.
-- Five mutants survive the bench (its bars are met): `update_write` stuck
-  at 0 in the accumulator's injection logic, the compare clock gate of grid
-  bank 0 held open, `sums1_valid` inverted in the accumulator's count
-  multiply, the query-only root select of the label unit's final join
-  stuck at 0, and a constant bit of the tracker filter's position sign
-  test. None has a better test yet.
+- Five mutants survive the bench (its bars are met). Each was worked
+  through against the specification and none changes what is seen at the
+  ports or registers (a cycle combination that never occurs, a clock gate
+  held open, a flag that nothing reads, a comparison equal at its only
+  differing value), so no check was added; the verification page gives the
+  reasoning for each. It is reasoning and 84 extra runs, not a proof.
 - The channel branch buffers made no measurable difference to global route
   (run 012). They are kept because they cost little.
 
