@@ -83,8 +83,21 @@ Pass     Violations  Run 017 (eight threads)
 =======  ==========  =======================
 
 Passes 0 to 2 took 27, 27 and 25 minutes, pass 12 took 28 minutes on a few
-threads, and passes 13 to 28 between one and nine minutes each. At this
-record the router was in its late passes with 17 violations left, all Metal2
-shorts and spacing at cell pins beside the rails at the two channel mouths
-named above, so run 021 has no GDS, no repair on extracted parasitics and no
-sign-off run yet.
+threads, and most later passes took seconds, with a long one every eighth
+pass. The router ended its 33rd pass with no violation, four hours after it
+started (24 CPU hours)::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+    [INFO DRT-0267] cpu time = 23:56:32, elapsed time = 04:00:05
+    [INFO GRT-0012] Found 244 antenna violations.
+
+The flow's antenna repair then put diodes beside the 244 gates, and the
+router's next run over the whole design found over 11,000 violations around
+them by 80% of its first pass. Each diode is placed, and its neighbours
+moved aside, in squares that are 80 to 90% full, which breaks the wiring
+around it. The routed database with no violation was never
+written: the flow writes ``5_2_route.odb`` only after the antenna loop. The
+next full run should write the database after the router and before the
+antenna repair, and repair antennas at global route with more margin, so
+that fewer diodes are left for after detailed routing.
