@@ -10,13 +10,14 @@ parity. It is one flat block in IHP SG13G2 with 16 SRAMs and about 75,500
 logic cells, designed for a base revision at 115.2 MHz and a second revision at
 120 MHz that is reached by timing ECO on the routed base database.
 
-![Layout of run 013](doc/figures/layout_run013.png)
+![Layout of run 021](doc/figures/layout_run021.png)
 
-Database of run 013 after detailed routing: SRAMs in colour by unit (detection list orange, grid
-banks blue, parent table purple, accumulator green, track memories red),
-standard-cell density in grey, ports in yellow. The outer parts of the
-channels between the macros are kept free of logic, and their 500 um mouths
-at the corridor are open.
+The base database (run 021, run 018's placement) after global route: SRAMs
+in colour by unit (detection list orange, grid banks blue, parent table
+purple, accumulator green, track memories red), standard-cell density in
+grey, ports in yellow. The outer parts of the channels between the macros
+are kept free of logic, and their 500 um mouths at the corridor are open.
+The routed picture comes with the database's GDS.
 
 **Status: neither revision is signed off.** The RTL is frozen at 630f4a7,
 with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The only
