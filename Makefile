@@ -162,7 +162,7 @@ SIGNOFF_CONFIG_eco := signoff/pianette_eco.toml
 SIGNOFF_OUT_base := build/signoff/pianette
 SIGNOFF_OUT_eco := build/signoff/pianette_eco
 SIGNOFF_VARS_base = results=$(call relative,$(BASE_RESULTS))
-SIGNOFF_VARS_eco = results=$(call relative,$(ECO_RESULTS))
+SIGNOFF_VARS_eco = base=$(call relative,$(BASE_RESULTS)) eco=$(call relative,$(ECO_RESULTS))
 
 # The shared SDC takes CLK_PERIOD_NS in place of the base period, so the base
 # is always read without it. Each sign-off configuration sets its own.

@@ -33,8 +33,10 @@ proc report_routed_timing {label} {
 read_routed_parasitics
 report_routed_timing "routed"
 
-# Edited nets take global-route estimates, the others keep their extraction.
-est::set_parasitics_src detailed_routing
+# Edited nets take Steiner-tree estimates, the others keep their extraction.
+# Trees from the stored route guides stopped repair_timing (RSZ-0074) on run
+# 013's routed database.
+est::set_parasitics_src placement
 
 # Masters, places and net members before the repair
 proc net_members {net} {
@@ -70,7 +72,9 @@ global_route -start_incremental
 source $::env(FLOW_SCRIPTS)/rebuffer_chains.tcl
 puts "Route repair: [remove_rebuffer_chains $block] rebuffer cells in strings removed"
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# Buffer removal crashed repair_timing on the routed database (signal 11 in
+# its slew estimate), so setup is mended by sizing, pin swaps and cloning.
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move
