@@ -1,0 +1,62 @@
+# Round 1: setup at 8.333 ns and hold at both corners on the routed base database
+source eco/open_round.tcl
+
+# Delay chains
+# The flow's repair after global route left strings of rebuffer cells, each
+# driving only the next, on the reciprocal's remainder stages (18 cells, about
+# 2 ns) and on the ingest unit's query flags (9 cells). repair_timing works
+# around such a string and never through it, so the strings go first.
+set next_cell [dict create]
+set has_previous [dict create]
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} {
+      lappend sinks [$term getInst]
+    }
+  }
+  if {[llength $sinks] == 1 && [llength [$net getBTerms]] == 0
+      && [string match rebuffer* [[lindex $sinks 0] getName]]} {
+    dict set next_cell [$inst getName] [[lindex $sinks 0] getName]
+    dict set has_previous [[lindex $sinks 0] getName] 1
+  }
+}
+set chain_cells {}
+dict for {first second} $next_cell {
+  if {[dict exists $has_previous $first]} continue
+  set chain [list $first]
+  while {[dict exists $next_cell [lindex $chain end]]} {
+    lappend chain [dict get $next_cell [lindex $chain end]]
+  }
+  if {[llength $chain] >= 3} {
+    puts "ECO: chain of [llength $chain] rebuffer cells from $first"
+    lappend chain_cells {*}$chain
+  }
+}
+# remove_buffers with no argument would strip every buffer, the clock tree too.
+if {[llength $chain_cells] > 0} {
+  remove_buffers {*}[get_cells $chain_cells]
+}
+eco_figures "chains removed"
+
+# Setup at 8.333 ns, slow corner
+# Only sizing, pin swaps and cloning are used. On run 013's routed database
+# buffer removal crashed repair_timing (signal 11 in its slew estimate), and
+# rebuffering stopped it (RSZ-0074), because the trees it builds from the
+# stored route guides miss some of a net's pins.
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
+eco_figures "setup repaired"
+
+# Hold at both corners
+# The hold repair legalizes the whole design between its passes, and moved
+# 827 cells on run 013's database, so the cells left alone are locked for it.
+lock_unedited_cells
+repair_timing -hold -hold_margin 0.05 -verbose
+unlock_cells
+eco_figures "hold repaired"
+
+source eco/close_round.tcl

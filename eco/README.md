@@ -1,0 +1,86 @@
+# ECO stage of the 120 MHz revision
+
+The 120 MHz revision runs clk at 8.333 ns instead of 8.68 ns. It is reached
+only by timing ECO on the routed base database, because the RTL, macros, pins,
+outline, power grid and clock tree are frozen. Each round is a plain
+OpenROAD script that reads the previous round's database, edits it, routes the
+edited nets and writes a new database. Resizing, buffering and moves may
+touch at most 5% of the base's standard cells in total, and every round is
+held against that budget before the next one starts.
+
+## Running it
+
+    make eco            all rounds from the routed base, then the final database, netlist, SPEF, SDC and GDS
+    make eco-signoff    sign-off of the final database (signoff/pianette_eco.toml)
+    make eco-checks     the grid check and the touched-instance count on the final database
+    make check-eco-fault  both checks seen to fail on altered copies of the base
+
+The targets come from `eco/eco.mk`, which needs `flow/flow.mk` to be included
+first. The results are an ORFS tree of its own (`FLOW_VARIANT=eco`) in
+`build/eco/results/ihp-sg13g2/pianette/eco` (make variable `ECO_RESULTS`):
+`round_N.odb` and `.sdc`, sign-off's parasitics and the reports of each
+round, and
+`6_final.odb`, `.v`, `.spef`, `.sdc` and `.gds` of the last one. The base is
+`$(FLOW_RESULTS)/6_final.odb` unless `ECO_BASE_RESULTS` or `ECO_BASE_ODB`
+names another. Rounds run on `ECO_THREADS` threads (4 unless set).
+
+## Constraints
+
+`eco/constraints/func.sdc` and `shift.sdc` source the base's
+`flow/constraints/pianette.sdc`, so clocks, exceptions and port budgets stay
+the same, and the port budgets tighten with the period because they are
+shares of it. The func period comes from `CLK_PERIOD_NS`, which `eco.mk` and
+the sign-off configuration both set to 8.333 ns. The setup uncertainty of clk
+stays at the specification's least value of 0.2604 ns (3% of 8.68 ns), which
+is 0.01 ns more than 3% of 8.333 ns. Shift stays at 40 ns.
+
+## A round
+
+| Step | Commands |
+|---|---|
+| Open (`open_round.tcl`) | Liberty of both corners, `read_db`, sign-off's SPEF of the previous database at each corner, the func SDC, `remove_fillers`, `global_route -start_incremental` |
+| Edits (`round_N.tcl`) | the round's own fixes, then `repair_timing -setup` and `-hold` |
+| Close (`close_round.tcl`) | cells left alone are LOCKED around `detailed_placement`, wires of the edited nets destroyed, `global_route -end_incremental`, `detailed_route`, antenna repair and routing again, fill, `global_connect`, `write_db`, `write_sdc` |
+| Figures (`eco.mk`) | `signoff run --only parasitics` on the new database, `report.tcl` in func and in shift, `touched.py`, a row of the log |
+
+Unedited nets keep their extracted parasitics during the edits, and edited
+nets get Steiner-tree estimates. On run 013's routed database, trees built
+from the stored route guides stopped `repair_timing` (RSZ-0074) and its
+buffer removal crashed, so the setup repair uses sizing, pin swaps and
+cloning only. Round 1 first removes the chains of `rebuffer` cells that the
+flow's repair after global route left on the reciprocal's remainder stages
+and on the ingest unit's query flags.
+
+Every round and every report reads sign-off's own parasitics of its
+database (maximum RC at the slow corner, minimum RC at the fast one). The
+flow's extraction rules give one nominal model, and on run 013's database
+they put func setup at 8.333 ns 1.25 ns better than sign-off's parasitics did
+(-4.17 against -5.43 ns), so a repair on them would fall short.
+
+## Touched instances
+
+`eco/touched.py` compares a round's database with the routed base by
+instance name. The base count is every standard-cell instance of the base
+without fill: logic, flip-flops, lockup latches, clock gates, clock and data
+buffers and inverters, hold delay cells, ties and antenna diodes. SRAMs are
+not counted, and neither is fill (LEF class CORE SPACER), which every round
+places again. The kit needs no tap cells, and the flow places no decap. An
+instance counts once if it was added, removed, resized (another master) or
+moved (another location or orientation). A round fails when the total
+exceeds 5% of the base count. Sign-off holds the same share as the goal
+`eco_touched_share` from its own `[frozen]` figures.
+
+`eco/rounds_log.py` writes a row for every round to `runs/eco_rounds.csv`:
+WNS and TNS at the slow corner in func mode, hold slack at both corners in
+both modes, the cells added, resized, moved and removed so far, and the share
+of the budget used. Round 0 is the base itself at 8.333 ns. The sign-off
+column reads "not run" until `make eco-signoff` fills it from the sign-off
+report.
+
+## Supply grid
+
+The grid's TopVia1 and TopMetal1 carry nothing else, so sign-off's `[frozen]`
+layers hold them. Metal5 carries signals as well as the grid straps, so
+`eco/grid_check.py` compares every special wire and via of VDD and VSS on
+every layer with the base. It fails on a copy of the base with one Metal5 VDD
+strap 0.1 um narrower (`tests/cases/eco_grid_bad`).
