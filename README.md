@@ -26,9 +26,10 @@ OPEN, 21 checks pass, every miss in `signoff/pending`), whose router was
 stopped after four passes. The base database of this revision is run 021:
 run 018's placement, tree and global route (the committed flow, four
 threads) taken through the full detailed router on twelve threads. Its first
-pass left 76,895 violations and its eleventh 111; at this revision the router
-was in its late passes with 17 left, in a few pin-access spots at the
-channel mouths, so run 021 has no GDS and no sign-off run yet. The 120 MHz
+pass left 76,895 violations, and after four hours and 33 passes none. The
+flow's antenna repair then put diodes beside 244 gates, and the router's
+second run around them was still working down from 16,715 violations (about
+500 left) at this revision, so run 021 has no GDS and no sign-off run yet. The 120 MHz
 revision has not been built: its ECO rounds, sign-off configuration and
 round log are in place, and it starts from run 021's final database.
 
@@ -44,7 +45,7 @@ the figures are from the commits that carry their run records.
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns with 1,503 hold buffers (flow's repair, both corners) | run 018 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.004 ns on one endpoint, hold met after the repair there | run 018 |
 | Base clock at sign-off | setup and hold met in every mode and corner | not measured on the base database yet; run 013 (no repair after routing): func setup -5.078 ns, hold -0.309 ns | run 013 |
-| Detailed route | no violation | run 021: 76,895 after the first pass, 111 after the eleventh, 17 in the late passes at this revision | run 021 |
+| Detailed route | no violation | run 021: 76,895 after the first pass, none after the 33rd; the antenna repair's diodes reopened 16,715, about 500 left at this revision | run 021 |
 | DRC, LVS, antennas | no marker, no short or open | not measured on run 021; run 013 failed all three where its router stopped | run 013 |
 | Full rebuild | within about five hours | not met: about 70 minutes to global route on four threads (run 018) and over four hours of detailed routing on twelve (run 021) | runs 018, 021 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
@@ -63,11 +64,13 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is run 021's last router passes, the repair on its extracted parasitics in
-the fill stage, its GDS and sign-off run, then the ECO rounds of the 120 MHz
-revision on it. The next full run should carry the fixes that runs 021 and
+is the end of run 021's antenna loop, the repair on its extracted
+parasitics in the fill stage, its GDS and sign-off run, then the ECO rounds
+of the 120 MHz revision on it. The ECO rounds have not run end to end on any
+database yet. The next full run should carry the fixes that runs 021 and
 023 found: the leaf repair of the clock tree, shared tie cells and a density
-cap at the channel mouths for the router.
+cap at the channel mouths for the router, and a database written between
+the router and the antenna repair.
 
 Known weaknesses, apart from the open items:
 
