@@ -123,7 +123,9 @@ foreach net [$block getNets] {
 }
 puts "Route repair: [llength $changed] instances added or resized, wires of $touched nets removed"
 global_connect
-global_route -end_incremental
+# Congestion is allowed, because an incremental route on run 013's routed
+# database stopped with GRT-0116, and the detailed router clears the rest.
+global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
 if {[repair_antennas]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_route_repair_drc.rpt -verbose 1
