@@ -53,8 +53,8 @@ dict for {name net} $reroute {
 }
 puts "ECO: $added cells added, $resized resized, $moved moved; [dict size $reroute] nets to route, $destroyed wires removed here"
 
-# The stored guides of the other nets hold their usage, and some edges of the
-# grid are over capacity with them, which the detailed router resolves.
+# Congestion is allowed here, because the incremental route stopped with
+# GRT-0116 on run 013's database, and the detailed router clears what is left.
 global_route -end_incremental -allow_congestion -congestion_report_file $stem.congestion.rpt
 
 # Detailed routing

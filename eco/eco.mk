@@ -1,4 +1,4 @@
-# 120 MHz ECO (needs flow/flow.mk first): targets eco, eco-round-N, eco-signoff, eco-checks, check-eco-fault, eco-design; variables ECO_RESULTS, ECO_PERIOD_NS, ECO_BASE_RESULTS, ECO_BASE_ODB, ECO_THREADS
+# 120 MHz ECO, included after flow/flow.mk: targets eco, eco-round-N, eco-signoff, eco-checks, check-eco-fault, eco-design; variables ECO_RESULTS, ECO_PERIOD_NS, ECO_BASE_ODB, ECO_THREADS
 
 ECO_PERIOD_NS := 8.333
 ECO_SHARE := 0.05

@@ -47,7 +47,8 @@ eco_figures "chains removed"
 # Only sizing, pin swaps and cloning are used. On run 013's routed database
 # buffer removal crashed repair_timing (signal 11 in its slew estimate), and
 # rebuffering stopped it (RSZ-0074), because the trees it builds from the
-# stored route guides miss some of a net's pins.
+# global routes of a routed database miss some of a net's pins, also after
+# the design was routed globally again.
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffer_removal -skip_buffering -verbose
 eco_figures "setup repaired"
 
