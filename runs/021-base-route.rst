@@ -103,7 +103,7 @@ antenna repair, and repair antennas at global route with more margin, so
 that fewer diodes are left for after detailed routing.
 
 The router's run after the antenna repair went down by pass as follows:
-16,715, 4,051, 3,322, 1,392, 901, 766, 594 and 496 violations, in 3 to 11
-minutes a pass. It was still routing at this record, so the figures of the
+16,715, 4,051, 3,322, 1,392, 901, 766, 594, 496, 467, 391, 206, 175, 143 and
+129 violations, in 3 to 30 minutes a pass. It was still routing at this record, so the figures of the
 routed database (timing on extracted parasitics, the repair in the fill
 stage, DRC, LVS and the sign-off run) do not exist yet.

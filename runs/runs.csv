@@ -17,7 +17,7 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 016,2026-12-25,global route,-0.795,-5.00,0.050,0,,4500851,75502,"register arrays mapped word by word in synthesis; 500 um mouths; eight threads; label table-enable path again"
 017,2026-12-25,detailed route (in its ninth pass at this record),-0.251,-0.3,0.033,0,1196 router violations after eight passes,4500851,75502,"run 016 netlist; repair after global route; full router on eight threads; register-port clock tap; chains end on reset flip-flops; SRAM pins on tracks; placed WNS -0.903 ns; slack from the global-route repair"
 018,2026-12-25,global route,-0.004,-0.0,0.050,0,,4500851,75502,"flow at the head of main on four threads: rows 2.5 um from macros, clock wires over 300 um buffered; placed WNS -0.556 ns; slack from the global-route repair; 1,503 hold buffers after the tree"
-021,2026-12-26,detailed route (antenna loop at this record),,,,0,"76,895 after the first pass; 0 after the 33rd; 16,715 reopened by the antenna diodes, about 500 left at this record",4500851,75502,"run 018 global route taken through the full router on twelve threads; no GDS yet"
+021,2026-12-26,detailed route (antenna loop at this record),,,,0,"76,895 after the first pass; 0 after the 33rd; 16,715 reopened by the antenna diodes, 129 left after thirteen more passes",4500851,75502,"run 018 global route taken through the full router on twelve threads; no GDS yet"
 022,2026-12-25,synthesis (modules kept),,,,,,,87715,"logic cells by unit from a synthesis that keeps every module; flat count 75,502 (run 016); not a layout run"
 023,2026-12-26,cts (trials on run 018 placement),,,,,,4500851,,"leaf repair in place of the 300 um clock-wire repair: register clock slew 81.6 ps at typical on global route, spread 0.614 ns, 1,160 hold buffers; proposed for the next run, not in the flow"
 024,2026-12-26,global route (trials on run 018 floorplan),-0.250,-2.05,0.008,0,,4500851,75502,"shared tie cells (8,048 fewer cells) and a 70% density cap at the middle channel mouths: mouths 57 and 55% after the tree against 88 and 80%; trial B stopped before its global-route database was written; proposed for the next run, not in the flow"

@@ -28,8 +28,8 @@ run 018's placement, tree and global route (the committed flow, four
 threads) taken through the full detailed router on twelve threads. Its first
 pass left 76,895 violations, and after four hours and 33 passes none. The
 flow's antenna repair then put diodes beside 244 gates, and the router's
-second run around them was still working down from 16,715 violations (about
-500 left) at this revision, so run 021 has no GDS and no sign-off run yet. The 120 MHz
+second run around them was still working down from 16,715 violations (129
+left after thirteen passes) at this revision, so run 021 has no GDS and no sign-off run yet. The 120 MHz
 revision has not been built: its ECO rounds, sign-off configuration and
 round log are in place, and it starts from run 021's final database.
 
@@ -45,7 +45,7 @@ the figures are from the commits that carry their run records.
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns with 1,503 hold buffers (flow's repair, both corners) | run 018 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.004 ns on one endpoint, hold met after the repair there | run 018 |
 | Base clock at sign-off | setup and hold met in every mode and corner | not measured on the base database yet; run 013 (no repair after routing): func setup -5.078 ns, hold -0.309 ns | run 013 |
-| Detailed route | no violation | run 021: 76,895 after the first pass, none after the 33rd; the antenna repair's diodes reopened 16,715, about 500 left at this revision | run 021 |
+| Detailed route | no violation | run 021: 76,895 after the first pass, none after the 33rd; the antenna repair's diodes reopened 16,715, 129 left after thirteen more passes at this revision | run 021 |
 | DRC, LVS, antennas | no marker, no short or open | not measured on run 021; run 013 failed all three where its router stopped | run 013 |
 | Full rebuild | within about five hours | not met: about 70 minutes to global route on four threads (run 018) and over four hours of detailed routing on twelve (run 021) | runs 018, 021 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
