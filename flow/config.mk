@@ -66,6 +66,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # Cells take about half of the area that the macros leave free, so a target
 # just above that keeps them from crowding the channel mouths.
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/mouth_density.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ties.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
@@ -87,8 +88,11 @@ export SETUP_SLACK_MARGIN = 0.0
 # on the routed database with extracted parasitics.
 export SKIP_INCREMENTAL_REPAIR = 0
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_antennas.tcl
+# The antenna loop after detailed routing runs in the step's hook, after a
+# checkpoint of the router's database (drt_antennas.tcl).
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

@@ -4,14 +4,144 @@ set ::clock_tree_built 1
 source $::env(PIANETTE_SDC)
 estimate_parasitics -placement
 
-# Long clock wires
-# The tree builder clusters a gated clock's few, scattered registers into
-# one leaf: in run 013 a buffer drove five settings registers of the register unit
-# over 570 um, 440 ps of clock slew at the typical corner against 150 ps, and
-# run 017's tree had 68 clock wires over 300 um. They get buffers before the
-# SRAM branch and the register port's tap are measured, so that both count
-# them (107 buffers on run 017's tree, tried on its database).
-repair_clock_nets -max_wire_length 300
+# Long clock leaves
+# Only leaf nets are mended, because a buffer on the trunk or a branch delays
+# a whole subtree that the tree builder has balanced. On run 018's placement,
+# repair_clock_nets at 300 um put 66 of its 84 buffers there and widened the
+# register arrival spread from 0.564 to 1.236 ns at the slow corner (run 023).
+# A sink is far when it lies over 250 um from its leaf driver or behind a
+# macro, round which the router detours (a capture-clock leaf of the tracker
+# spanned 230 um in run 018 and took 1,340 um of global route across the
+# track memories). A leaf buffer whose sinks are all far is moved to them,
+# and other far sinks get a buffer of their own beside them.
+proc pin_point {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc segment_in_box {box xa ya xb yb} {
+  lassign $box left bottom right top
+  if {$ya == $yb} {
+    return [expr {$ya > $bottom && $ya < $top && max($xa, $xb) > $left && min($xa, $xb) < $right}]
+  }
+  return [expr {$xa > $left && $xa < $right && max($ya, $yb) > $bottom && min($ya, $yb) < $top}]
+}
+
+# Both L-shaped routes between the two points cross a macro
+proc behind_macro {boxes xa ya xb yb} {
+  set first 0
+  set second 0
+  foreach box $boxes {
+    if {[segment_in_box $box $xa $ya $xb $ya] || [segment_in_box $box $xb $ya $xb $yb]} {
+      set first 1
+    }
+    if {[segment_in_box $box $xa $ya $xa $yb] || [segment_in_box $box $xa $yb $xb $yb]} {
+      set second 1
+    }
+  }
+  return [expr {$first && $second}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set leaf_bound [expr {250 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+set registers {}
+set leaf_nets {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set registers [[$iterm getInst] getName] 1
+  if {[$iterm getNet] ne "NULL"} {
+    dict set leaf_nets [[$iterm getNet] getName] [$iterm getNet]
+  }
+}
+
+set moved 0
+set leaf_index 0
+dict for {name net} $leaf_nets {
+  set driver "NULL"
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL"} continue
+  lassign [pin_point $driver] driver_x driver_y
+
+  # Registers and dummy loads may move behind another buffer
+  set far {}
+  set sink_count 0
+  set movable_count 0
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    incr sink_count
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} continue
+    if {![dict exists $registers [$inst getName]] && ![string match clkload* [$inst getName]]} continue
+    incr movable_count
+    lassign [pin_point $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance > $leaf_bound || [behind_macro $macro_boxes $driver_x $driver_y $x $y]} {
+      lappend far [list $iterm $x $y $distance]
+    }
+  }
+  if {[llength $far] == 0} continue
+
+  # Every sink far
+  set driver_inst [$driver getInst]
+  if {[llength $far] == $sink_count && [string match clkbuf* [$driver_inst getName]]} {
+    set master [$driver_inst getMaster]
+    $driver_inst setLocation [expr {$sum_x / $movable_count - [$master getWidth] / 2}] \
+      [expr {$sum_y / $movable_count - [$master getHeight] / 2}]
+    $driver_inst setPlacementStatus PLACED
+    incr moved
+    continue
+  }
+
+  # Groups round the farthest sink
+  set far [lsort -real -decreasing -index 3 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed seed_x seed_y
+    set group [list [lindex $far 0]]
+    set rest {}
+    foreach item [lrange $far 1 end] {
+      lassign $item iterm x y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_bound
+          && ![behind_macro $macro_boxes $seed_x $seed_y $x $y]} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set far $rest
+    set pins {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $group {
+      lassign $item iterm x y
+      lappend pins [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $group]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]] \
+      -buffer_name clkleaf_$leaf_index -net_name clkleaf_net_$leaf_index
+    [[lindex $group 0 0] getNet] setSigType CLOCK
+    incr leaf_index
+  }
+}
+puts "Clock: $moved leaf buffers moved to their sinks, $leaf_index buffers for far sinks"
 estimate_parasitics -placement
 
 # Early SRAM branch
@@ -50,7 +180,6 @@ foreach inst [$block getInsts] {
 # Groups of four by column, north to south, the parent table with the west
 set west {}
 set east {}
-set dbu [$block getDbUnitsPerMicron]
 set split [expr {([[$block getCoreArea] xMin] + [[$block getCoreArea] xMax]) / 2 + 200 * $dbu}]
 foreach entry $::sram_clock_pins {
   set inst [lindex $entry 0]
