@@ -90,7 +90,8 @@ $(ECO_DESIGN_JSON): $(FLOW_ROOT)/design.json $(FLOW_ROOT)/eco/eco_design.py
 
 # Sign-off of the ECO's final database; the verdict goes into the last round's row
 eco-signoff: eco-design
-	cd $(FLOW_ROOT) && signoff run signoff/pianette_eco.toml --out $(ECO_SIGNOFF); echo $$? > $(ECO_WORK)/signoff.status
+	cd $(FLOW_ROOT) && signoff run signoff/pianette_eco.toml -D base=$(ECO_BASE_RESULTS) -D eco=$(ECO_RESULTS) \
+	  --out $(ECO_SIGNOFF); echo $$? > $(ECO_WORK)/signoff.status
 	cd $(FLOW_ROOT) && $(ECO_PYTHON) eco/rounds_log.py verdict $(ECO_LOG) $(ECO_LAST) $(ECO_SIGNOFF)/report.json
 	test "$$(cat $(ECO_WORK)/signoff.status)" = 0
 

@@ -84,3 +84,33 @@ layers hold them. Metal5 carries signals as well as the grid straps, so
 `eco/grid_check.py` compares every special wire and via of VDD and VSS on
 every layer with the base. It fails on a copy of the base with one Metal5 VDD
 strap 0.1 um narrower (`tests/cases/eco_grid_bad`).
+
+## Status
+
+No round has run on a routed base of the current flow yet: run 021, whose
+database after global route is the same as run 018's, was still in detailed
+routing. The repair was tried on a copy of run 018's database after global
+route and repair, with global-route parasitics, func at 8.333 ns and the slow
+corner. The budget there is 5,457 of 109,139 standard cells. The rows differ
+in what was run before the hold repair, which always ended with hold at
++0.123 ns (slow) and +0.050 ns (fast).
+
+| Repair | WNS (ns) | TNS (ns) | Failing endpoints | Touched | Budget used |
+|---|---|---|---|---|---|
+| None | -0.733 | -59.10 | 341 | 0 | 0% |
+| `repair_timing`, every move | -0.289 | -1.70 | 16 | 528 | 9.7% |
+| Chains removed, then every move | -0.246 | -1.21 | 9 | 542 | 9.9% |
+| Chains removed, `repair_design`, every move twice | -0.245 | -0.65 | 4 | 599 | 11.0% |
+| Chains removed, sizing, swaps and cloning twice | -0.334 | -2.81 | 21 | 376 | 6.9% |
+
+Round 1 runs the last recipe with one setup pass, which gave -0.335 ns,
+-3.08 ns and 22 endpoints. The endpoints left are the ingest unit's query
+flags (`query_only_pending`), the reciprocal's first remainder stage and one
+multiplier register, so a second round is expected. In these trials the nets
+that the repair changed were estimated from stored guides, and in a trial
+with an incremental route the net merged by removing the remainder chain
+came out far longer than its 8 um span, so the routed rounds will differ.
+`repair_design` on its own made WNS -1.84 ns before the timing repair
+(61 buffers on 54 nets, 41 of them for fanout). No round runs it, so slew,
+capacitance and fanout misses of the base are left to sign-off's electrical
+check.
