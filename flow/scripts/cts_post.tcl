@@ -148,9 +148,13 @@ estimate_parasitics -placement
 # The SRAMs are clocked 0.4 to 0.6 ns ahead of the registers at the slow corner,
 # which moves that much of the cycle from the address side, with time to
 # spare, to the read side. A buffer for each group of four macros is fed from
-# the tree net whose arrival suits that advance.
+# the tree net whose arrival suits that advance, and drives a buffer beside
+# each macro's clock pin. With the group buffer wired straight to the four
+# clock pins of a column, the pins saw 487 ps of slew at the slow corner on
+# run 018's placement (run 023), against 150 ps at the typical corner for
+# every clock pin.
 set advance_target 0.5
-set branch_estimate 0.25
+set branch_estimate 0.35
 set register_mean [mean_clock_arrival clk slow]
 set target [expr {$register_mean - $advance_target}]
 puts [format "Clock: mean register arrival %.3f ns at the slow corner" $register_mean]
@@ -236,8 +240,18 @@ foreach group $groups {
   $branch setSigType CLOCK
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $branch
+  set leaf_index 0
   foreach item $group {
-    [[lindex $item 0] findITerm A_CLK] connect $branch
+    lassign $item sram pin_x pin_y
+    set leaf [odb::dbInst_create $block $buffer_master "sram_clock_leaf_${index}_$leaf_index"]
+    set leaf_net [odb::dbNet_create $block "sram_clock_${index}_$leaf_index"]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $branch
+    [$leaf findITerm X] connect $leaf_net
+    [$sram findITerm A_CLK] connect $leaf_net
+    $leaf setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $leaf setPlacementStatus PLACED
+    incr leaf_index
   }
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
