@@ -233,7 +233,7 @@ $(addprefix views-,$(REVISIONS)): views-%: build-%
 STEP_STATUS := build/signoff_steps
 STARTED = mkdir -p $(STEP_STATUS) && rm -f $(STEP_STATUS)/$@.passed && touch $(STEP_STATUS)/$@.started
 PASSED = touch $(STEP_STATUS)/$@.passed
-CHECKS_PER_REVISION := run xcheck tm2 floorplan scan scan-fault clock-slow clock-fast
+CHECKS_PER_REVISION := run xcheck tm2 floorplan scan scan-fault clock-slow clock-typ clock-fast
 SIGNOFF_STEPS := $(addprefix build-,$(REVISIONS)) $(addprefix views-,$(REVISIONS)) \
 	$(foreach check,$(CHECKS_PER_REVISION),$(addprefix signoff-$(check)-,$(REVISIONS))) \
 	signoff-clock-fault signoff-sram-pair signoff-sram-pair-fault
@@ -271,21 +271,20 @@ $(addprefix signoff-scan-fault-,$(REVISIONS)): signoff-scan-fault-%: build-%
 	@$(PASSED)
 
 # The clock reports read the parasitics of their revision's sign-off run, so
-# they come after it in SIGNOFF_STEPS, whatever its verdict.
-$(addprefix signoff-clock-slow-,$(REVISIONS)): signoff-clock-slow-%: build-%
+# they come after it in SIGNOFF_STEPS, whatever its verdict. The typical
+# corner holds every clock pin's slew to 150 ps.
+CLOCK_SPEF_slow := slow_1p08V_125C
+CLOCK_SPEF_typ := typ_1p20V_25C
+CLOCK_SPEF_fast := fast_1p32V_m40C
+.SECONDEXPANSION:
+$(foreach corner,slow typ fast,$(addprefix signoff-clock-$(corner)-,$(REVISIONS))): signoff-clock-%: build-$$(lastword $$(subst -, ,$$*))
 	@$(STARTED)
-	mkdir -p build/clock/$*
-	set -o pipefail; env $(period_$*) CLOCK_ODB=$(RESULTS_$*)/6_final.odb CLOCK_CORNER=slow \
-		CLOCK_SDC=$(SDC_$*)/func.sdc CLOCK_SPEF=$(SIGNOFF_OUT_$*)/parasitics/slow_1p08V_125C.spef \
-		openroad -threads $(FINISH_THREADS) -no_init -exit scripts/clock_report.tcl | tee build/clock/$*/clock_slow.log
-	@$(PASSED)
-
-$(addprefix signoff-clock-fast-,$(REVISIONS)): signoff-clock-fast-%: build-%
-	@$(STARTED)
-	mkdir -p build/clock/$*
-	set -o pipefail; env $(period_$*) CLOCK_ODB=$(RESULTS_$*)/6_final.odb CLOCK_CORNER=fast \
-		CLOCK_SDC=$(SDC_$*)/func.sdc CLOCK_SPEF=$(SIGNOFF_OUT_$*)/parasitics/fast_1p32V_m40C.spef \
-		openroad -threads $(FINISH_THREADS) -no_init -exit scripts/clock_report.tcl | tee build/clock/$*/clock_fast.log
+	mkdir -p build/clock/$(lastword $(subst -, ,$*))
+	set -o pipefail; env $(period_$(lastword $(subst -, ,$*))) CLOCK_ODB=$(RESULTS_$(lastword $(subst -, ,$*)))/6_final.odb \
+		CLOCK_CORNER=$(firstword $(subst -, ,$*)) CLOCK_SDC=$(SDC_$(lastword $(subst -, ,$*)))/func.sdc \
+		CLOCK_SPEF=$(SIGNOFF_OUT_$(lastword $(subst -, ,$*)))/parasitics/$(CLOCK_SPEF_$(firstword $(subst -, ,$*))).spef \
+		openroad -threads $(FINISH_THREADS) -no_init -exit scripts/clock_report.tcl \
+		| tee build/clock/$(lastword $(subst -, ,$*))/clock_$(firstword $(subst -, ,$*)).log
 	@$(PASSED)
 
 signoff-clock-fault: build-base

@@ -1,5 +1,5 @@
 # Clock arrivals of a database after the tree, one corner a run
-# Usage (project root): CLOCK_ODB=... [CLOCK_CORNER=slow|fast] [CLOCK_SDC=...] [CLOCK_SPEF=...] openroad -threads 4 -no_init -exit scripts/clock_report.tcl
+# Usage (project root): CLOCK_ODB=... [CLOCK_CORNER=slow|typ|fast] [CLOCK_SDC=...] [CLOCK_SPEF=...] openroad -threads 4 -no_init -exit scripts/clock_report.tcl
 
 proc stop {message} {
   puts "Clock: verdict FAIL, $message"
@@ -61,12 +61,16 @@ proc main {} {
       set libraries [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib]
       set sram_suffix slow_1p08V_125C
     }
+    typ {
+      set libraries [list $cells/sg13g2_stdcell_typ_1p20V_25C.lib]
+      set sram_suffix typ_1p20V_25C
+    }
     fast {
       set libraries [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib]
       set sram_suffix fast_1p32V_m55C
     }
     default {
-      stop "CLOCK_CORNER must be slow or fast, not $corner"
+      stop "CLOCK_CORNER must be slow, typ or fast, not $corner"
     }
   }
   foreach size {256x64 512x64 512x16 64x64} {
@@ -256,6 +260,31 @@ proc main {} {
   puts [format "Clock: %d SRAMs ahead by %.3f to %.3f ns, mean %.3f ns" \
     [llength $advances] [lindex $sorted 0] [lindex $sorted end] [mean $advances]]
 
+  # Clock-pin slew
+  # Every edge-triggered clock pin, the SRAMs' included, is held to 150 ps
+  # at the typical corner. The other corners are reported only.
+  set slew_limit 0.150
+  set slews {}
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      stop "no slew at [get_full_name $pin]"
+    }
+    lappend slews [list $slew [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over_count 0
+  foreach item $slews {
+    if {[lindex $item 0] > $slew_limit} {
+      incr over_count
+    }
+  }
+  puts [format "Clock: clock-pin slew max %.1f ps at %s, %d of %d pins over %.0f ps" \
+    [expr {[lindex $slews 0 0] * 1000}] [lindex $slews 0 1] $over_count [llength $slews] [expr {$slew_limit * 1000}]]
+  foreach item [lrange $slews 0 9] {
+    puts [format "Clock:   slew %.1f ps at %s" [expr {[lindex $item 0] * 1000}] [lindex $item 1]]
+  }
+
   # Registers at the ports
   # The capture registers of an input are the endpoints of its paths, and the
   # launch registers of an output are the startpoints of its paths. The clock
@@ -315,6 +344,9 @@ proc main {} {
   }
 
   # Verdict
+  if {$corner eq "typ" && $over_count > 0} {
+    stop "$over_count clock pins over [expr {round($slew_limit * 1000)}] ps of slew at the typical corner"
+  }
   if {[llength $behind]} {
     stop "[llength $behind] SRAMs clocked behind the mean register arrival: [join $behind {, }]"
   }

@@ -1,7 +1,8 @@
 #!/bin/sh
 # The clock report must fail on a database before the tree, with a SPEF that
-# is missing, and on a copy of the database after the tree whose SRAMs are
-# clocked behind the registers.
+# is missing, on a copy of the database after the tree whose SRAMs are
+# clocked behind the registers, and at the typical corner on a copy whose
+# clock buffers all have the weakest drive.
 # Usage: tests/cases/clock_bad/run.sh RESULTS_DIR SCRATCH_DIR
 set -u
 results=$1
@@ -10,9 +11,9 @@ here=$(dirname "$0")
 mkdir -p "$scratch"
 failures=0
 
-# expect_failure NAME ODB PATTERN [SPEF]
+# expect_failure NAME ODB PATTERN [SPEF], at CORNER (slow unless set)
 expect_failure() {
-  CLOCK_ODB=$2 CLOCK_CORNER=slow CLOCK_SPEF=${4:-} openroad -threads 4 -no_init -exit scripts/clock_report.tcl \
+  CLOCK_ODB=$2 CLOCK_CORNER=${CORNER:-slow} CLOCK_SPEF=${4:-} openroad -threads 4 -no_init -exit scripts/clock_report.tcl \
     > "$scratch/$1.log" 2>&1
   status=$?
   grep '^Clock: verdict' "$scratch/$1.log"
@@ -31,5 +32,10 @@ LATE_IN=$results/4_cts.odb LATE_OUT=$scratch/sram_late.odb \
   openroad -threads 4 -no_init -exit "$here/sram_late.tcl" > "$scratch/sram_late_build.log" 2>&1 || exit 2
 grep '^sram_late:' "$scratch/sram_late_build.log"
 expect_failure sram_late "$scratch/sram_late.odb" "behind the mean"
+
+SLOW_IN=$results/4_cts.odb SLOW_OUT=$scratch/slow_edges.odb \
+  openroad -threads 4 -no_init -exit "$here/slow_edges.tcl" > "$scratch/slow_edges_build.log" 2>&1 || exit 2
+grep '^slow_edges:' "$scratch/slow_edges_build.log"
+CORNER=typ expect_failure slow_edges "$scratch/slow_edges.odb" "slew at the typical corner"
 
 [ "$failures" -eq 0 ]
