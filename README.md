@@ -10,28 +10,33 @@ parity. It is one flat block in IHP SG13G2 with 16 SRAMs and about 75,500
 logic cells, designed for a base revision at 115.2 MHz and a second revision at
 120 MHz that is reached by timing ECO on the routed base database.
 
-![Layout of run 021](doc/figures/layout_run021.png)
+![Layout of run 025](doc/figures/layout_run025.png)
 
-The base database (run 021, run 018's placement) after global route: SRAMs
-in colour by unit (detection list orange, grid banks blue, parent table
-purple, accumulator green, track memories red), standard-cell density in
-grey, ports in yellow. The outer parts of the channels between the macros
-are kept free of logic, and their 500 um mouths at the corridor are open.
-The routed picture comes with the database's GDS.
+The base database (run 025) after global route: SRAMs in colour by unit
+(detection list orange, grid banks blue, parent table purple, accumulator
+green, track memories red), standard-cell density in grey, ports in yellow.
+The outer parts of the channels between the macros are kept free of logic,
+and their 500 um mouths at the corridor are open. The routed picture comes
+with the database's GDS.
 
 **Status: neither revision is signed off.** The RTL is frozen at 630f4a7,
 with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The only
 GDS that has been through a complete sign-off run is still run 013's (SIGNOFF
 OPEN, 21 checks pass, every miss in `signoff/pending`), whose router was
-stopped after four passes. The base database of this revision is run 021:
-run 018's placement, tree and global route (the committed flow, four
-threads) taken through the full detailed router on twelve threads. Its first
-pass left 76,895 violations, and after four hours and 33 passes none. The
-flow's antenna repair then put diodes beside 244 gates, and the router's
-second run around them was still working down from 16,715 violations (129
-left after thirteen passes) at this revision, so run 021 has no GDS and no sign-off run yet. The 120 MHz
-revision has not been built: its ECO rounds, sign-off configuration and
-round log are in place, and it starts from run 021's final database.
+stopped after four passes. The base database of this revision is run 025,
+the first run of the stamped sign-off build (`make base-route`) from
+synthesis. It carries the leaf clock repair, a buffer at each SRAM clock
+pin, shared tie cells, a density cap at the middle channel mouths and an
+antenna margin at global route. Its placement meets the placed-timing bar
+(WNS -0.250 ns at 8.68 ns), its tree meets the clock slew at the typical
+corner on placement estimates (131.6 ps, at most 150 ps) with 742 hold
+buffers, and global route ends without overflow. Its router had 723
+violations left after ten passes at this revision, crowded beside the
+parent table, so run 025 has no GDS and no sign-off run yet. The router's
+database is written ahead of the antenna loop, so a stopped session no
+longer loses it. The 120 MHz revision has not been built: its ECO rounds,
+sign-off configuration and round log are in place, and it starts from the
+base's final database.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
@@ -41,21 +46,21 @@ the figures are from the commits that carry their run records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.556 ns on the label unit's table-enable path (run 018, the base's placement); best -0.548 ns (run 011) | runs 011, 018 |
-| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.001 ns, hold +0.050 ns with 1,503 hold buffers (flow's repair, both corners) | run 018 |
-| Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.004 ns on one endpoint, hold met after the repair there | run 018 |
+| Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
+| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
+| Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
 | Base clock at sign-off | setup and hold met in every mode and corner | not measured on the base database yet; run 013 (no repair after routing): func setup -5.078 ns, hold -0.309 ns | run 013 |
-| Detailed route | no violation | run 021: 76,895 after the first pass, none after the 33rd; the antenna repair's diodes reopened 16,715, 129 left after thirteen more passes at this revision | run 021 |
-| DRC, LVS, antennas | no marker, no short or open | not measured on run 021; run 013 failed all three where its router stopped | run 013 |
-| Full rebuild | within about five hours | not met: about 70 minutes to global route on four threads (run 018) and over four hours of detailed routing on twelve (run 021) | runs 018, 021 |
+| Detailed route | no violation | run 025: 75,214 after the first pass, 723 after the tenth at this revision, most of them beside the parent table; run 021: none after the 33rd, then lost in the antenna loop | runs 021, 025 |
+| DRC, LVS, antennas | no marker, no short or open | not measured on run 025; run 013 failed all three where its router stopped | run 013 |
+| Full rebuild | within about five hours | not met: 65 minutes to global route on four threads and over four hours of detailed routing on twelve (run 025, shared machine; run 021 alone took four hours) | runs 021, 025 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
-| Clock slew at typical | at most 150 ps | run 018's tree: 271 ps on global route on 8 register pins; a leaf repair in place of the 300 um wire repair gives 82 ps with a 0.614 ns spread (proposed, not in the flow) | run 023 |
+| Clock slew at typical | at most 150 ps | 131.6 ps on run 025's tree (placement estimates), no pin over 150 ps, SRAM pins behind buffers of their own; not yet measured with extracted parasitics | run 025 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
 | Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,502 logic cells on the frozen RTL, split by unit in run 022; no function was cut | runs 016, 022 |
 | Utilization | 56% at 1.6:1 | 0.559, core 2681.76 x 1678.32 um | runs 016 to 018 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.353 to 0.546 ns after the tree, slow corner, placement estimates | run 018 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.383 to 0.561 ns after the tree, slow corner, placement estimates; the parent table alone below 0.4 ns | run 025 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
 | Bench | every run passes | 16 of 16 items pass | `make test` at fb98040 |
 | Gate-level bench | every run from every start | 24 of 24 on run 013's synthesized and final netlists | run 013, full sign-off run |
@@ -64,29 +69,29 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the end of run 021's antenna loop, the repair on its extracted
-parasitics in the fill stage, its GDS and sign-off run, then the ECO rounds
-of the 120 MHz revision on it. The ECO rounds have not run end to end on any
-database yet. The next full run should carry the fixes that runs 021 and
-023 found: the leaf repair of the clock tree, shared tie cells and a density
-cap at the channel mouths for the router, and a database written between
-the router and the antenna repair.
+is the end of run 025's detailed route and antenna loop, the repair on its
+extracted parasitics in the fill stage, its GDS and sign-off run, then the
+ECO rounds of the 120 MHz revision on it. The ECO rounds have not run end to
+end on any database yet. The next full run should clear the crowding beside
+the parent table, where run 025's router spends its late passes (run 025
+record).
 
 Known weaknesses, apart from the open items:
 
 - Synthesis merges the nine per-bank copies of the grid hand-over select in
   the neighbour unit into one register, although the RTL keeps them apart
   (run 010). The paths it feeds meet timing after the tree.
-- Run 021 was adopted for the stamped rebuild from stages made before
-  content stamps existed; its inputs equal the committed ones except the
-  fill stage's hook line in the flow settings, which no earlier stage reads.
 - The flow's repair after global route left strings of up to 18 rebuffer
   cells on the accumulator reciprocal's remainder stages (about 2 ns); the
   fill stage and the ECO remove such strings before they repair again.
-- The SRAM clock branch drives four macros from one buffer over up to
-  1,500 um: 487 ps of slew at the slow corner on placement estimates, near
-  the SRAMs' Liberty limit (run 023). No fix has been found that keeps the
-  parent table's advance.
+- The fill stage's repair on the routed database has not been shown to
+  work. A trial on run 013's routed database ran its detailed router for
+  over two and a half hours, with 944,126 violations at 60% of the first
+  pass, so the reroute of the touched nets rebuilt far more than they
+  need. The cause had not been found at this revision.
+- The SRAM clock branch sets each group of four macros by its mean, so one
+  macro of a group can fall outside the advance window while the group is
+  inside it (the parent table at 0.383 ns after run 025's tree).
 - The kit's well rules, read from their own marker file, report 258 NW.b1
   markers inside each of the twelve paired SRAMs of run 013, between the
   macros' own NWell stripes; signoff does not check inside the kit's macros
