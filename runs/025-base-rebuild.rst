@@ -111,13 +111,13 @@ Pass     Run 025     Minutes     Run 021
 7        1,162       7           733
 8        897         13          546
 9        723         19
-10                               222
+10       412         29          222
 =======  ==========  ==========  ==========
 
 The first-pass count is the same as run 021's within 2%, and the later
 passes fall more slowly than run 021's, so the cap and the shared ties did
 not shorten the routing. The router spent about 3 hours 50 minutes on pin
-access and ten passes. Passes 0 to 2 took 102 minutes against run 021's 79,
+access and its first ten passes. Passes 0 to 2 took 102 minutes against run 021's 79,
 which is the shared machine's share. The count after each pass does not
 depend on the thread count, and it is that count which is behind run 021's.
 
@@ -132,8 +132,9 @@ there. The channel mouths, where run 021's tail was, hold fewer now: 63
 violations in the six squares of the west mouth and 96 in those of the east
 mouth after the fifth pass.
 
-This record was written while the router was still working (723 violations
-after the tenth pass). The checkpoint written ahead of the antenna loop
+This record was written while the router was still working (412 violations
+after pass 10, its eleventh, which took 29 minutes on about two threads: the
+late passes wait on a few crowded worker regions). The checkpoint written ahead of the antenna loop
 keeps its result if the session stops before the loop ends.
 
 Next
