@@ -141,8 +141,20 @@ Next
 ----
 
 The crowding beside the parent table is the next thing to fix at its
-cause. Candidates are a wider gap between the table and the corridor's
-west edge, turning the table so that its pins face the larger part of its
-nets, or a global-route adjustment over those squares so that the router
-starts with fewer wires there. Each can be judged at global route and at
+cause. The table's own nets are few: of its 108 signal pins, 63 are tied,
+and the other 45 reach logic mostly to its south and east (14 and 23 nets,
+8 to the north). The 200 um square at its north-west corner holds as many
+cells and pins as the one east of it (1,643 cells and 5,810 pins against
+1,690 and 5,859), which had few violations. So the crowding comes from the
+corridor's north-south wires, which the table's blockage of Metal2 to
+Metal4 turns at that corner, not from the cells there. Candidates are a
+global-route adjustment over the table's corners, so that global routing
+spreads those wires before the router starts, and moving the table off the
+corridor's main north-south path. Each can be judged at global route and at
 the router's first five passes on a copy of this run's placement.
+
+The router's run is longer than what is left of a session after the
+stages before it, and a stopped router loses everything. Until the passes
+are shorter, the route step must start at the beginning of a session: the
+stamps of run 025's stages up to global route hold, so ``make base-route``
+starts the router at once.
