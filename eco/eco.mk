@@ -35,8 +35,8 @@ ECO_FAST := fast_1p32V_m40C
 
 # Parasitics, timing in both modes, touched instances and the log row of round $(1)
 define eco-round-figures
-	cd $(FLOW_ROOT) && signoff run signoff/pianette_eco.toml --only parasitics -D eco=$(ECO_RESULTS) \
-	  -D final=round_$(1) --out $(ECO_RESULTS)/round_$(1)_parasitics
+	cd $(FLOW_ROOT) && signoff run signoff/pianette_eco.toml --only parasitics -D base=$(ECO_BASE_RESULTS) \
+	  -D eco=$(ECO_RESULTS) -D final=round_$(1) -j $(ECO_THREADS) --out $(ECO_RESULTS)/round_$(1)_parasitics
 	cd $(FLOW_ROOT) && for mode in func shift; do \
 	  ECO_REPORT_ODB=$(ECO_RESULTS)/round_$(1).odb ECO_REPORT_MODE=$$mode ECO_REPORT_OUT=$(ECO_RESULTS)/round_$(1)_$$mode \
 	  ECO_REPORT_SPEF_SLOW=$(call eco_spef,$(1),$(ECO_SLOW)) ECO_REPORT_SPEF_FAST=$(call eco_spef,$(1),$(ECO_FAST)) \

@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
     dict set has_previous [[lindex $sinks 0] getName] 1
   }
 }
-set chain_cells {}
+set chains {}
 dict for {first second} $next_cell {
   if {[dict exists $has_previous $first]} continue
   set chain [list $first]
@@ -34,12 +34,50 @@ dict for {first second} $next_cell {
   }
   if {[llength $chain] >= 3} {
     puts "ECO: chain of [llength $chain] rebuffer cells from $first"
-    lappend chain_cells {*}$chain
+    lappend chains $chain
   }
 }
-# remove_buffers with no argument would strip every buffer, the clock tree too.
-if {[llength $chain_cells] > 0} {
-  remove_buffers {*}[get_cells $chain_cells]
+
+# The chains are taken out by hand, not by remove_buffers. That joins the
+# global routes of a buffer's two nets, and the routes read from a routed
+# database's guides have no segment at the buffer's pins, so it stopped with
+# GRT-0703 on run 013. Here the sinks move to the chain's input net, whose
+# new pins the incremental route then sees. A net with a port is kept.
+foreach chain $chains {
+  set input [[[$block findInst [lindex $chain 0]] findITerm A] getNet]
+  set output [[[$block findInst [lindex $chain end]] findITerm X] getNet]
+  if {[llength [$input getBTerms]] > 0 && [llength [$output getBTerms]] > 0} {
+    puts "ECO: chain from [lindex $chain 0] kept, because it joins two ports"
+    continue
+  }
+  set keep $input
+  set drop $output
+  if {[llength [$output getBTerms]] > 0} {
+    set keep $output
+    set drop $input
+  }
+  set nets [list $drop]
+  foreach name $chain {
+    lappend nets [[[$block findInst $name] findITerm X] getNet]
+  }
+  foreach term [$drop getITerms] {
+    if {[lsearch -exact $chain [[$term getInst] getName]] < 0} {
+      $term disconnect
+      $term connect $keep
+    }
+  }
+  foreach term [$drop getBTerms] {
+    $term disconnect
+    $term connect $keep
+  }
+  foreach name $chain {
+    odb::dbInst_destroy [$block findInst $name]
+  }
+  foreach net [lsort -unique $nets] {
+    if {$net ne $keep} {
+      odb::dbNet_destroy $net
+    }
+  }
 }
 eco_figures "chains removed"
 

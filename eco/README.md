@@ -49,7 +49,10 @@ from the stored route guides stopped `repair_timing` (RSZ-0074) and its
 buffer removal crashed, so the setup repair uses sizing, pin swaps and
 cloning only. Round 1 first removes the chains of `rebuffer` cells that the
 flow's repair after global route left on the reciprocal's remainder stages
-and on the ingest unit's query flags.
+and on the ingest unit's query flags. It moves each chain's sinks to the
+chain's input net and deletes the cells, because `remove_buffers` joins the
+global routes of the two nets, and with routes read from stored guides that
+stopped with GRT-0703 on run 013.
 
 Every round and every report reads sign-off's own parasitics of its
 database (maximum RC at the slow corner, minimum RC at the fast one). The
