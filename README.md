@@ -69,10 +69,9 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the end of run 025's detailed route and antenna loop, the repair on its
-extracted parasitics in the fill stage, its GDS and sign-off run, then the
-ECO rounds of the 120 MHz revision on it. The ECO rounds have not run end to
-end on any database yet. The next full run should clear the crowding beside
+is run 025's detailed route and antenna loop from the start of a session,
+its GDS and sign-off run, then the ECO rounds of the 120 MHz revision on
+it. An ECO round has run end to end only on a copy of run 013 (run 026). The next full run should clear the crowding beside
 the parent table, where run 025's router spends its late passes (run 025
 record).
 
@@ -83,12 +82,13 @@ Known weaknesses, apart from the open items:
   (run 010). The paths it feeds meet timing after the tree.
 - The flow's repair after global route left strings of up to 18 rebuffer
   cells on the accumulator reciprocal's remainder stages (about 2 ns); the
-  fill stage and the ECO remove such strings before they repair again.
-- The fill stage's repair on the routed database has not been shown to
-  work. A trial on run 013's routed database ran its detailed router for
-  over two and a half hours, with 944,126 violations at 60% of the first
-  pass, so the reroute of the touched nets rebuilt far more than they
-  need. The cause had not been found at this revision.
+  ECO's first round removes such strings before it repairs again.
+- A repair on the routed database costs at least one full router run: in a
+  trial on run 013 the router laid the stripped nets across the kept wires,
+  1,871,244 violations after a first pass of 3 hours 45 minutes (run 026).
+  The fill stage therefore only extracts and reports, and the hook keeps
+  the name `route_repair.tcl` (and the flow settings their old comment on
+  it) until the settings next change, since that rebuilds every stage.
 - The SRAM clock branch sets each group of four macros by its mean, so one
   macro of a group can fall outside the advance window while the group is
   inside it (the parent table at 0.383 ns after run 025's tree).
