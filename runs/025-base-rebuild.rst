@@ -112,6 +112,12 @@ Pass     Run 025     Minutes     Run 021
 8        897         13          546
 9        723         19
 10       412         29          222
+11       204         24          111
+12       169         17          84
+13       106         23
+14       100         42
+15       41          6
+16       41          4           58
 =======  ==========  ==========  ==========
 
 The first-pass count is the same as run 021's within 2%, and the later
@@ -132,9 +138,11 @@ there. The channel mouths, where run 021's tail was, hold fewer now: 63
 violations in the six squares of the west mouth and 96 in those of the east
 mouth after the fifth pass.
 
-This record was written while the router was still working (412 violations
-after pass 10, its eleventh, which took 29 minutes on about two threads: the
-late passes wait on a few crowded worker regions). The checkpoint written ahead of the antenna loop
+This record was written while the router was still working (41 violations
+after pass 16). Passes 10 to 14 took 17 to 42 minutes each on about two
+threads, because the late passes wait on a few crowded worker regions. The
+run ends with the session unless the router and its antenna loop finish
+first. The checkpoint written ahead of the antenna loop
 keeps its result if the session stops before the loop ends.
 
 Next

@@ -30,8 +30,8 @@ pin, shared tie cells, a density cap at the middle channel mouths and an
 antenna margin at global route. Its placement meets the placed-timing bar
 (WNS -0.250 ns at 8.68 ns), its tree meets the clock slew at the typical
 corner on placement estimates (131.6 ps, at most 150 ps) with 742 hold
-buffers, and global route ends without overflow. Its router had 412
-violations left after eleven passes at this revision, crowded beside the
+buffers, and global route ends without overflow. Its router had 41
+violations left after seventeen passes at this revision, crowded beside the
 parent table, so run 025 has no GDS and no sign-off run yet. The router's
 database is written ahead of the antenna loop, so a stopped session no
 longer loses it. The 120 MHz revision has not been built: its ECO rounds,
@@ -50,7 +50,7 @@ the figures are from the commits that carry their run records.
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
 | Base clock at sign-off | setup and hold met in every mode and corner | not measured on the base database yet; run 013 (no repair after routing): func setup -5.078 ns, hold -0.309 ns | run 013 |
-| Detailed route | no violation | run 025: 75,214 after the first pass, 412 after the eleventh at this revision, most of them beside the parent table; run 021: none after the 33rd, then lost in the antenna loop | runs 021, 025 |
+| Detailed route | no violation | run 025: 75,214 after the first pass, 41 after the seventeenth at this revision, most of them beside the parent table; run 021: none after the 33rd, then lost in the antenna loop | runs 021, 025 |
 | DRC, LVS, antennas | no marker, no short or open | not measured on run 025; run 013 failed all three where its router stopped | run 013 |
 | Full rebuild | within about five hours | not met: 65 minutes to global route on four threads and over four hours of detailed routing on twelve (run 025, shared machine; run 021 alone took four hours) | runs 021, 025 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
