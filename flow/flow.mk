@@ -107,6 +107,13 @@ $(BASE_STAGES): base-%:
 base-status:
 	$(STAGE_STAMP) status
 
+# The route stage resumed from the router's checkpoint (5_2_route_drt.odb)
+# after a stop during its antenna loop; refused unless every earlier stage's
+# stamp holds. A later make base-route sees the stamp and goes on.
+.PHONY: base-route-resume
+base-route-resume:
+	+$(STAGE_STAMP) resume -- $(MAKE) $(call orfs_arguments,$(BASE_WORK))
+
 # Stamps for a run made before stamps existed, once and by hand:
 # make adopt-base ADOPT=build/flow_NAME copies that run into BASE_WORK.
 adopt-base:

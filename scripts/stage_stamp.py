@@ -4,6 +4,7 @@
 Usage: stage_stamp.py [options] build STAGE [--dry-run] -- ORFS_MAKE...
        stage_stamp.py [options] status
        stage_stamp.py [options] adopt FOLDER
+       stage_stamp.py [options] resume -- ORFS_MAKE...
 """
 
 import argparse
@@ -231,6 +232,10 @@ class Build:
     def stamp_path(self, stage):
         return self.stamps / f"{stage}.sha256"
 
+    # Inputs of a stage that was started and has not ended
+    def started_path(self, stage):
+        return self.stamps / f"{stage}.started"
+
     def read_stamp(self, stage):
         path = self.stamp_path(stage)
         if not path.is_file():
@@ -252,7 +257,7 @@ class Build:
         lines += [f"output {digest} {name}" for name, digest in outputs]
         return "\n".join(lines) + "\n"
 
-    def write_stamp(self, stage, inputs):
+    def write_stamp(self, stage, inputs, notes=()):
         outputs = []
         for name in OUTPUTS[stage]:
             path = self.results / name
@@ -260,10 +265,12 @@ class Build:
                 fail(f"{stage}: ORFS finished but {path} is missing, so no stamp is written")
             outputs.append((name, file_digest(path)))
         text = self.stamp_text(stage, inputs, outputs)
+        text += "".join(f"# {note}\n" for note in notes)
         self.stamps.mkdir(parents=True, exist_ok=True)
         temporary = self.stamp_path(stage).with_suffix(".tmp")
         temporary.write_text(text)
         temporary.replace(self.stamp_path(stage))
+        self.started_path(stage).unlink(missing_ok=True)
         return text
 
     # Why a stage must run, or None when its stamp holds
@@ -293,6 +300,7 @@ class Build:
     def clear_from(self, index):
         for stage, _, _, written in STAGES[index:]:
             self.stamp_path(stage).unlink(missing_ok=True)
+            self.started_path(stage).unlink(missing_ok=True)
             for pattern in written:
                 for path in self.results.glob(pattern):
                     path.unlink()
@@ -346,6 +354,7 @@ def build(context, until, dry_run, orfs):
             continue
         context.stamps.mkdir(parents=True, exist_ok=True)
         context.clear_from(index)
+        context.started_path(stage).write_text(context.stamp_text(stage, inputs, []))
         command = orfs + [f"NUM_CORES={context.threads[stage]}"] + steps
         print("stage " + stage + ": " + " ".join(command), flush=True)
         status = subprocess.run(command, cwd=context.root, env=orfs_environment()).returncode
@@ -358,6 +367,72 @@ def build(context, until, dry_run, orfs):
         print(f"stage_stamp: flow scripts that no hook reaches, counted in synth: {names}")
     if not dry_run:
         handle.close()
+
+
+# The route stage resumed from the router's checkpoint
+# A stopped route stage keeps 5_2_route_drt.odb, the router's clean database
+# written before the antenna loop. Every stage up to global route must hold
+# its stamp, and the route stage's inputs must be those it was started with
+# (its .started file), so that the stamp written here is the one a full run
+# would write; the stamp says that the stage was resumed.
+RESUME_SCRIPT = "scripts/route_resume.tcl"
+CHECKPOINT = "5_2_route_drt.odb"
+
+
+def resume(context, orfs):
+    if not orfs:
+        fail("no ORFS make command after --")
+    if os.environ.get("CLK_PERIOD_NS"):
+        fail("CLK_PERIOD_NS is set, which would time the base revision at another period")
+    handle = lock(context.work)
+    foreign = context.foreign_outputs()
+    if foreign:
+        fail(f"{context.results} holds results without stamps")
+    last = STAGE_NAMES.index("route")
+    previous = None
+    for stage, _, outputs, _ in STAGES[:last]:
+        inputs = context.inputs(stage, previous)
+        why, text = context.reason(stage, outputs, inputs)
+        if why is not None:
+            fail(f"refused, stage {stage} is not up to date ({why}); run make base-route")
+        previous = (stage, text)
+    inputs = context.inputs("route", previous)
+    why, text = context.reason("route", OUTPUTS["route"], inputs)
+    if why is None:
+        print(f"stage route: up to date ({text_digest(text)[:12]}), nothing to resume", flush=True)
+        handle.close()
+        return
+    checkpoint = context.results / CHECKPOINT
+    if not checkpoint.is_file():
+        fail(f"refused, there is no checkpoint {checkpoint}; run make base-route")
+    started = context.started_path("route")
+    expected = context.stamp_text("route", inputs, [])
+    notes = []
+    if started.is_file():
+        if started.read_text() != expected:
+            fail("refused, the route stage was started with other inputs than it has now; run make base-route")
+        notes.append("route inputs checked against the started stage's inputs")
+    else:
+        banner = "#" * 78
+        print(banner)
+        print(f"No {started.name} record: this route stage was started before such records were")
+        print("written, so its inputs cannot be checked. The stamp written here asserts that the")
+        print("checkpoint was made from this checkout's route inputs.")
+        print(banner, flush=True)
+        notes.append("route inputs not checked (the stage was started before .started records)")
+    for name in OUTPUTS["route"]:
+        (context.results / name).unlink(missing_ok=True)
+    script = context.root / RESUME_SCRIPT
+    notes.insert(0, f"resumed from {CHECKPOINT} {file_digest(checkpoint)} by {RESUME_SCRIPT} {file_digest(script)}")
+    command = orfs + [f"NUM_CORES={context.threads['route']}", "run", f"RUN_SCRIPT={script}",
+                      "RUN_LOG_NAME_STEM=5_2_route_resume"]
+    print("stage route: resumed, " + " ".join(command), flush=True)
+    status = subprocess.run(command, cwd=context.root, env=orfs_environment()).returncode
+    if status != 0:
+        fail(f"resumed route failed (status {status}); no stamp is written")
+    text = context.write_stamp("route", inputs, notes)
+    print(f"stage route: done (resumed), stamp {text_digest(text)[:12]}", flush=True)
+    handle.close()
 
 
 def status(context):
@@ -422,6 +497,7 @@ def main():
     commands.add_parser("status")
     adopt_parser = commands.add_parser("adopt")
     adopt_parser.add_argument("folder")
+    commands.add_parser("resume")
     # The ORFS make command follows "--" and is never parsed here.
     argv = sys.argv[1:]
     orfs = []
@@ -435,6 +511,8 @@ def main():
         build(context, args.stage, args.dry_run, orfs)
     elif args.command == "status":
         status(context)
+    elif args.command == "resume":
+        resume(context, orfs)
     else:
         adopt(context, args.folder)
 

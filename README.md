@@ -146,7 +146,10 @@ stamp of its inputs (RTL, settings, constraints, hook scripts, tool
 versions, the previous stage and the stage's thread count) still holds, so
 a rebuild can span sessions and is never stale; `make base-status` says
 which stages hold. Threads are pinned: four to global route, twelve for the
-router, eight after it. `make signoff` has not been run to the end yet.
+router, eight after it. A route stage stopped during its antenna loop goes
+on from the router's checkpoint with `make base-route-resume`, which is
+refused unless every earlier stage's stamp holds and the stage was started
+with the same inputs, and whose stamp says it was resumed. `make signoff` has not been run to the end yet.
 `make cases` regenerates the test cases from the reference model, and
 `make budget` prints the phase cycles of a full frame.
 
