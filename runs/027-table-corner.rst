@@ -135,8 +135,28 @@ busiest 200 um square           235          560
 Trial C's violations are spread over the channel mouths of both columns
 (x 800 to 1000 um, y 400 to 600 um, 235; x 1600 to 1800 um, y 800 to
 1000 um, 203) instead of crowding one corner, which is what lets the
-router's later passes run on many workers at once. The trial route was
-still running at this record, so its tail is not measured yet.
+router's later passes run on many workers at once. The later passes, read
+from the trial's router log (it stopped with the session during pass 13):
+
+=====  ================  ==============  ================  ==============
+Pass   Trial C           Trial C time    Run 025           Run 025 time
+=====  ================  ==============  ================  ==============
+6      997               12.2 min        1,651             10.5 min
+7      715               5.7 min         1,162             7.0 min
+8      574               16.5 min        897               16.3 min
+9      466               19.0 min        723               23.3 min
+10     293               21.2 min        412               27.5 min
+11     233               26.1 min        204               25.3 min
+12     162               24.0 min        169               19.4 min
+=====  ================  ==============  ================  ==============
+
+From pass 11 on the trial keeps as many violations as run 025 and its
+passes take as long (20 to 26 minutes each on two to three busy workers),
+so spreading the corner's demand did not shorten the tail: the late
+passes are held up wherever the last few hundred violations sit, at the
+corner or at the channel mouths. Thirteen passes took 4 hours 58 minutes
+against run 025's 4 hours 5 minutes, most of the difference in the first
+four passes, which ran beside other work.
 
 Run 025's router, repeated
 --------------------------
@@ -180,15 +200,14 @@ channels (trial C) spreads the demand as intended: after the router's
 fifth pass the window holds 93 violations instead of 1,376, and no 200 um
 square of the die holds more than 235. It costs 0.58 ns of setup at global route
 in the label unit, which the ECO budget of the 120 MHz revision would have
-to carry, so it is not taken into the flow on these figures. It is the
-candidate for the next base: with the label unit's paths to the table
-mended first (the clock-gate enable of the label queue at -0.625 ns), and
-judged again at global route and at the router's fifth pass.
+to carry, and its router's late passes (11 and 12) leave as many
+violations as run 025's and take as long, so it does not shorten the
+rebuild and is not taken into the flow.
 
 With these trials, three different attempts at the rebuild time have
 missed it (the Metal2 share of run 015, the mouth caps and shared ties of
 runs 024 and 025, the capacity shares of trials A and B), and a fourth (the
-table move of trial C) is not measured to its end, so the target stays
+table move of trial C) gave the same tail after twelve passes, so the target stays
 pending with its best figure: 65 minutes to global route and 5 hours 22 minutes of routing
 to 41 violations (run 025). Run 025 stays the base, and its route
 continues.
