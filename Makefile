@@ -145,18 +145,19 @@ feed-points:
 	openroad -python -no_init -exit scripts/feed_points.py $(FLOW_RESULTS)/6_final.odb signoff/feed_points.toml
 
 # Sign-off of both revisions
-# The base comes from the stamped build in build/base, and the 120 MHz
-# revision from the ECO fragment, which names its results folder
-# (ECO_RESULTS) and builds it from the base results with its own target.
-# Both are called with FLOW_WORK pointing at build/base, so that FLOW_RESULTS
-# is the stamped base there too.
+# The base revision is the stamped build in build/base to GDS, closed by the
+# base rounds of the ECO fragment (ECO_REVISION=base, build/base_eco,
+# BASE_ECO_RESULTS). The 120 MHz revision comes from the same fragment's
+# default rounds, which name their results folder (ECO_RESULTS) and start
+# from the base revision's final database. Both are called with FLOW_WORK
+# pointing at build/base, so that FLOW_RESULTS is the stamped base there too.
 REVISIONS := base eco
 FINAL_FILES := 6_final.odb 6_final.sdc 6_final.v 6_final.gds
 ECO_TARGET ?= eco
 ECO_CLK_PERIOD_NS ?= 8.333
 relative = $(patsubst $(FLOW_ROOT)/%,%,$(abspath $(1)))
 
-RESULTS_base = $(BASE_RESULTS)
+RESULTS_base = $(BASE_ECO_RESULTS)
 RESULTS_eco = $(ECO_RESULTS)
 SDC_base := flow/constraints
 SDC_eco := eco/constraints
@@ -164,8 +165,8 @@ SIGNOFF_CONFIG_base := signoff/pianette.toml
 SIGNOFF_CONFIG_eco := signoff/pianette_eco.toml
 SIGNOFF_OUT_base := build/signoff/pianette
 SIGNOFF_OUT_eco := build/signoff/pianette_eco
-SIGNOFF_VARS_base = results=$(call relative,$(BASE_RESULTS))
-SIGNOFF_VARS_eco = base=$(call relative,$(BASE_RESULTS)) eco=$(call relative,$(ECO_RESULTS))
+SIGNOFF_VARS_base = results=$(call relative,$(BASE_ECO_RESULTS))
+SIGNOFF_VARS_eco = base=$(call relative,$(BASE_ECO_RESULTS)) eco=$(call relative,$(ECO_RESULTS))
 
 # The shared SDC takes CLK_PERIOD_NS in place of the base period, so the base
 # is always read without it. Each sign-off configuration sets its own.
@@ -175,6 +176,11 @@ period_eco = CLK_PERIOD_NS=$(ECO_CLK_PERIOD_NS)
 build-base:
 	@$(STARTED)
 	$(MAKE) base-gds
+	@test -f eco/eco.mk || { echo "BASE FAILED: eco/eco.mk is missing, so the base cannot be closed"; exit 1; }
+	$(MAKE) $(ECO_TARGET) ECO_REVISION=base
+	@for file in $(FINAL_FILES); do \
+		test -f $(BASE_ECO_RESULTS)/$$file || { echo "BASE FAILED: $(BASE_ECO_RESULTS)/$$file is missing"; exit 1; }; \
+	done
 	@$(PASSED)
 
 # A folder is named eco, so the ECO target must be phony or it never runs.

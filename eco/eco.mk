@@ -1,42 +1,94 @@
-# 120 MHz ECO, included after flow/flow.mk: targets eco, eco-round-N, eco-signoff, eco-checks, check-eco-fault, eco-design; variables ECO_RESULTS, ECO_PERIOD_NS, ECO_BASE_ODB, ECO_THREADS
+# ECO rounds on a routed database, included after flow/flow.mk: targets eco, eco-round-N, eco-signoff, eco-checks, check-eco-fault, eco-design; variables ECO_REVISION, ECO_RESULTS, ECO_PERIOD_NS, ECO_BASE_ODB, ECO_THREADS
+#
+# Two revisions are built by rounds, chosen by ECO_REVISION:
+#  base  the base closure at 8.68 ns: the stamped base's final database
+#        (build/base) mended by the rounds eco/base_round_N.tcl, in
+#        build/base_eco; its final database is the base revision
+#  eco   the 120 MHz revision at 8.333 ns (the default): the base revision's
+#        final database mended by eco/round_N.tcl within 5% of its cells,
+#        in build/eco
 
+ECO_REVISION ?= eco
+BASE_ECO_WORK ?= $(FLOW_ROOT)/build/base_eco
+BASE_ECO_RESULTS = $(BASE_ECO_WORK)/results/ihp-sg13g2/pianette/base_eco
+ECO_PYTHON ?= python3
+ECO_SLOW := slow_1p08V_125C
+ECO_FAST := fast_1p32V_m40C
+
+ifeq ($(ECO_REVISION),base)
+# The base closure has no budget of its own, so the touched share is judged
+# against all cells (1.0) and only logged. Its rounds read the base's own
+# constraints at the base period.
+ECO_PERIOD_NS := 8.68
+ECO_PERIOD_ENV := env -u CLK_PERIOD_NS
+# Eight threads: its first round reroutes over a thousand nets, and on four
+# threads the router's passes kept all four busy for 11 to 18 minutes each
+# (run 028).
+ECO_THREADS ?= 8
+ECO_SHARE := 1.0
+ECO_WORK := $(BASE_ECO_WORK)
+ECO_VARIANT := base_eco
+ECO_ROUND_STEM := base_round
+ECO_SDC_DIR := flow/constraints
+ECO_BASE_ODB := $(FLOW_RESULTS)/6_final.odb
+ECO_BASE_RESULTS := $(FLOW_RESULTS)
+ECO_LOG := $(FLOW_ROOT)/runs/base_eco_rounds.csv
+ECO_SIGNOFF_CONFIG := signoff/pianette.toml
+ECO_DESIGN_JSON := $(FLOW_ROOT)/design.json
+else ifeq ($(ECO_REVISION),eco)
 ECO_PERIOD_NS := 8.333
-ECO_SHARE := 0.05
+ECO_PERIOD_ENV := env CLK_PERIOD_NS=$(ECO_PERIOD_NS)
 ECO_THREADS ?= 4
+ECO_SHARE := 0.05
 ECO_WORK ?= $(FLOW_ROOT)/build/eco
-ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/pianette/eco
-ECO_BASE_RESULTS ?= $(FLOW_RESULTS)
+ECO_VARIANT := eco
+ECO_ROUND_STEM := round
+ECO_SDC_DIR := eco/constraints
+# The 120 MHz revision starts from the base revision: the base closure's
+# final database.
+ECO_BASE_RESULTS ?= $(BASE_ECO_RESULTS)
 ECO_BASE_ODB ?= $(ECO_BASE_RESULTS)/6_final.odb
 ECO_LOG ?= $(FLOW_ROOT)/runs/eco_rounds.csv
+ECO_SIGNOFF_CONFIG := signoff/pianette_eco.toml
 # named in signoff/pianette_eco.toml
 ECO_DESIGN_JSON := $(FLOW_ROOT)/build/eco/design.json
+else
+$(error ECO_REVISION must be base or eco, not $(ECO_REVISION))
+endif
+ECO_RESULTS = $(ECO_WORK)/results/ihp-sg13g2/pianette/$(ECO_VARIANT)
 ECO_SIGNOFF = $(ECO_WORK)/signoff
-ECO_PYTHON ?= python3
+
+# Sign-off's variables for a database of round N ($(1)): the base
+# configuration names one results folder, the 120 MHz one the base and the ECO
+ifeq ($(ECO_REVISION),base)
+eco_signoff_vars = -D results=$(ECO_RESULTS) -D final=$(1)
+else
+eco_signoff_vars = -D base=$(ECO_BASE_RESULTS) -D eco=$(ECO_RESULTS) -D final=$(1)
+endif
 
 # Rounds in order, one script each
-ECO_ROUNDS := $(shell ls $(FLOW_ROOT)/eco/round_*.tcl 2>/dev/null | sed 's/.*round_\([0-9]*\)\.tcl/\1/' | sort -n)
+ECO_ROUNDS := $(shell ls $(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_*.tcl 2>/dev/null | sed 's/.*$(ECO_ROUND_STEM)_\([0-9]*\)\.tcl/\1/' | sort -n)
 ECO_LAST := $(lastword $(ECO_ROUNDS))
 
-ORFS_ECO = CLK_PERIOD_NS=$(ECO_PERIOD_NS) $(MAKE) -f $(FLOW_HOME)/Makefile \
+ORFS_ECO = $(ECO_PERIOD_ENV) ECO_PERIOD_NS=$(ECO_PERIOD_NS) ECO_SDC_DIR=$(ECO_SDC_DIR) \
+	$(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_CONFIG) \
 	DESIGN_JSON=$(FLOW_DESIGN_JSON) \
 	PROJECT_ROOT=$(FLOW_ROOT) \
 	WORK_HOME=$(ECO_WORK) \
-	FLOW_VARIANT=eco \
+	FLOW_VARIANT=$(ECO_VARIANT) \
 	NUM_CORES=$(ECO_THREADS) \
 	SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL)
 
 # Sign-off's parasitics of round N, slow corner with maximum RC and fast with minimum
 eco_spef = $(ECO_RESULTS)/round_$(1)_parasitics/parasitics/$(2).spef
-ECO_SLOW := slow_1p08V_125C
-ECO_FAST := fast_1p32V_m40C
 
 .PHONY: eco eco-finish eco-signoff eco-checks check-eco-fault eco-design $(foreach n,$(ECO_ROUNDS),eco-round-$(n))
 
 # Parasitics, timing in both modes, touched instances and the log row of round $(1)
 define eco-round-figures
-	cd $(FLOW_ROOT) && signoff run signoff/pianette_eco.toml --only parasitics -D base=$(ECO_BASE_RESULTS) \
-	  -D eco=$(ECO_RESULTS) -D final=round_$(1) -j $(ECO_THREADS) --out $(ECO_RESULTS)/round_$(1)_parasitics
+	cd $(FLOW_ROOT) && $(ECO_PERIOD_ENV) signoff run $(ECO_SIGNOFF_CONFIG) --only parasitics \
+	  $(call eco_signoff_vars,round_$(1)) -j $(ECO_THREADS) --out $(ECO_RESULTS)/round_$(1)_parasitics
 	cd $(FLOW_ROOT) && for mode in func shift; do \
 	  ECO_REPORT_ODB=$(ECO_RESULTS)/round_$(1).odb ECO_REPORT_MODE=$$mode ECO_REPORT_OUT=$(ECO_RESULTS)/round_$(1)_$$mode \
 	  ECO_REPORT_SPEF_SLOW=$(call eco_spef,$(1),$(ECO_SLOW)) ECO_REPORT_SPEF_FAST=$(call eco_spef,$(1),$(ECO_FAST)) \
@@ -44,28 +96,32 @@ define eco-round-figures
 	done
 	cd $(FLOW_ROOT) && openroad -python -no_init -exit eco/touched.py $(ECO_BASE_ODB) $(ECO_RESULTS)/round_$(1).odb \
 	  --share $(ECO_SHARE) --json $(ECO_RESULTS)/round_$(1)_touched.json; echo $$? > $(ECO_RESULTS)/round_$(1)_touched.status
-	cd $(FLOW_ROOT) && $(ECO_PYTHON) eco/rounds_log.py round $(ECO_LOG) $(1) --func $(ECO_RESULTS)/round_$(1)_func.json \
+	cd $(FLOW_ROOT) && $(ECO_PYTHON) eco/rounds_log.py round $(ECO_LOG) $(1) --period $(ECO_PERIOD_NS) --func $(ECO_RESULTS)/round_$(1)_func.json \
 	  --shift $(ECO_RESULTS)/round_$(1)_shift.json --touched $(ECO_RESULTS)/round_$(1)_touched.json
 	test "$$(cat $(ECO_RESULTS)/round_$(1)_touched.status)" = 0
 	touch $(ECO_RESULTS)/round_$(1).done
 endef
 
-# Round 0 is the routed base database at the ECO period
+# Round 0 is the routed base database at the ECO period. The base closure's
+# results folder also takes the synthesized netlist, which the base's
+# sign-off configuration reads from the same folder as the final database.
+ECO_BASE_COPIES := $(if $(filter base,$(ECO_REVISION)),1_2_yosys.v)
 $(ECO_RESULTS)/round_0.done: $(ECO_BASE_ODB) $(ECO_DESIGN_JSON)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	cp $(ECO_BASE_ODB) $(ECO_RESULTS)/round_0.odb
+	$(foreach file,$(ECO_BASE_COPIES),cp $(ECO_BASE_RESULTS)/$(file) $(ECO_RESULTS)/$(file) &&) true
 	$(call eco-round-figures,0)
 
 # Round N starts from round N-1
 # $(1) round number, $(2) the round before
 define eco-round
-$(ECO_RESULTS)/round_$(1).done: $(ECO_RESULTS)/round_$(2).done $(FLOW_ROOT)/eco/round_$(1).tcl \
+$(ECO_RESULTS)/round_$(1).done: $(ECO_RESULTS)/round_$(2).done $(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl \
 		$(FLOW_ROOT)/eco/open_round.tcl $(FLOW_ROOT)/eco/close_round.tcl
 	rm -f $$@ $(ECO_RESULTS)/round_$(1).odb
 	cd $(FLOW_ROOT) && ECO_INPUT=$(ECO_RESULTS)/round_$(2).odb ECO_OUTPUT=$(ECO_RESULTS)/round_$(1) \
 	  ECO_INPUT_SPEF_SLOW=$(call eco_spef,$(2),$(ECO_SLOW)) ECO_INPUT_SPEF_FAST=$(call eco_spef,$(2),$(ECO_FAST)) \
-	  $$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/round_$(1).tcl RUN_LOG_NAME_STEM=round_$(1)
+	  $$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl RUN_LOG_NAME_STEM=round_$(1)
 	$$(call eco-round-figures,$(1))
 
 eco-round-$(1): $(ECO_RESULTS)/round_$(1).done
@@ -81,16 +137,19 @@ eco-finish: $(ECO_RESULTS)/round_$(ECO_LAST).done
 
 eco: eco-finish
 
-# Design description with clk at the ECO period, so that power and drop are judged at 120 MHz
+# Design description with clk at the ECO period, so that power and drop are
+# judged at 120 MHz; the base closure reads design.json itself.
 eco-design: $(ECO_DESIGN_JSON)
 
+ifeq ($(ECO_REVISION),eco)
 $(ECO_DESIGN_JSON): $(FLOW_ROOT)/design.json $(FLOW_ROOT)/eco/eco_design.py
 	mkdir -p $(dir $@)
 	$(ECO_PYTHON) $(FLOW_ROOT)/eco/eco_design.py $(FLOW_ROOT)/design.json $@ $(ECO_PERIOD_NS)
+endif
 
 # Sign-off of the ECO's final database; the verdict goes into the last round's row
 eco-signoff: eco-design
-	cd $(FLOW_ROOT) && signoff run signoff/pianette_eco.toml -D base=$(ECO_BASE_RESULTS) -D eco=$(ECO_RESULTS) \
+	cd $(FLOW_ROOT) && $(ECO_PERIOD_ENV) signoff run $(ECO_SIGNOFF_CONFIG) $(call eco_signoff_vars,6_final) \
 	  --out $(ECO_SIGNOFF); echo $$? > $(ECO_WORK)/signoff.status
 	cd $(FLOW_ROOT) && $(ECO_PYTHON) eco/rounds_log.py verdict $(ECO_LOG) $(ECO_LAST) $(ECO_SIGNOFF)/report.json
 	test "$$(cat $(ECO_WORK)/signoff.status)" = 0

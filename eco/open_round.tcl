@@ -12,14 +12,17 @@ dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
 set ::clock_tree_built 1
-read_sdc eco/constraints/func.sdc
+# The revision's constraints: eco/constraints at 8.333 ns for the 120 MHz
+# revision, flow/constraints at 8.68 ns for the base closure (ECO_SDC_DIR and
+# ECO_PERIOD_NS from eco/eco.mk).
+read_sdc $::env(ECO_SDC_DIR)/func.sdc
 # Port loads from the SDC reach the reduced nets only when the parasitics are
 # read again.
 dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
-if {abs([get_property [get_clocks clk] period] - $::env(CLK_PERIOD_NS)) > 1e-6} {
-  error "ECO: clk is not at $::env(CLK_PERIOD_NS) ns"
+if {abs([get_property [get_clocks clk] period] - $::env(ECO_PERIOD_NS)) > 1e-6} {
+  error "ECO: clk is not at $::env(ECO_PERIOD_NS) ns"
 }
 
 proc eco_figures {label} {

@@ -1,6 +1,7 @@
 # Timing of an ECO database in one mode, both corners, from sign-off's parasitics
 # Usage (project root, through ORFS 'make run'): ECO_REPORT_ODB, ECO_REPORT_SPEF_SLOW,
-# ECO_REPORT_SPEF_FAST, ECO_REPORT_MODE (func or shift) and ECO_REPORT_OUT (stem of the .rpt and .json)
+# ECO_REPORT_SPEF_FAST, ECO_REPORT_MODE (func or shift), ECO_REPORT_OUT (stem of the .rpt and .json)
+# and ECO_SDC_DIR (the revision's constraints folder)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_REPORT_ODB)
@@ -10,7 +11,7 @@ dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
 set ::clock_tree_built 1
-read_sdc eco/constraints/$mode.sdc
+read_sdc $::env(ECO_SDC_DIR)/$mode.sdc
 
 # Port loads from the SDC reach the reduced nets only when the parasitics are
 # read again.

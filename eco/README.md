@@ -1,32 +1,53 @@
-# ECO stage of the 120 MHz revision
+# ECO stage: base closure and the 120 MHz revision
 
-The 120 MHz revision runs clk at 8.333 ns instead of 8.68 ns. It is reached
-only by timing ECO on the routed base database, because the RTL, macros, pins,
-outline, power grid and clock tree are frozen. Each round is a plain
-OpenROAD script that reads the previous round's database, edits it, routes the
-edited nets and writes a new database. Resizing, buffering and moves may
-touch at most 5% of the base's standard cells in total, and every round is
-held against that budget before the next one starts.
+Both revisions end in ECO rounds on a routed database. Each round is a plain
+OpenROAD script that reads the previous round's database, edits it, routes
+the edited nets and writes a new database; `eco/eco.mk` runs them, and
+`ECO_REVISION` chooses the revision:
+
+| | Base closure (`ECO_REVISION=base`) | 120 MHz revision (`ECO_REVISION=eco`, the default) |
+|---|---|---|
+| Starts from | the stamped base build's final database (`build/base`, after the fill stage) | the base revision's final database, the base closure's last round |
+| clk period | 8.68 ns, the base's own constraints (`flow/constraints`) | 8.333 ns (`eco/constraints`) |
+| Rounds | `eco/base_round_N.tcl` | `eco/round_N.tcl` |
+| Budget | none of its own: the touched count is logged against all cells (share 1.0) | 5% of the base revision's standard cells |
+| Results (`ECO_RESULTS`) | `build/base_eco/results/ihp-sg13g2/pianette/base_eco` | `build/eco/results/ihp-sg13g2/pianette/eco` |
+| Round log | `runs/base_eco_rounds.csv` | `runs/eco_rounds.csv` |
+| Sign-off | `signoff/pianette.toml` | `signoff/pianette_eco.toml` |
+
+The base revision is the base closure's final database: the design is
+routed by the flow, and the misses that only routed parasitics show are
+mended on the routed database, as the flow cannot see them earlier. The
+120 MHz revision is reached only by timing ECO on that database, because
+the RTL, macros, pins, outline, power grid and clock tree are frozen.
+Resizing, buffering and moves may touch at most 5% of the base revision's
+standard cells in total, and every round is held against that budget before
+the next one starts.
 
 ## Running it
 
-    make eco            all rounds from the routed base, then the final database, netlist, SPEF, SDC and GDS
-    make eco-signoff    sign-off of the final database (signoff/pianette_eco.toml)
+    make eco [ECO_REVISION=base]   all rounds, then the final database, netlist, SPEF, SDC and GDS
+    make eco-signoff [ECO_REVISION=base]   sign-off of the final database
     make eco-checks     the grid check and the touched-instance count on the final database
     make check-eco-fault  both checks seen to fail on altered copies of the base
 
-The targets come from `eco/eco.mk`, which needs `flow/flow.mk` to be included
-first. The results are an ORFS tree of its own (`FLOW_VARIANT=eco`) in
-`build/eco/results/ihp-sg13g2/pianette/eco` (make variable `ECO_RESULTS`):
+`make signoff` runs the base closure as part of building the base
+(`build-base`) and the 120 MHz rounds after it. The targets come from
+`eco/eco.mk`, which needs `flow/flow.mk` to be included first. The results
+are an ORFS tree of their own (`FLOW_VARIANT` base_eco or eco):
 `round_N.odb` and `.sdc`, sign-off's parasitics and the reports of each
-round, and
-`6_final.odb`, `.v`, `.spef`, `.sdc` and `.gds` of the last one. The base is
-`$(FLOW_RESULTS)/6_final.odb` unless `ECO_BASE_RESULTS` or `ECO_BASE_ODB`
-names another. Rounds run on `ECO_THREADS` threads (4 unless set).
+round, and `6_final.odb`, `.v`, `.spef`, `.sdc` and `.gds` of the last one.
+The base closure's folder also takes the synthesized netlist, which the
+base's sign-off configuration reads beside the final database. Rounds run on
+`ECO_THREADS` threads: eight for the base closure, whose first round
+reroutes over a thousand nets with the router's passes CPU-bound (11 to 18
+minutes each on four threads, run 028), and four for the 120 MHz revision.
 
 ## Constraints
 
-`eco/constraints/func.sdc` and `shift.sdc` source the base's
+The base closure reads the base's own `flow/constraints/func.sdc` and
+`shift.sdc`, with `CLK_PERIOD_NS` unset so that clk is at 8.68 ns. For the
+120 MHz revision, `eco/constraints/func.sdc` and `shift.sdc` source the base's
 `flow/constraints/pianette.sdc`, so clocks, exceptions and port budgets stay
 the same, and the port budgets tighten with the period because they are
 shares of it. The func period comes from `CLK_PERIOD_NS`, which `eco.mk` and
@@ -38,7 +59,7 @@ is 0.01 ns more than 3% of 8.333 ns. Shift stays at 40 ns.
 
 | Step | Commands |
 |---|---|
-| Open (`open_round.tcl`) | Liberty of both corners, `read_db`, sign-off's SPEF of the previous database at each corner, the func SDC, `remove_fillers`, `global_route -start_incremental` |
+| Open (`open_round.tcl`) | Liberty of both corners, `read_db`, sign-off's SPEF of the previous database at each corner, the revision's func SDC (`ECO_SDC_DIR`, period checked against `ECO_PERIOD_NS`), `remove_fillers`, `global_route -start_incremental` |
 | Edits (`round_N.tcl`) | the round's own fixes, then `repair_timing -setup` and `-hold` |
 | Close (`close_round.tcl`) | cells left alone are LOCKED around `detailed_placement`, wires of the edited nets destroyed, `global_route -end_incremental`, `detailed_route`, antenna repair and routing again, fill, `global_connect`, `write_db`, `write_sdc` |
 | Figures (`eco.mk`) | `signoff run --only parasitics` on the new database, `report.tcl` in func and in shift, `touched.py`, a row of the log |
