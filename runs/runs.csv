@@ -24,3 +24,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 025,2026-12-26,detailed route (pass 17 at this record),-0.043,,0.050,0,"75,214 after the first pass, 41 after pass 16",4500851,75502,"sign-off build (build/base) from synthesis: leaf clock repair, a buffer at each SRAM clock pin, shared ties, 70% cap at the middle channel mouths, antenna margin at global route; placed WNS -0.250 ns (TNS -2.05 ns); slack from the global-route repair; 742 hold buffers after the tree and 241 at global route; router tail beside the parent table"
 026,2026-12-26,detailed route (trials on run 013),,,,,"1,871,244 after the fill-stage repair's first router pass; 20,648 to 68,589 after the ECO round's capped router calls",,,"repair on a routed database: fill-stage hook and ECO round 1 taken to the end on copies of run 013; stripped nets routed across kept wires; the fill stage now only reports"
 027,2026-12-26,detailed route (trial C at pass 6; run 025 repeated at pass 16),-0.625,-95.3,0.050,0,"trial C: 81,722 after the first pass, 1,890 after pass 5 (93 at the corner; run 025: 2,399, 1,376); run 025 repeated: same counts, 41 after pass 15",4500851,75502,"router tail at the parent table's north-west corner is through traffic between the middle channels; capacity shares there or on Metal4 and Metal5 fail to converge at global route; the table moved 90 um south spreads the demand and the router's violations but costs 0.58 ns at global route (figures of trial C); not taken into the flow yet"
+028,2026-12-27,sign-off of the routed base (run 025); base closure round 1 stopped in its reroute,-3.264,-963.6,-0.142,0,"router and antenna loop clean; sign-off: 7 M2.a, 10 M2.b; routing check 21 Metal2 spacing, 3 non-standard, 19,070 minimum-area from the fill stage's extraction",4500851,75502,"route stage resumed from the router's checkpoint (two antenna rounds, 2 h 22 min); sign-off passes LVS, antennas, RTL, equivalence, gate-level bench; func setup and electrical misses from nets routed round SRAM columns and the parent table; fill-stage hook no longer extracts; base closure by ECO rounds added"

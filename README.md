@@ -20,25 +20,27 @@ and their 500 um mouths at the corridor are open. The routed picture comes
 with the database's GDS.
 
 **Status: neither revision is signed off.** The RTL is frozen at 630f4a7,
-with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The only
-GDS that has been through a complete sign-off run is still run 013's (SIGNOFF
-OPEN, 21 checks pass, every miss in `signoff/pending`), whose router was
-stopped after four passes. The base database of this revision is run 025,
-the first run of the stamped sign-off build (`make base-route`) from
-synthesis. It carries the leaf clock repair, a buffer at each SRAM clock
-pin, shared tie cells, a density cap at the middle channel mouths and an
-antenna margin at global route. Its placement meets the placed-timing bar
-(WNS -0.250 ns at 8.68 ns), its tree meets the clock slew at the typical
-corner on placement estimates (131.6 ps, at most 150 ps) with 742 hold
-buffers, and global route ends without overflow. Its first router run
-died with a session; repeated from the stamped global route at the start of
-the next (run 027), it gave the same counts pass for pass and had 41
-violations left after sixteen passes (5 hours 22 minutes) at this revision,
-crowded at the parent table's north-west corner, so run 025 has no GDS and
-no sign-off run yet. The router's database is written ahead of the antenna
-loop, so a session stopped after that no longer loses it. The 120 MHz revision has not been built: its ECO rounds,
-sign-off configuration and round log are in place, and it starts from the
-base's final database.
+with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The
+base database is run 025, the first run of the stamped sign-off build from
+synthesis (leaf clock repair, a buffer at each SRAM clock pin, shared tie
+cells, a density cap at the middle channel mouths, an antenna margin at
+global route). Its route stage ended in run 028, resumed from the router's
+checkpoint over two sessions (zero router violations, no antenna
+violation), and its first full sign-off run (run 028) passes LVS, the
+antenna check, equivalence, the RTL check, the gate-level bench, IR drop and
+the shift-mode port skew. It misses func setup by 3.264 ns on 1,237
+endpoints and the electrical limits on 339 slew and 240 capacitance pins at
+the slow corner, because nets that cross an SRAM column or pass the parent
+table run hundreds of microns beyond their pin boxes, far beyond what the
+repair at global route saw; 17 metal markers, one clock pin 10 ps over the
+typical slew limit and minimum-area markers from the fill stage's
+extraction remain (`signoff/pending`). These misses go to the base closure:
+ECO rounds on the routed database at 8.68 ns (`eco/`), whose first round
+reached setup +0.001 ns and hold +0.142 / +0.051 ns by its own estimate,
+then stopped in its reroute on SRAM pin stubs that the fill stage's
+extraction had left. The fill stage no longer extracts, and the round is
+being run again. The 120 MHz revision starts from the base closure's final
+database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
@@ -51,12 +53,12 @@ the figures are from the commits that carry their run records.
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
-| Base clock at sign-off | setup and hold met in every mode and corner | not measured on the base database yet; run 013 (no repair after routing): func setup -5.078 ns, hold -0.309 ns | run 013 |
-| Detailed route | no violation | run 025: 75,214 after the first pass, 41 after the seventeenth before that run died with its session; repeated, 41 after the sixteenth at this revision, most of them at the parent table's north-west corner; run 021: none after the 33rd, then lost in the antenna loop | runs 021, 025, 027 |
-| DRC, LVS, antennas | no marker, no short or open | not measured on run 025; run 013 failed all three where its router stopped | run 013 |
+| Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.095 ns (fast) in both modes | run 028 |
+| Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); the sign-off routing check finds 21 Metal2 spacing and 3 non-standard shapes, and minimum-area markers from the fill stage's extraction | runs 025, 027, 028 |
+| DRC, LVS, antennas | no marker, no short or open | LVS and antennas pass; DRC 7 M2.a and 10 M2.b markers with the kit's main rule tables | run 028 |
 | Full rebuild | within about five hours | not met after three different attempts, a fourth (the table move of run 027) not yet measured to its end: 65 minutes to global route on four threads, then 5 hours 22 minutes of detailed routing on twelve for sixteen passes (41 violations left), the late passes held up by a few workers at the parent table's corner | runs 025, 027 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
-| Clock slew at typical | at most 150 ps | 131.6 ps on run 025's tree (placement estimates), no pin over 150 ps, SRAM pins behind buffers of their own; not yet measured with extracted parasitics | run 025 |
+| Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025) | run 028 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
 | Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,502 logic cells on the frozen RTL, split by unit in run 022; no function was cut | runs 016, 022 |
@@ -71,16 +73,16 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is run 025's detailed route and antenna loop from the start of a session,
-its GDS and sign-off run, then the ECO rounds of the 120 MHz revision on
-it. An ECO round has run end to end only on a copy of run 013 (run 026). The router's late passes are held up by through
-traffic between the two middle channels, which turns round the parent
-table's north-west corner; capacity shares there keep the global router
-from converging; moving the table 90 um south spreads the traffic (after
-the router's fifth pass 93 violations at the corner instead of 1,376) but
-costs 0.58 ns of setup in the label unit, so it is the candidate for the
-next base once the label unit's paths to the table are mended (run 027
-record).
+is the base closure's rounds on the rebuilt fill stage (`make eco
+ECO_REVISION=base`), its sign-off run, then the 120 MHz rounds on its final
+database. The rebuild time stays missed: the router's late passes are held
+up wherever the last few hundred violations sit, and moving the parent
+table 90 um south (run 027, trial C) spread them without shortening the
+tail. Half of the nets routed far beyond their pin boxes, which cost the
+base its timing, cross SRAM columns, which block every north-south signal
+layer; a floorplan that keeps
+such nets from spanning a column is the candidate for the next base
+(run 028 record).
 
 Known weaknesses, apart from the open items:
 
@@ -90,12 +92,18 @@ Known weaknesses, apart from the open items:
 - The flow's repair after global route left strings of up to 18 rebuffer
   cells on the accumulator reciprocal's remainder stages (about 2 ns); the
   ECO's first round removes such strings before it repairs again.
-- A repair on the routed database costs at least one full router run: in a
-  trial on run 013 the router laid the stripped nets across the kept wires,
-  1,871,244 violations after a first pass of 3 hours 45 minutes (run 026).
-  The fill stage therefore only extracts and reports, and the hook keeps
-  the name `route_repair.tcl` (and the flow settings their old comment on
-  it) until the settings next change, since that rebuilds every stage.
+- A repair on the routed database is costly: in a trial on run 013 the
+  router laid the stripped nets across the kept wires, 1,871,244 violations
+  after a first pass of 3 hours 45 minutes (run 026); on run 025's clean
+  checkpoint a round that rerouted 1,196 nets still had 175 violations
+  after eleven passes (run 028). The fill stage's hook no longer repairs or
+  extracts, and keeps the name `route_repair.tcl` (and the flow settings
+  their old comment on it) until the settings next change, since that
+  rebuilds every stage.
+- A resumed route stage is not the same run as an unbroken one: the router
+  started from the stored checkpoint gave other counts in the antenna loop
+  than the stopped session had (run 028), so run 025's route is repeatable
+  only through the same resume.
 - The SRAM clock branch sets each group of four macros by its mean, so one
   macro of a group can fall outside the advance window while the group is
   inside it (the parent table at 0.383 ns after run 025's tree).
