@@ -202,3 +202,41 @@ all at the pin edges of SRAMs in both columns, e.g. net8043 on Metal3 at
 touched, routed past that point. The hook no longer extracts, which
 changes only the fill stage's stamp; the fill stage, the GDS and the base
 closure run again from the stamped route.
+
+The fill stage rebuilt
+----------------------
+
+With the hook no longer extracting, ``make base-gds`` ran the fill stage
+and the GDS again from the stamped route (the route stamp held). On the
+rebuilt final database:
+
+- ``signoff run ... --only routing,drc``: the routing check passes (its
+  pending row is removed), so the 19,070 minimum-area markers, the 21
+  Metal2 spacing markers and the 3 non-standard shapes all came from the
+  extraction. The DRC check with the kit's main rule tables passes too
+  (its pending row is removed): the 7 M2.a and 10 M2.b markers had the
+  same cause. It notes that density was not checked and the kit's extra
+  rule sets were not run (``decks.extra_rules`` is false, as documented
+  for a release over 10,000 cells). The two checks took 39 minutes on
+  four jobs.
+- The project's own checks (``make signoff-xcheck-base signoff-scan-base
+  signoff-tm2-base signoff-floorplan-base`` pointed at the stamped base, the
+  base closure not yet built): the four-state reset check passes on the
+  final netlist (2,000 cycles, no unknown control output), all six scan
+  chains flush (1,914 or 1,915 flip-flops), no TopMetal2 wide-line
+  spacing violation, and the floorplan check passes. The ``xcheck``
+  pending row is removed.
+- The clock report (``scripts/clock_report.tcl``) with the parasitics of the
+  sign-off run above: at the slow corner the 16 SRAMs are 0.260 to 0.570 ns
+  ahead of the mean register arrival (mean 0.387 ns), 9 of them below 0.4
+  ns; the register spread is 0.998 ns; at the typical corner one clock pin
+  is over 150 ps, as sign-off found; the fast corner passes.
+
+Round 0 of the base closure on the rebuilt database gives the same timing
+as the sign-off run. Timed at 8.333 ns with the same parasitics (the 120
+MHz constraints), the routed base misses setup by 3.611 ns on 1,912
+endpoints (TNS -1,500.3 ns). 1,092 of them start at the register unit,
+811 of those end in the neighbour unit: the configuration registers fan
+out over the whole die on the long nets above. The 120 MHz budget is 5% of
+the base revision's standard cells (the routed base has 100,380 without
+fill, 5,019 at 5%).

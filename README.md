@@ -28,18 +28,19 @@ global route). Its route stage ended in run 028, resumed from the router's
 checkpoint over two sessions (zero router violations, no antenna
 violation), and its first full sign-off run (run 028) passes LVS, the
 antenna check, equivalence, the RTL check, the gate-level bench, IR drop and
-the shift-mode port skew. It misses func setup by 3.264 ns on 1,237
+the shift-mode port skew, and with the fill stage rebuilt without its
+extraction (which had dropped the router's patches) the routing check and
+DRC pass as well; the project's own checks (reset, scan flush, TopMetal2,
+floorplan) pass on it. It misses func setup by 3.264 ns on 1,237
 endpoints and the electrical limits on 339 slew and 240 capacitance pins at
 the slow corner, because nets that cross an SRAM column or pass the parent
 table run hundreds of microns beyond their pin boxes, far beyond what the
-repair at global route saw; 17 metal markers, one clock pin 10 ps over the
-typical slew limit and minimum-area markers from the fill stage's
-extraction remain (`signoff/pending`). These misses go to the base closure:
-ECO rounds on the routed database at 8.68 ns (`eco/`), whose first round
-reached setup +0.001 ns and hold +0.142 / +0.051 ns by its own estimate,
-then stopped in its reroute on SRAM pin stubs that the fill stage's
-extraction had left. The fill stage no longer extracts, and the round is
-being run again. The 120 MHz revision starts from the base closure's final
+repair at global route saw, and one clock pin is 10 ps over the typical
+slew limit (`signoff/pending`). These misses go to the base closure: ECO
+rounds on the routed database at 8.68 ns (`eco/`), whose first round
+reaches setup +0.001 ns and hold +0.142 / +0.051 ns by its own estimate
+and then routes the 1,411 nets it touched; that reroute had not ended at
+this commit. The 120 MHz revision starts from the base closure's final
 database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
@@ -54,8 +55,8 @@ the figures are from the commits that carry their run records.
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
 | Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.095 ns (fast) in both modes | run 028 |
-| Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); the sign-off routing check finds 21 Metal2 spacing and 3 non-standard shapes, and minimum-area markers from the fill stage's extraction | runs 025, 027, 028 |
-| DRC, LVS, antennas | no marker, no short or open | LVS and antennas pass; DRC 7 M2.a and 10 M2.b markers with the kit's main rule tables | run 028 |
+| Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts | runs 025, 027, 028 |
+| DRC, LVS, antennas | no marker, no short or open | all three pass on the routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
 | Full rebuild | within about five hours | not met after three different attempts, a fourth (the table move of run 027) not yet measured to its end: 65 minutes to global route on four threads, then 5 hours 22 minutes of detailed routing on twelve for sixteen passes (41 violations left), the late passes held up by a few workers at the parent table's corner | runs 025, 027 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
 | Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025) | run 028 |

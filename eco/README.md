@@ -111,9 +111,20 @@ strap 0.1 um narrower (`tests/cases/eco_grid_bad`).
 
 ## Status
 
-No round has run on a routed base of the current flow yet: run 021, whose
-database after global route is the same as run 018's, was still in detailed
-routing. The repair was tried on a copy of run 018's database after global
+Base closure (run 028 record): round 0 on run 025's routed base gives func
+setup -3.264 ns on 1,237 endpoints at 8.68 ns with sign-off's parasitics.
+Round 1 (`repair_design`, then setup with sizing, swaps, cloning and
+buffering but no buffer removal, then hold) reached setup +0.001 ns and
+hold +0.142 / +0.051 ns by its own estimate with 372 cells added and 222
+resized, then stopped in its reroute with DRT-1010 on SRAM pin stubs left
+by the fill stage's extraction, which the fill stage no longer runs; on the
+rebuilt base it routes past that point. A
+trial of the same recipe on the router's checkpoint rerouted 1,196 nets and
+still had 175 router violations after eleven passes. Neither has a routed
+result yet.
+
+120 MHz revision: no round has run on a routed base of the current flow yet.
+The repair was tried on a copy of run 018's database after global
 route and repair, with global-route parasitics, func at 8.333 ns and the slow
 corner. The budget there is 5,457 of 109,139 standard cells. The rows differ
 in what was run before the hold repair, which always ended with hold at
