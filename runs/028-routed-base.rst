@@ -175,9 +175,13 @@ The repair took about ten minutes. The router's pin access took 15 minutes, its 
 threads busy (18, 14, 11, 15 and 14 minutes for passes 0 to 4) and left
 21,304, 3,414, 2,897, 388 and 275 violations; from pass 5 on they fell
 slowly (229, 209, 203, 200, 189, 175 after pass 10, 9 to 12 minutes a
-pass), held up in the congested places the new cells went to. The trial
-was still routing at this record. The timing figures are the repair's own
-estimates, with the edited nets on Steiner trees, not routed figures.
+pass), then wandered between 35 and 89 up to pass 31 and reached 13 after
+pass 35, where they stayed through pass 60 (about five hours after the
+router started). The router stops after pass 64, so this round would end
+with violations left and then enter its antenna loop; the trial was still
+running at this record, and its violations were not located. The timing
+figures are the repair's own estimates, with the edited nets on Steiner
+trees, not routed figures.
 
 The base closure
 ----------------
@@ -202,6 +206,16 @@ all at the pin edges of SRAMs in both columns, e.g. net8043 on Metal3 at
 touched, routed past that point. The hook no longer extracts, which
 changes only the fill stage's stamp; the fill stage, the GDS and the base
 closure run again from the stamped route.
+
+The second attempt, on the rebuilt base, repeated round 0's figures and
+round 1's repair exactly (372 added, 222 resized, 1,411 nets to route) and
+routed without DRT-1010: 27,515, 3,802, 3,262, 682 and 542 violations after
+passes 0 to 4 (12.6, 8.5, 6.2 and 13.2 minutes for the first four on eight
+threads). It was still routing at this record. If its tail behaves as the
+trial's, the round ends with a few violations that the router cannot
+clear, and the base closure needs a way to place its new cells where the
+router can reach them (fewer buffers in the congested windows, or the
+cells' own room) before it can close.
 
 The fill stage rebuilt
 ----------------------

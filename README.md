@@ -96,8 +96,8 @@ Known weaknesses, apart from the open items:
 - A repair on the routed database is costly: in a trial on run 013 the
   router laid the stripped nets across the kept wires, 1,871,244 violations
   after a first pass of 3 hours 45 minutes (run 026); on run 025's clean
-  checkpoint a round that rerouted 1,196 nets still had 175 violations
-  after eleven passes (run 028). The fill stage's hook no longer repairs or
+  checkpoint a round that rerouted 1,196 nets came down to 13 violations
+  after 35 passes and kept them through pass 60 (run 028). The fill stage's hook no longer repairs or
   extracts, and keeps the name `route_repair.tcl` (and the flow settings
   their old comment on it) until the settings next change, since that
   rebuilds every stage.

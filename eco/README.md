@@ -120,8 +120,8 @@ resized, then stopped in its reroute with DRT-1010 on SRAM pin stubs left
 by the fill stage's extraction, which the fill stage no longer runs; on the
 rebuilt base it routes past that point. A
 trial of the same recipe on the router's checkpoint rerouted 1,196 nets and
-still had 175 router violations after eleven passes. Neither has a routed
-result yet.
+came down to 13 router violations after 35 passes, which stayed through
+pass 60. Neither has a routed result yet.
 
 120 MHz revision: no round has run on a routed base of the current flow yet.
 The repair was tried on a copy of run 018's database after global
