@@ -46,6 +46,10 @@ database and has not been built.
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
 of 5,457 instances (5% of 109,139), so the RTL stays frozen (run 018 record).
+Routed, before its closure, the base misses 8.333 ns by 3.611 ns on 1,912
+endpoints with sign-off's parasitics, 1,092 of them from the register
+unit's configuration registers, whose nets cross the die (run 028); the
+base closure mends the same nets at 8.68 ns first.
 The table gives each target, where it stands and the run that measured it;
 the figures are from the commits that carry their run records.
 
@@ -58,7 +62,7 @@ the figures are from the commits that carry their run records.
 | Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts | runs 025, 027, 028 |
 | DRC, LVS, antennas | no marker, no short or open | all three pass on the routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
 | Full rebuild | within about five hours | not met after three different attempts, a fourth (the table move of run 027) not yet measured to its end: 65 minutes to global route on four threads, then 5 hours 22 minutes of detailed routing on twelve for sixteen passes (41 violations left), the late passes held up by a few workers at the parent table's corner | runs 025, 027 |
-| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the base at 8.333 ns on global route: WNS -0.722 ns, TNS -55.63 ns, 324 endpoints | run 018 |
+| 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints) | runs 018, 028 |
 | Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025) | run 028 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
