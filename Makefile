@@ -100,7 +100,7 @@ endef
 xcheck: ci-flow
 	$(call xcheck_netlist,$(XCHECK_NETLIST),build/tests)
 
-test: ci-function check-divider check-tm2-fault check-xcheck-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
+test: ci-function check-divider check-tm2-fault check-xcheck-fault check-resume-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
 
 # four-state reset check seen to fail on a bad input
 check-xcheck-fault:

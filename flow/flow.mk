@@ -110,9 +110,14 @@ base-status:
 # The route stage resumed from the router's checkpoint (5_2_route_drt.odb)
 # after a stop during its antenna loop; refused unless every earlier stage's
 # stamp holds. A later make base-route sees the stamp and goes on.
-.PHONY: base-route-resume
+.PHONY: base-route-resume check-resume-fault
 base-route-resume:
 	+$(STAGE_STAMP) resume -- $(MAKE) $(call orfs_arguments,$(BASE_WORK))
+
+# The resume seen to refuse an empty build, whose earlier stages hold no stamp
+check-resume-fault:
+	cd $(FLOW_ROOT) && PYTHON=$(PYTHON) tests/cases/resume_bad/run.sh build/tests/resume_bad \
+		$(FLOW_CONFIG) $(FLOW_DESIGN_JSON) $(SIGNOFF_SDC_TCL) $(STAGE_THREADS)
 
 # Stamps for a run made before stamps existed, once and by hand:
 # make adopt-base ADOPT=build/flow_NAME copies that run into BASE_WORK.

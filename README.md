@@ -162,7 +162,8 @@ which stages hold. Threads are pinned: four to global route, twelve for the
 router, eight after it. A route stage stopped during its antenna loop goes
 on from the router's checkpoint with `make base-route-resume`, which is
 refused unless every earlier stage's stamp holds and the stage was started
-with the same inputs, and whose stamp says it was resumed. `make signoff` has not been run to the end yet.
+with the same inputs, and whose stamp says it was resumed; `make test` sees
+it refuse an empty build (`tests/cases/resume_bad`). `make signoff` has not been run to the end yet.
 `make cases` regenerates the test cases from the reference model, and
 `make budget` prints the phase cycles of a full frame.
 
