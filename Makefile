@@ -4,7 +4,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 CONFIG := signoff/pianette.toml
 
-.PHONY: clock-report check-clock-fault sram-pair-drc check-sram-pair-fault feed-points scan-flush check-scan-fault check-divider views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault cases budget signoff help
+.PHONY: clock-report check-clock-fault sram-pair-drc check-sram-pair-fault feed-points scan-flush check-scan-fault check-divider views test xcheck ci-function ci-flow ci-early ci-floorplan check-placed-fault check-tm2-fault check-xcheck-fault check-markers-fault cases budget signoff help
 
 .DEFAULT_GOAL := help
 include flow/flow.mk
@@ -100,7 +100,11 @@ endef
 xcheck: ci-flow
 	$(call xcheck_netlist,$(XCHECK_NETLIST),build/tests)
 
-test: ci-function check-divider check-tm2-fault check-xcheck-fault check-resume-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
+test: ci-function check-divider check-tm2-fault check-xcheck-fault check-resume-fault check-markers-fault ci-flow xcheck ci-early ci-floorplan check-placed-fault
+
+# the ECO route session's marker reader seen to refuse a bad and a missing report
+check-markers-fault:
+	openroad -no_init -exit tests/cases/markers_bad/run.tcl
 
 # four-state reset check seen to fail on a bad input
 check-xcheck-fault:

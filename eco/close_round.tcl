@@ -1,4 +1,6 @@
-# End of an ECO round: legalize, reroute the edited nets, fill, write the database
+# End of an ECO round's edit session: legalize, find the edited nets, remove
+# their wires and route them globally; eco/route_round.tcl routes them in
+# detail in a session of its own
 set stem $::env(ECO_OUTPUT)
 
 # Legalization
@@ -56,29 +58,13 @@ puts "ECO: $added cells added, $resized resized, $moved moved; [dict size $rerou
 # Congestion is allowed here, because the incremental route stopped with
 # GRT-0116 on run 013's database, and the detailed router clears what is left.
 global_route -end_incremental -allow_congestion -congestion_report_file $stem.congestion.rpt
-
-# Detailed routing
-# The router keeps every wire that is left and routes the rest, but it may
-# also move neighbouring wires to clear its violations.
-set route_args [list -output_drc $stem.drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
-detailed_route {*}$route_args
-
-# Rerouted long nets can break the antenna rule again. Repair and routing
-# are repeated while they lower the count, three times at most.
-set antenna_nets [check_antennas]
-for {set pass 0} {$pass < 3 && $antenna_nets > 0} {incr pass} {
-  repair_antennas
-  detailed_route {*}$route_args
-  set previous $antenna_nets
-  set antenna_nets [check_antennas -report_file $stem.antenna.rpt]
-  if {$antenna_nets >= $previous} break
-}
-puts "ECO: $antenna_nets nets break the antenna rule ($start_antenna_nets before the round)"
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-write_db $stem.odb
+# The database before detailed routing, with the edited nets' guides: the
+# round's route session (eco/route_round.tcl) starts from it, so that the
+# router can be run again without the edits (run 029). The antenna count
+# before the round goes with it.
+write_db $stem.grt.odb
 write_sdc $stem.sdc
-puts "ECO: wrote $stem.odb and $stem.sdc"
+set out [open $stem.grt.txt w]
+puts $out "antenna_nets_before $start_antenna_nets"
+close $out
+puts "ECO: wrote $stem.grt.odb and $stem.sdc"

@@ -113,16 +113,39 @@ $(ECO_RESULTS)/round_0.done: $(ECO_BASE_ODB) $(ECO_DESIGN_JSON)
 	$(foreach file,$(ECO_BASE_COPIES),cp $(ECO_BASE_RESULTS)/$(file) $(ECO_RESULTS)/$(file) &&) true
 	$(call eco-round-figures,0)
 
-# Round N starts from round N-1
+# The router's passes in the first call of an ECO round's route session, and
+# the legs after it that give the nets it left in violation new global routes
+# and route them again, with their passes (eco/route_round.tcl). In run 028's
+# trial the router came down to 35 markers by its 14th pass, to 13 by its 35th
+# and kept them to its 60th, at up to 18 minutes a pass on this design; a leg
+# costs about 20 minutes before its first pass ends.
+ECO_ROUTE_END_ITERATION ?= 16
+ECO_ROUTE_LEGS ?= 2
+ECO_LEG_END_ITERATION ?= 8
+
+# Round N starts from round N-1, in two sessions, each with its database:
+# the edits and the global route (round_N.grt.odb), then the detailed route,
+# antenna repair and fill (round_N.odb). A changed route session starts
+# again from the first one's database.
 # $(1) round number, $(2) the round before
 define eco-round
-$(ECO_RESULTS)/round_$(1).done: $(ECO_RESULTS)/round_$(2).done $(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl \
+$(ECO_RESULTS)/round_$(1).grt.done: $(ECO_RESULTS)/round_$(2).done $(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl \
 		$(FLOW_ROOT)/eco/open_round.tcl $(FLOW_ROOT)/eco/close_round.tcl
-	rm -f $$@ $(ECO_RESULTS)/round_$(1).odb
+	rm -f $$@ $(ECO_RESULTS)/round_$(1).grt.odb
 	cd $(FLOW_ROOT) && ECO_INPUT=$(ECO_RESULTS)/round_$(2).odb ECO_OUTPUT=$(ECO_RESULTS)/round_$(1) \
 	  ECO_INPUT_SPEF_SLOW=$(call eco_spef,$(2),$(ECO_SLOW)) ECO_INPUT_SPEF_FAST=$(call eco_spef,$(2),$(ECO_FAST)) \
 	  $$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl RUN_LOG_NAME_STEM=round_$(1)
+	touch $$@
+
+$(ECO_RESULTS)/round_$(1).done: $(ECO_RESULTS)/round_$(1).grt.done $(FLOW_ROOT)/eco/route_round.tcl $(FLOW_ROOT)/eco/markers.tcl
+	rm -f $$@ $(ECO_RESULTS)/round_$(1).odb $(ECO_RESULTS)/round_$(1).route.txt
+	cd $(FLOW_ROOT) && ECO_OUTPUT=$(ECO_RESULTS)/round_$(1) \
+	  ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) ECO_ROUTE_LEGS=$(ECO_ROUTE_LEGS) \
+	  ECO_LEG_END_ITERATION=$(ECO_LEG_END_ITERATION) \
+	  $$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/route_round.tcl RUN_LOG_NAME_STEM=round_$(1)_route
 	$$(call eco-round-figures,$(1))
+	test "$$$$(sed -n 's/^router_markers //p' $(ECO_RESULTS)/round_$(1).route.txt)" = 0 || \
+	  { rm -f $$@; echo "ECO: round $(1) left router markers; its figures are logged"; exit 1; }
 
 eco-round-$(1): $(ECO_RESULTS)/round_$(1).done
 endef

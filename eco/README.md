@@ -35,7 +35,8 @@ the next one starts.
 (`build-base`) and the 120 MHz rounds after it. The targets come from
 `eco/eco.mk`, which needs `flow/flow.mk` to be included first. The results
 are an ORFS tree of their own (`FLOW_VARIANT` base_eco or eco):
-`round_N.odb` and `.sdc`, sign-off's parasitics and the reports of each
+`round_N.grt.odb` (edits and global route), `round_N.route.odb` (after the
+router's first call), `round_N.odb` and `.sdc`, sign-off's parasitics and the reports of each
 round, and `6_final.odb`, `.v`, `.spef`, `.sdc` and `.gds` of the last one.
 The base closure's folder also takes the synthesized netlist, which the
 base's sign-off configuration reads beside the final database. Rounds run on
@@ -61,7 +62,8 @@ is 0.01 ns more than 3% of 8.333 ns. Shift stays at 40 ns.
 |---|---|
 | Open (`open_round.tcl`) | Liberty of both corners, `read_db`, sign-off's SPEF of the previous database at each corner, the revision's func SDC (`ECO_SDC_DIR`, period checked against `ECO_PERIOD_NS`), `remove_fillers`, `global_route -start_incremental` |
 | Edits (`round_N.tcl`) | the round's own fixes, then `repair_timing -setup` and `-hold` |
-| Close (`close_round.tcl`) | cells left alone are LOCKED around `detailed_placement`, wires of the edited nets destroyed, `global_route -end_incremental`, `detailed_route`, antenna repair and routing again, fill, `global_connect`, `write_db`, `write_sdc` |
+| Close (`close_round.tcl`) | cells left alone are LOCKED around `detailed_placement`, wires of the edited nets destroyed, `global_route -end_incremental`, `write_db` of `round_N.grt.odb`, `write_sdc` |
+| Route (`route_round.tcl`, a session of its own) | `read_db` of `round_N.grt.odb`, `detailed_route` for `ECO_ROUTE_END_ITERATION` passes (16) with a marker report after each, `round_N.route.odb`; then up to `ECO_ROUTE_LEGS` legs (2): the nets the markers name lose their wires, get new global routes and are routed again for `ECO_LEG_END_ITERATION` passes (8); antenna repair and routing again, fill, `global_connect`, `write_db` |
 | Figures (`eco.mk`) | `signoff run --only parasitics` on the new database, `report.tcl` in func and in shift, `touched.py`, a row of the log |
 
 Unedited nets keep their extracted parasitics during the edits, and edited
