@@ -77,8 +77,9 @@ ORFS_ECO = $(ECO_PERIOD_ENV) ECO_PERIOD_NS=$(ECO_PERIOD_NS) ECO_SDC_DIR=$(ECO_SD
 	PROJECT_ROOT=$(FLOW_ROOT) \
 	WORK_HOME=$(ECO_WORK) \
 	FLOW_VARIANT=$(ECO_VARIANT) \
-	NUM_CORES=$(ECO_THREADS) \
+	NUM_CORES=$(ECO_SESSION_THREADS) \
 	SIGNOFF_SDC_TCL=$(SIGNOFF_SDC_TCL)
+ECO_SESSION_THREADS = $(ECO_THREADS)
 
 # Sign-off's parasitics of round N, slow corner with maximum RC and fast with minimum
 eco_spef = $(ECO_RESULTS)/round_$(1)_parasitics/parasitics/$(2).spef
@@ -119,9 +120,13 @@ $(ECO_RESULTS)/round_0.done: $(ECO_BASE_ODB) $(ECO_DESIGN_JSON)
 # trial the router came down to 35 markers by its 14th pass, to 13 by its 35th
 # and kept them to its 60th, at up to 18 minutes a pass on this design; a leg
 # costs about 20 minutes before its first pass ends.
-ECO_ROUTE_END_ITERATION ?= 16
-ECO_ROUTE_LEGS ?= 2
+ECO_ROUTE_END_ITERATION ?= 12
+ECO_ROUTE_LEGS ?= 1
 ECO_LEG_END_ITERATION ?= 8
+# The route session runs alone, so it takes twelve of the fifteen cores: the
+# router's first passes kept about seven of eight threads busy (run 028), its
+# later passes two or three.
+ECO_ROUTE_THREADS ?= 12
 
 # Round N starts from round N-1, in two sessions, each with its database:
 # the edits and the global route (round_N.grt.odb), then the detailed route,
@@ -137,6 +142,7 @@ $(ECO_RESULTS)/round_$(1).grt.done: $(ECO_RESULTS)/round_$(2).done $(FLOW_ROOT)/
 	  $$(ORFS_ECO) run RUN_SCRIPT=$(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl RUN_LOG_NAME_STEM=round_$(1)
 	touch $$@
 
+$(ECO_RESULTS)/round_$(1).done: ECO_SESSION_THREADS = $(ECO_ROUTE_THREADS)
 $(ECO_RESULTS)/round_$(1).done: $(ECO_RESULTS)/round_$(1).grt.done $(FLOW_ROOT)/eco/route_round.tcl $(FLOW_ROOT)/eco/markers.tcl
 	rm -f $$@ $(ECO_RESULTS)/round_$(1).odb $(ECO_RESULTS)/round_$(1).route.txt
 	cd $(FLOW_ROOT) && ECO_OUTPUT=$(ECO_RESULTS)/round_$(1) \
