@@ -14,6 +14,7 @@ BASE_ECO_RESULTS = $(BASE_ECO_WORK)/results/ihp-sg13g2/pianette/base_eco
 ECO_PYTHON ?= python3
 ECO_SLOW := slow_1p08V_125C
 ECO_FAST := fast_1p32V_m40C
+ECO_TYP := typ_1p20V_25C
 
 ifeq ($(ECO_REVISION),base)
 # The base closure has no budget of its own, so the touched share is judged
@@ -103,6 +104,22 @@ define eco-round-figures
 	touch $(ECO_RESULTS)/round_$(1).done
 endef
 
+# Hold slack at the typical corner of round $(1), in a session of its own
+# for each mode, from sign-off's typical-corner parasitics, into the log
+define eco-round-typical
+$(ECO_RESULTS)/round_$(1).typ.done: $(ECO_RESULTS)/round_$(1).done $(FLOW_ROOT)/eco/report.tcl $(FLOW_ROOT)/eco/rounds_log.py
+	rm -f $$@
+	cd $(FLOW_ROOT) && for mode in func shift; do \
+	  ECO_REPORT_ODB=$(ECO_RESULTS)/round_$(1).odb ECO_REPORT_MODE=$$$$mode ECO_REPORT_OUT=$(ECO_RESULTS)/round_$(1)_$$$${mode}_typ \
+	  ECO_REPORT_CORNERS=typ ECO_REPORT_SPEF_TYP=$(call eco_spef,$(1),$(ECO_TYP)) \
+	  $$(ORFS_ECO) CORNERS=typ run RUN_SCRIPT=$(FLOW_ROOT)/eco/report.tcl RUN_LOG_NAME_STEM=round_$(1)_$$$${mode}_typ || exit 1; \
+	done
+	cd $(FLOW_ROOT) && $(ECO_PYTHON) eco/rounds_log.py typical $(ECO_LOG) $(1) --period $(ECO_PERIOD_NS) \
+	  --func $(ECO_RESULTS)/round_$(1)_func_typ.json --shift $(ECO_RESULTS)/round_$(1)_shift_typ.json
+	touch $$@
+endef
+$(foreach n,0 $(ECO_ROUNDS),$(eval $(call eco-round-typical,$(n))))
+
 # Round 0 is the routed base database at the ECO period. The base closure's
 # results folder also takes the synthesized netlist, which the base's
 # sign-off configuration reads from the same folder as the final database.
@@ -158,7 +175,7 @@ endef
 $(foreach n,$(ECO_ROUNDS),$(eval $(call eco-round,$(n),$(shell expr $(n) - 1))))
 
 # Final database, netlist, SPEF, SDC and GDS of the last round, by the flow's own finishing steps
-eco-finish: $(ECO_RESULTS)/round_$(ECO_LAST).done
+eco-finish: $(ECO_RESULTS)/round_$(ECO_LAST).done $(foreach n,0 $(ECO_ROUNDS),$(ECO_RESULTS)/round_$(n).typ.done)
 	cp $(ECO_RESULTS)/round_$(ECO_LAST).odb $(ECO_RESULTS)/6_1_fill.odb
 	cp $(ECO_RESULTS)/round_$(ECO_LAST).sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(ECO_RESULTS)/round_$(ECO_LAST).sdc $(ECO_RESULTS)/5_route.sdc

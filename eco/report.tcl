@@ -1,12 +1,24 @@
-# Timing of an ECO database in one mode, both corners, from sign-off's parasitics
+# Timing of an ECO database in one mode, from sign-off's parasitics, at the
+# corners of the session: slow and fast (the default), or the typical corner
+# in a session of its own (ORFS CORNERS=typ, ECO_REPORT_CORNERS=typ)
 # Usage (project root, through ORFS 'make run'): ECO_REPORT_ODB, ECO_REPORT_SPEF_SLOW,
-# ECO_REPORT_SPEF_FAST, ECO_REPORT_MODE (func or shift), ECO_REPORT_OUT (stem of the .rpt and .json)
-# and ECO_SDC_DIR (the revision's constraints folder)
+# ECO_REPORT_SPEF_FAST or ECO_REPORT_SPEF_TYP, ECO_REPORT_MODE (func or shift), ECO_REPORT_OUT
+# (stem of the .rpt and .json) and ECO_SDC_DIR (the revision's constraints folder)
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_REPORT_ODB)
 set mode $::env(ECO_REPORT_MODE)
-set spef [dict create slow $::env(ECO_REPORT_SPEF_SLOW) fast $::env(ECO_REPORT_SPEF_FAST)]
+set corners {slow fast}
+if {[info exists ::env(ECO_REPORT_CORNERS)]} {
+  set corners $::env(ECO_REPORT_CORNERS)
+}
+if {[lsort [sta::scenes]] ne [lsort $corners]} {
+  error "ECO: the session's corners are [sta::scenes], not $corners"
+}
+set spef [dict create]
+foreach corner $corners {
+  dict set spef $corner $::env(ECO_REPORT_SPEF_[string toupper $corner])
+}
 dict for {corner file} $spef {
   read_spef -corner $corner $file
 }
@@ -47,7 +59,7 @@ proc misses {corner side} {
 set period [get_property [get_clocks clk] period]
 set figures [list "\"mode\": \"$mode\"" [format "\"period_ns\": %.3f" $period]]
 set out [open $::env(ECO_REPORT_OUT).rpt w]
-foreach corner {slow fast} {
+foreach corner $corners {
   foreach side {max min} {
     set check [expr {$side eq "max" ? "setup" : "hold"}]
     set worst [sta::worst_slack -corner $corner -$side]
@@ -76,7 +88,7 @@ foreach corner {slow fast} {
 }
 close $out
 
-foreach corner {slow fast} {
+foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
     -fields {slew cap fanout} -digits 3 >> $::env(ECO_REPORT_OUT).rpt
   report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 \
