@@ -37,11 +37,17 @@ the slow corner, because nets that cross an SRAM column or pass the parent
 table run hundreds of microns beyond their pin boxes, far beyond what the
 repair at global route saw, and one clock pin is 10 ps over the typical
 slew limit (`signoff/pending`). These misses go to the base closure: ECO
-rounds on the routed database at 8.68 ns (`eco/`), whose first round
-reaches setup +0.001 ns and hold +0.142 / +0.051 ns by its own estimate
-and then routes the 1,411 nets it touched; that reroute had not ended at
-this commit. The 120 MHz revision starts from the base closure's final
-database and has not been built.
+rounds on the routed database at 8.68 ns (`eco/`), each routed in a session
+of its own from a saved global-route database. Its first round (run 029)
+reached setup +0.001 ns and hold +0.142 / +0.051 ns by its own estimate;
+timed with sign-off's parasitics after its router's first call (183 router
+markers left, 3 hours 35 minutes), it mends hold at every corner (+0.131 /
++0.097 / +0.033 ns) and splits the slow clock leaf, but func setup is worse
+than before it (-4.349 ns on 1,576 endpoints), because its repairs judged
+the nets they edited by Steiner-tree estimates and routing stretched them
+(one buf_1 it inserted drives 3,897 um of wire). Its leg of rerouting was
+still running at this commit. The 120 MHz revision starts from the base
+closure's final database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
@@ -58,18 +64,18 @@ the figures are from the commits that carry their run records.
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
-| Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.095 ns (fast) in both modes | run 028 |
+| Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.064 ns (typical), -0.095 ns (fast) in both modes; the closure's first round after its router's first call, sign-off's parasitics timed by `eco/report.tcl`: setup -4.349 ns (1,576 endpoints), hold +0.131 / +0.097 / +0.033 ns | runs 028, 029 |
 | Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts | runs 025, 027, 028 |
 | DRC, LVS, antennas | no marker, no short or open | all three pass on the routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
 | Full rebuild | within about five hours | not met after three different attempts, a fourth (the table move of run 027) not yet measured to its end: 65 minutes to global route on four threads, then 5 hours 22 minutes of detailed routing on twelve for sixteen passes (41 violations left), the late passes held up by a few workers at the parent table's corner | runs 025, 027 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints) | runs 018, 028 |
-| Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025) | run 028 |
+| Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025); the closure's first round splits that leaf net, not yet measured by sign-off | runs 028, 029 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
 | Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,502 logic cells on the frozen RTL, split by unit in run 022; no function was cut | runs 016, 022 |
 | Utilization | 56% at 1.6:1 | 0.559, core 2681.76 x 1678.32 um | runs 016 to 018 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | 0.383 to 0.561 ns after the tree, slow corner, placement estimates; the parent table alone below 0.4 ns | run 025 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | routed base, sign-off's parasitics, slow corner: 0.260 to 0.570 ns (mean 0.387 ns), 9 of 16 below 0.4 ns (after the tree on placement estimates: 0.383 to 0.561 ns, run 025) | run 028 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
 | Bench | every run passes | 16 of 16 items pass | `make test` at fb98040 |
 | Gate-level bench | every run from every start | 24 of 24 on run 013's synthesized and final netlists | run 013, full sign-off run |
@@ -78,9 +84,9 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the base closure's rounds on the rebuilt fill stage (`make eco
-ECO_REVISION=base`), its sign-off run, then the 120 MHz rounds on its final
-database. The rebuild time stays missed: the router's late passes are held
+is the base closure's first round again with its edited nets judged as
+routing will make them (run 029 record), its sign-off run, then the 120 MHz
+rounds on its final database. The rebuild time stays missed: the router's late passes are held
 up wherever the last few hundred violations sit, and moving the parent
 table 90 um south (run 027, trial C) spread them without shortening the
 tail. Half of the nets routed far beyond their pin boxes, which cost the
@@ -105,6 +111,11 @@ Known weaknesses, apart from the open items:
   extracts, and keeps the name `route_repair.tcl` (and the flow settings
   their old comment on it) until the settings next change, since that
   rebuilds every stage.
+- An ECO round's repairs judge the nets they edit by Steiner-tree
+  estimates, and routing on this floorplan stretches long nets well beyond
+  them: the base closure's first round went from setup +0.001 ns by its
+  estimate to -4.349 ns routed (run 029). Its router needed 3 hours 35
+  minutes for thirteen passes and left 183 markers at three macro corners.
 - A resumed route stage is not the same run as an unbroken one: the router
   started from the stored checkpoint gave other counts in the antenna loop
   than the stopped session had (run 028), so run 025's route is repeatable
