@@ -186,9 +186,18 @@ traced. The feeding net (``place42661``, two pins
 exactly the nets that routing stretches most, so the setup repair's
 +0.001 ns became -4.349 ns.
 
-What this shows for the next round: the edited nets must be judged
-pessimistically, with the detour the routed base shows for nets of the same
-span and direction (run 028: 653 nets more than 300 um beyond their pin
-boxes), and weak buffers must not be put on nets that cross a column or the
-parent table. The measured ratio of extracted to estimated capacitance on
-this round's nets gives the factor; it is not yet measured.
+The round's 373 new nets (those in this database and not in round 0's)
+were measured on this database against their pin boxes: 136,703 um of
+half perimeter in sum, 298,218 um routed (2.18 times). Of the 192 with a
+half perimeter of 200 um or more, the routed length is 1.90 times it at the
+median, 3.46 times at the 90th percentile and 7.92 times at most, and 126
+run more than 300 um beyond it. A Steiner tree of a net with more than two
+pins is longer than its half perimeter, so these ratios overstate the
+estimate's error somewhat; the estimated lengths themselves were not read
+(the attempt to read the timer's wire capacitance per net did not run).
+
+What this shows for the next round: the nets a round edits are the long
+ones, and on this floorplan they are routed about twice their span, so the
+round must judge them with that stretch (a wire RC scaled for the edited
+nets' estimates, from these figures) and must not put weak buffers on
+them. That is the next attempt at round 1; it was not run here.
