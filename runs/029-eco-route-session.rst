@@ -139,9 +139,12 @@ long along the macros' edges (``net46594``, for one, spans 750 um
 north-south beside the east column).
 
 The leg then removed the wires of the 61 signal nets, gave them new global
-routes and routed them again. Its passes left 3,997, 622 and 541 markers,
-more than the 183 it started from; where they lie was not yet read. It was still running at this record, and the round has no database of its
-own yet. The leg is a hypothesis that this run does not support so far.
+routes and routed them again. Its first seven passes left 3,997, 622, 541,
+470, 462, 451 and 444 markers, more than the 183 it started from; where
+they lie was not read. It was still running at this record (eight passes,
+then the antenna loop and fill), and the round has no database of its own
+yet. The leg is a hypothesis that this run does not support: the next
+attempt should give the router's first call the passes instead.
 
 Round 1 after its router's first call, timed
 --------------------------------------------
@@ -153,14 +156,14 @@ and fast corners in one session and the typical corner in one of its own
 (scratch folder ``build/r029_probe``; not a round's figures, since the round
 has not ended):
 
-=======================  ======================  ======================
-Figure                   Round 0 (run 025 base)  Round 1, first call
-=======================  ======================  ======================
-func setup, slow         -3.264 ns, 1,237 ends   -4.349 ns, 1,576 ends
-func TNS, slow           -963.6 ns               -1,454.4 ns
-hold slow / typ / fast   -0.142 / -0.064 / -0.095  +0.131 / +0.097 / +0.033
-shift hold slow / fast   -0.142 / -0.095          +0.131 / +0.033
-=======================  ======================  ======================
+=======================  ==========================  ==========================
+Figure                   Round 0 (run 025 base)      Round 1, first call
+=======================  ==========================  ==========================
+func setup, slow         -3.264 ns, 1,237 ends       -4.349 ns, 1,576 ends
+func TNS, slow           -963.6 ns                   -1,454.4 ns
+hold slow / typ / fast   -0.142 / -0.064 / -0.095    +0.131 / +0.097 / +0.033
+shift hold slow / fast   -0.142 / -0.095             +0.131 / +0.033
+=======================  ==========================  ==========================
 
 Hold is mended at every corner in both modes. Setup is worse than before the
 round: the register unit's configuration registers to the accumulator
@@ -198,6 +201,23 @@ estimate's error somewhat; the estimated lengths themselves were not read
 
 What this shows for the next round: the nets a round edits are the long
 ones, and on this floorplan they are routed about twice their span, so the
-round must judge them with that stretch (a wire RC scaled for the edited
-nets' estimates, from these figures) and must not put weak buffers on
-them. That is the next attempt at round 1; it was not run here.
+round must judge them with that stretch and must not put weak buffers on
+them. Two ways were tried on round 0's database, edits only:
+
+- estimates from incremental global routes (``est::set_parasitics_src
+  global_routing`` after ``global_route -start_incremental``), which see
+  the macros as the router does: ``insert_buffer`` stopped with signal 8
+  in the detailed placer's legality check under that source, and with the
+  clock split done first, ``repair_design`` stopped at its first net with
+  RSZ-0074 ("found route to 1 pins, expected 2" on ``_044141_``), as on run
+  013's database. Not usable on a routed database with this tool;
+- the platform's signal wire resistance and capacitance per micron scaled
+  by 1.9, the median stretch above, for the nets the round edits (the
+  others keep their extracted parasitics), round 1's script otherwise
+  unchanged: the electrical repair inserted 515 buffers (168 on the
+  platform's values), the setup repair 346 more and resized 672 cells, the
+  hold repair 24; by its own estimate setup ends at -1.764 ns (TNS
+  -100.9 ns) and hold at +0.095 / +0.051 ns. It was not routed, so whether
+  the scaled estimate meets the routed result is not known; it is the
+  candidate for round 1's next attempt, which also has to decide whether
+  the leg stays (below) and how the setup repair's last misses are met.
