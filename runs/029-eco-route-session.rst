@@ -139,11 +139,11 @@ long along the macros' edges (``net46594``, for one, spans 750 um
 north-south beside the east column).
 
 The leg then removed the wires of the 61 signal nets, gave them new global
-routes and routed them again. Its first seven passes left 3,997, 622, 541,
-470, 462, 451 and 444 markers, more than the 183 it started from; where
-they lie was not read. It was still running at this record (eight passes,
-then the antenna loop and fill), and the round has no database of its own
-yet. The leg is a hypothesis that this run does not support: the next
+routes and routed them again. Its nine passes left 3,997, 622, 541, 470,
+462, 451, 444, 426 and 420 markers, on 84 nets, more than the 183 on 63
+nets it started from; where they lie was not read. The antenna loop and
+fill were still running at this record, and the round has no database of
+its own yet. The leg is a hypothesis that this run does not support: the next
 attempt should give the router's first call the passes instead.
 
 Round 1 after its router's first call, timed
