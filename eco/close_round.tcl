@@ -57,7 +57,7 @@ puts "ECO: $added cells added, $resized resized, $moved moved; [dict size $rerou
 
 # Congestion is allowed here, because the incremental route stopped with
 # GRT-0116 on run 013's database, and the detailed router clears what is left.
-global_route -end_incremental -allow_congestion -congestion_report_file $stem.congestion.rpt
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file $stem.congestion.rpt
 # The database before detailed routing, with the edited nets' guides: the
 # round's route session (eco/route_round.tcl) starts from it, so that the
 # router can be run again without the edits (run 029). The antenna count

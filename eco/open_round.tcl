@@ -77,7 +77,55 @@ proc unlock_cells {} {
 
 remove_fillers
 source flow/scripts/route_layers.tcl
+
+# The incremental global route takes the routed wires as blockages: on
+# round 0 its original resources were 38% of the unrouted base's on Metal2,
+# 37% on Metal3, 65% on Metal4 and 73% on Metal5 (run 031). The shares that
+# flow/scripts/route_layers.tcl holds back on an empty die were then taken a
+# second time (Metal2 kept a fifth of its tracks), and the round's nets got
+# guides round the corridor: in run 030, 480 edited nets were guided more
+# than 300 um beyond their pin boxes (2.86 times, median) and routed along
+# those guides. A round therefore routes with no shares held back.
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.0
+}
+
+# Four macro corners held the router's tail in the base route (runs 025
+# and 027) and in round 1's route sessions (runs 029 and 030: after pass 10
+# of run 030, 187 of 814 markers in one 20 um square at the parent table's
+# north-west corner, 90 at its north-east corner, 54 at the accumulator
+# sums memory's north-west corner and 27 at track memory 0's). 279 of the
+# 440 markers there named a net the round had rerouted, and 161 named only
+# nets the router had ripped up beside them (run 031). The global route of
+# the round's nets is kept out of a 50 um square round each corner by
+# obstructions on every signal layer while it starts; they are removed at
+# once, so the database keeps none of them and the wires already there stay.
+set hot_corners {
+  u_label.u_table.u_macro west
+  u_label.u_table.u_macro east
+  u_accum.u_sums.u_macro west
+  {u_tracker.g_memory\[0\].u_sram.u_macro} west
+}
+set corner_obstructions {}
+set tech [[ord::get_db] getTech]
+foreach {macro side} $hot_corners {
+  set inst [$block findInst $macro]
+  if {$inst eq "NULL"} {
+    error "ECO: no macro $macro"
+  }
+  set box [$inst getBBox]
+  set x [expr {$side eq "west" ? [$box xMin] : [$box xMax]}]
+  set y [$box yMax]
+  foreach layer {Metal2 Metal3 Metal4 Metal5} {
+    lappend corner_obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x - 25000}] [expr {$y - 25000}] [expr {$x + 25000}] [expr {$y + 25000}]]
+  }
+}
 global_route -start_incremental
+foreach obstruction $corner_obstructions {
+  odb::dbObstruction_destroy $obstruction
+}
+puts "ECO: the round's global route kept out of [expr {[llength $hot_corners] / 2}] macro corners"
 
 # The edited nets get Steiner-tree estimates, and every other net keeps its
 # extracted parasitics.
