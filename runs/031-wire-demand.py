@@ -1,9 +1,10 @@
 """Global-route demand of a routed database's detailed wires, as routing
-obstructions for an ECO round's incremental global route.
+obstructions for an ECO round's incremental global route: a trial of run
+031, not used by the flow (see below).
 
-The incremental global router counts no detailed wiring: on the routed base
-(round 0) it reported zero demand on every layer, so the edited nets of the
-base closure's round 1 got guides as if the die were empty (run 031). This script
+It was written on the belief that the incremental global router counts no
+detailed wiring, since on the routed base (round 0) its congestion report
+shows zero demand on every layer. This script
 measures, for every global-route cell and routing layer, the share of the
 layer's tracks that the routed signal nets' wires take along its preferred
 direction, and writes a Tcl file that creates an obstruction as wide as that
@@ -13,9 +14,13 @@ removes the obstructions again at once, so that the round's nets are routed
 around what is already there and the database keeps none of them.
 set_global_routing_region_adjustment was tried first: at this count of
 regions it left capacities that had wrapped round (Metal2 948 million
-tracks), so it is not used.
+tracks), so it is not used. Neither is this script: the incremental route
+already takes the routed wires as blockages (its original resources on the
+routed base are 38% of the unrouted base's on Metal2), so these
+obstructions count them a second time, and a net routed in an incremental
+session on round 0 with them was guided to the die's edge (run 031).
 
-Usage: openroad -python -no_init -exit eco/wire_demand.py DB OUT.tcl
+Usage: openroad -python -no_init -exit runs/031-wire-demand.py DB OUT.tcl
 Shares are rounded to 0.05; cells below 0.05 get no obstruction, and runs
 of equal shares along a column (vertical layers) or row (horizontal ones)
 are merged into one. The Tcl file lists the obstructions in

@@ -1,0 +1,172 @@
+031 Round 1 timed as routed, and the detours of the incremental global route
+==============================================================================
+
+Run 030 left the base closure's first round without timed figures: its
+route session was stopped after the router's pass 10. This run times that
+round's edits after the router's first passes with sign-off's parasitics,
+finds where the long detours of the edited nets come from, and routes round
+1 again with the cause removed.
+
+Round 1 of run 030, timed after the router's first passes
+---------------------------------------------------------
+
+A scratch session read run 030's ``round_1.grt.odb`` and ran the router's
+passes 0 to 2 on eight threads (``detailed_route -droute_end_iter 2``; 55,437,
+10,114 and 8,938 markers, the same counts as run 030's twelve threads), 53
+minutes. ``signoff run signoff/pianette.toml --only parasitics`` extracted
+that database (228 s) and ``eco/report.tcl`` timed it, slow and fast corners
+in one session and typical in one of its own, each mode:
+
+===========================  ==========================  ==================
+Figure                       Run 030's own estimate      Routed (passes 0-2)
+===========================  ==========================  ==================
+func setup, slow             +0.002 ns, TNS 0.0 ns       -1.875 ns, TNS -121.2 ns, 400 endpoints
+func hold, slow / typ / fast +0.095 / - / +0.051 ns      -0.009 (1 endpoint) / +0.022 / +0.013 ns
+shift hold, slow / typ / fast                            -0.008 (1 endpoint) / +0.022 / +0.013 ns
+shift setup, slow                                        +14.631 ns
+===========================  ==========================  ==================
+
+Slew and capacitance at the slow corner, counted by OpenSTA's checks on
+the same parasitics (a scratch script; on round 0 it gives sign-off's
+counts of run 028, 339 and 240 pins): 154 pins over the slew limit (worst
+4.74 ns at ``channel_buffer_561/A`` against 2.51 ns) and 68 over
+capacitance. The electrical repair halved the misses, but nets routed
+along long detours still break the limits.
+
+Against the base before its closure (-3.264 ns, TNS -963.6 ns on 1,237
+endpoints) and run 029's round (-4.349 ns on 1,576), the stretched estimate
+and the sizing hold much of their gain, but the round is still 1.9 ns short.
+The worst path runs from ``u_regs.inject_flip_second`` into track memory 0
+(``A_DIN[61]``): a buf_1 of the base's placement repair (``place43347``)
+drives 0.475 pF at 2.993 ns of slew (2.167 ns) into a buffer the round
+inserted. The hold miss is the detection list's data input ``A_DIN[55]``
+from ``u_ingest.dl_rdata[55]`` (-0.009 ns at the slow corner, the same
+endpoint in shift), which the round's hold repair had at +0.095 ns or more
+by estimate. 8,938 markers remain on this database, so some nets are still
+shorted or unfinished; the figures show the trend, not a routed round.
+
+Where the edited nets' length comes from
+----------------------------------------
+
+``runs/031-guides.py`` compares, for every net the round left without
+wires, the half-perimeter of its pins' box, the length of its global-route
+guides (the 7.2 um cells they cover) and its routed length on the database
+above. Of 4,470 such nets, 482 are routed more than 300 um beyond their pin
+box, and 480 of those were guided so already: their guides are 2.86 times
+their pin boxes (median), and the router follows them (routed over guide
+0.92, median). The largest: ``net52904`` (pin box 981 um, guides 5,083 um,
+routed 4,531 um), ``net39111`` (539, 3,607, 3,593). Over all edited nets
+the guides are 1.83 times the pin boxes (1,455,401 against 797,406 um); 549
+nets are guided more than 300 um beyond. The router's detours are not the
+cause; the incremental global route's are.
+
+``net39111`` shows it: one flip-flop's D pin at (1,000, 800) um, driven
+from (997, 1,336) um, a straight run up the corridor, routed by the base's
+global route within x 958 to 1,015 um. The round resized its driver, and
+the incremental global route guided it west to the die's edge at x 0 and
+back.
+
+The incremental global route on a routed database takes the routed wires
+as blockages. Its original resources on round 0 (the routed base), against
+the base's own unrouted global-route database on the same 7.2 um cells:
+
+=======  ==========  ===========  =====
+Layer    Unrouted    Routed base  Share
+=======  ==========  ===========  =====
+Metal2   782,302     300,966      38%
+Metal3   1,028,213   383,767      37%
+Metal4   794,118     520,057      65%
+Metal5   937,602     686,891      73%
+=======  ==========  ===========  =====
+
+``flow/scripts/route_layers.tcl`` then holds back 0.45 of Metal2 and 0.10
+of Metal3, shares set for pin access and the router's room on an empty die,
+a second time: Metal2 kept 156,025 of 782,302 tracks (20%).
+``runs/031-incremental-probe.tcl`` routes two nets of round 0 afresh in an
+incremental session (each moved, pins and all, to a new net, as the
+round's edits do), once with the flow's shares and once with none:
+
+=============  ===============================  ==========================  ===========================
+Net            Pins (um)                        Guides, flow's shares       Guides, no shares
+=============  ===============================  ==========================  ===========================
+``net39111``   (1,000, 800), (1,000, 1,325)     x 756 to 1,195 um           x 878 to 1,030 um
+``_001855_``   five, x 1,227 to 1,336,          x 792 to 1,915,             x 972 to 1,339,
+               y 924 to 1,392                   y 698 to 1,397 um           y 922 to 1,397 um
+=============  ===============================  ==========================  ===========================
+
+Two other ways to give the incremental route the routed wires' demand were
+tried first, on the belief that it counted none (its congestion report
+shows zero demand on every layer, since demand counts only the nets it
+routes): region adjustments per global-route cell left capacities that
+had wrapped round (948 million Metal2 tracks), and obstructions as wide as
+the wires' share of each cell (``runs/031-wire-demand.py``) counted the
+wires a second time, which guided ``net39111`` to the die's edge even from
+round 0. Neither is used.
+
+Round 1 with no shares held back
+--------------------------------
+
+``eco/open_round.tcl`` now sets ``set_global_routing_layer_adjustment`` to
+0.0 on Metal2 to Metal5 after ``route_layers.tcl``, since the routed wires
+already take their tracks, and ``eco/close_round.tcl`` writes the
+incremental route's congestion report into the log (``-verbose``). The edit
+session repeated run 030's edits exactly (the same figures at every step,
+992 cells added, 610 resized, 3,165 nets without wires). The incremental
+route rerouted 2,102 nets (the others keep the guides they had) with
+Metal2 at 330,505 tracks against 156,025 before; it ended with 747 tracks
+of overflow, 1,167,530 um of wire. The guides were only a little shorter:
+
+===========================================  ===========  ================
+Edited nets (4,470 with two or more pins)    Run 030      No shares held
+===========================================  ===========  ================
+guided more than 300 um beyond the pin box   549          517
+guide length against pin boxes (797,406 um)  1,455,401    1,394,446
+nets of 200 um or more: guide / pin box      1.37         1.33
+guided into the four corner squares below    243          245
+===========================================  ===========  ================
+
+``net52904`` is still guided 4,644 um for a pin box of 981 um. So the
+shares are not the main cause: the routed wires themselves leave the
+corridor between the west SRAM column and the parent table full in the
+global router's view. A cut across that corridor at y 1,000 um (x 800 to
+1,225 um, 885 tracks a layer) meets routed wires on 433 Metal2 and 618
+Metal4 tracks of round 0; with the supply via stacks, Metal4 has little
+left, and Metal2 is the cells' pin-access layer. The route session of this
+variant was stopped while it read its database, since its guides promised
+no change from run 030's route.
+
+A global route with ``-infinite_cap`` (at ``-start_incremental``) guides
+``net39111`` straight (x 994 to 1,001 um), but it also guides nets across
+the parent table on Metal4, which the macro blocks (``net47099``, pins
+above and below the table); with the table obstructed on Metal2 to Metal4
+it runs them along the table's edge cells instead, the corners of the
+route session's tail. It is not used.
+
+Round 1 kept out of the four corners
+------------------------------------
+
+After pass 10 of run 030, 187 of the 814 markers lay in one 20 um square at
+the parent table's north-west corner, 90 at its north-east corner, 54 at
+the accumulator sums memory's north-west corner and 27 at track memory 0's
+(the base route's tail in runs 025 and 027 sat at the first of them). In four
+boxes of 30 to 50 um round them, 279 of 440 markers named a net the round had
+rerouted (60 nets of the 214 whose guides passed there), and 161 named only
+unedited nets that the router had ripped up beside them.
+``eco/open_round.tcl`` now creates obstructions on Metal2 to Metal5 over a
+50 um square round each of the four corners before
+``global_route -start_incremental`` and removes them at once: the round's
+guides go round the corners, the wires already there stay, and the
+database keeps no obstruction. Only a net with a pin inside a square is
+still guided into it.
+
+The edit session repeated the same edits again; the incremental route
+rerouted 2,102 nets with 880 tracks of overflow and 1,175,342 um of wire.
+Of the edited nets, 218 are still guided into the corner squares (245
+without the obstructions): 99 of them keep the guides they had in round 0,
+since the incremental route reroutes only the nets whose connections the
+round changed (2,102 of them), not those of resized cells whose wires
+``eco/close_round.tcl`` removed (2,150 edited nets keep round 0's guides),
+and 82 have a pin inside a square. Guides of the nets the round rerouted
+kept out of the squares where they could.
+
+(route session figures follow as it runs)

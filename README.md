@@ -51,9 +51,18 @@ with the drivers on the worst paths sized by their timed effect after the
 setup repair, which had stopped at -1.764 ns: setup +0.002 ns and hold
 +0.095 / +0.051 ns by its own estimate, 992 cells added and 610 resized.
 It reroutes 3,165 nets, and its router's first call was stopped after pass
-10 (814 markers), since it could not end in the session, so the round has
-no timed figures yet. The 120 MHz revision starts from the base closure's final database and
-has not been built.
+10 (814 markers), since it could not end in the session. Timed with
+sign-off's parasitics after the router's passes 0 to 2 (run 031, 8,938
+markers left), that round misses func setup by 1.875 ns on 400 endpoints
+(the base before it: 3.264 ns on 1,237) and hold by 0.009 ns on one
+endpoint at the slow corner. Its long nets are the incremental global
+route's doing: 480 of the 482 edited nets routed more than 300 um beyond
+their pin boxes were guided so, because that route takes the routed wires
+as blockages and finds the corridor round the parent table full. Run 031
+routes the round again with the route's layer shares off and its guides
+kept out of the four macro corners where the router's tail sat; its route
+session was still running at this record. The 120 MHz revision starts from
+the base closure's final database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
@@ -70,7 +79,7 @@ the figures are from the commits that carry their run records.
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
 | Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
-| Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.064 ns (typical), -0.095 ns (fast) in both modes; the closure's first round after its router's first call, sign-off's parasitics timed by `eco/report.tcl`: setup -4.349 ns (1,576 endpoints), hold +0.131 / +0.097 / +0.033 ns; the round repeated with stretched estimates and sizing: +0.002 ns setup by its own estimate, not yet routed | runs 028, 029, 030 |
+| Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.064 ns (typical), -0.095 ns (fast) in both modes; the closure's first round after its router's first call, sign-off's parasitics timed by `eco/report.tcl`: setup -4.349 ns (1,576 endpoints), hold +0.131 / +0.097 / +0.033 ns; the round repeated with stretched estimates and sizing: +0.002 ns setup by its own estimate, and after its router's passes 0 to 2: setup -1.875 ns (400 endpoints, TNS -121.2 ns), hold -0.009 ns (slow, one endpoint), +0.022 ns (typical), +0.013 ns (fast) | runs 028, 029, 030, 031 |
 | Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts | runs 025, 027, 028 |
 | DRC, LVS, antennas | no marker, no short or open | all three pass on the routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
 | Full rebuild | within about five hours | not met after three different attempts, a fourth (the table move of run 027) not yet measured to its end: 65 minutes to global route on four threads, then 5 hours 22 minutes of detailed routing on twelve for sixteen passes (41 violations left), the late passes held up by a few workers at the parent table's corner | runs 025, 027 |
@@ -124,10 +133,18 @@ Known weaknesses, apart from the open items:
   them: the base closure's first round went from setup +0.001 ns by its
   estimate to -4.349 ns routed (run 029). Its router needed 3 hours 35
   minutes for thirteen passes and left 183 markers at three macro corners.
-  Run 030 estimates the edited nets 1.9 times longer; whether that holds
-  after routing is not yet measured. Its round reroutes 3,165 nets, and
-  the router's passes came down slowly (55,437 markers after the first,
-  814 after the eleventh) in the corridor round the parent table.
+  Run 030 estimates the edited nets 1.9 times longer. After the router's
+  first three passes (run 031) the long edited nets' median stretch was
+  1.29, but a tenth of them were routed more than 3.17 times their pin
+  boxes, along detours that the incremental global route gave them, and
+  setup came out at -1.875 ns. Its round reroutes 3,165 nets, and the
+  router's passes came down slowly (55,437 markers after the first, 814
+  after the eleventh) in the corridor round the parent table.
+- The incremental global route of a round reroutes only the nets whose
+  connections the round changed (2,102 in round 1); the 2,150 other nets
+  whose wires the round removes, those of resized cells, keep the guides
+  they had in round 0, which a cell moved by legalization (up to 122.6 um
+  in round 1) no longer reaches.
 - `repair_timing` stops well short on the routed base (run 030: its last
   iterations changed nothing at -1.764 ns by estimate), so the rounds size
   the drivers on the worst paths themselves (`eco/size_paths.tcl`); that
