@@ -169,4 +169,45 @@ round changed (2,102 of them), not those of resized cells whose wires
 and 82 have a pin inside a square. Guides of the nets the round rerouted
 kept out of the squares where they could.
 
-(route session figures follow as it runs)
+The route session (``eco/route_round.tcl``, twelve threads, commit ae10cae)
+began its passes at 20:58. Against run 030's route of the same edits:
+
+=====  ===================  ===================
+Pass   Run 030              This run
+       markers (minutes)    markers (minutes)
+=====  ===================  ===================
+0      55,437 (17.7)        51,635 (16.7)
+1      10,114 (11.9)        9,394 (8.0)
+2      8,938 (8.1)          8,134 (6.9)
+3      3,318 (23.8)         2,172 (14.5)
+4      2,297 (23.8)         1,042 (10.6)
+5      1,423 (13.1)         718 (9.3)
+6      1,241 (16.0)         666 (11.4)
+7      1,109 (15.3)         593 (11.4)
+8      1,092 (25.9)         549 (21.9)
+=====  ===================  ===================
+
+(Passes 0 to 8 in 111 minutes against 156.) The markers halved from pass 4
+on, and the sums memory's and track memory 0's corners, which held 50 and
+64 markers after run 030's pass 4, held 26 and none after this run's. The
+parent table's north-west corner did not clear: after pass 6, 263 of the
+666 markers lay in the 100 um square x 1,200 to 1,300 um, y 900 to 1,000
+um, round the table's north-west corner (138 in the 20 um square at x
+1,220, y 940 um), 102 of them Metal4 shorts and 71 Metal2 shorts; VSS or
+VDD are named in 138 markers of the whole die. Most nets named there are
+driven by the base's own cells just west of the table's top corner
+(``place43644`` at (1,214, 909) um, ``place43355`` at (1,222, 906) um,
+``_171925_`` at (1,210, 932) um), whose nets the round changed; their loads
+lie north and east of the table, and a pin inside the square brings the
+guide in with it.
+
+A scratch edit session (``build/probe31p``, three threads) tried keeping
+the new and resized cells out of the four squares by placement blockages
+during legalization (``runs/031-corner-blockages.patch``): the same edits,
+132 um more displacement in all, and the edited nets with a pin inside a
+square fell only from 82 to 66 (191 nets guided into the squares against
+203, counting signal nets only), since most of those pins belong to cells
+the round left alone. It is not taken into the flow, so that the next
+route session can start from this run's stamped ``round_1.grt.odb``.
+
+(later passes follow)

@@ -60,8 +60,10 @@ route's doing: 480 of the 482 edited nets routed more than 300 um beyond
 their pin boxes were guided so, because that route takes the routed wires
 as blockages and finds the corridor round the parent table full. Run 031
 routes the round again with the route's layer shares off and its guides
-kept out of the four macro corners where the router's tail sat; its route
-session was still running at this record. The 120 MHz revision starts from
+kept out of the four macro corners where the router's tail sat: the
+router came down twice as fast (549 markers after pass 8, against 1,092),
+but its tail stayed at the parent table's north-west corner, and the
+session was stopped before the round had a database. The 120 MHz revision starts from
 the base closure's final database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
@@ -99,11 +101,18 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the timing of the base closure's first round as routed (run 030), a
-round that the router can finish in a session (run 030's 3,165 rerouted
-nets had not routed clean after ten passes and four and a half hours, the tail at the
-parent table's corner), the rounds after it and its sign-off run, then the
-120 MHz rounds on its final database. The rebuild time stays missed: the router's late passes are held
+is the base closure's first round as run 031 set it up: its route session
+(no layer shares held back in the round's incremental global route, the
+guides kept out of four macro corners) came down twice as fast as run
+030's, to 549 markers after pass 8 in 111 minutes, with the tail at the
+parent table's north-west corner; it was stopped there at the session's
+close and starts again from its saved global-route database. Then the
+round's timing as routed, the rounds after it and its sign-off run, then
+the 120 MHz rounds on its final database. Its timing will still fall short
+where the incremental global route detours the edited nets round the full
+corridor beside the parent table (run 031: setup -1.875 ns after the
+router's first passes of run 030's round); the round's repairs need the
+detours the guides give, not a fixed stretch. The rebuild time stays missed: the router's late passes are held
 up wherever the last few hundred violations sit, and moving the parent
 table 90 um south (run 027, trial C) spread them without shortening the
 tail. Half of the nets routed far beyond their pin boxes, which cost the
