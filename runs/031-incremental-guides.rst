@@ -210,4 +210,53 @@ square fell only from 82 to 66 (191 nets guided into the squares against
 the round left alone. It is not taken into the flow, so that the next
 route session can start from this run's stamped ``round_1.grt.odb``.
 
-(later passes follow)
+Pass 9 took 36.4 minutes to go from 549 to 548 markers, with the same
+138 in the 20 um square at the table's north-west corner as after passes 4
+to 8. The route session was stopped there (23:34), since it no longer
+converged and could not end before the session's close; the round has no
+database after detailed routing, and the next route session starts again
+from its stamped ``round_1.grt.odb`` (the same passes: the router repeats
+its counts at a fixed thread count, as the scratch session above showed).
+
+Why the parent table's corners
+------------------------------
+
+The core grid's TopMetal1 straps (4 um wide, VSS and VDD 8 um apart, 60 um
+pitch) are joined to every row's Metal1 followpin by a full via stack,
+which blocks Metal2 to Metal5 over the strap's width at every row. Their
+distance from the macros' vertical edges, on round 0:
+
+=================================  ========  ==============================
+Macro edge                         x (um)    Nearest strap outside the edge
+=================================  ========  ==============================
+parent table, west                 1,230.16  VSS strap 0.48 um away
+parent table, east                 1,466.96  VSS strap across the edge
+east column (banks 6 to 8,         1,904.96  VDD strap 7.28 um away
+accumulator, track memories), west
+west column (banks 0 to 5,         792.16    VSS strap 13.52 um away
+detection list), east
+=================================  ========  ==============================
+
+So no vertical track runs between the parent table's edges and the via
+stacks beside them, and every net that turns round one of its top corners
+has to cross a stack column on a horizontal layer between the rows' landing
+pads; in the 20 um square at the north-west corner the markers are 54
+Metal4 shorts, 22 Metal4 spacing and 39 Metal2 shorts of 138. The east
+column's corners, 7.28 um from a strap, held the smaller tails (sums memory
+and track memory 0; after pass 9, 30 markers within 20 um of its west
+edge), and the west column, 13.52 um away, 10 within 20 um of its east
+edge, against 264 in the parent table's north-west 100 um square. The
+table's place is computed to the middle of the corridor
+(``flow/scripts/macros.tcl``); moved about 30 um east or west, both its
+edges would stand about 22 um from the nearest straps. That is a change of
+the base's floorplan, so it waits for the next base rebuild, where it is to
+be judged at global route and the router's first passes, as run 027's
+table trials were.
+
+Figures of this run
+-------------------
+
+The timed figures above are from a scratch session on run 030's edits after
+three router passes, with sign-off's parasitics; the route counts are from
+the route session's log and its marker reports. ``make test`` passed on a
+clean clone with an empty HOME at 08f1f31 (22.7 minutes).

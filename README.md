@@ -62,8 +62,9 @@ as blockages and finds the corridor round the parent table full. Run 031
 routes the round again with the route's layer shares off and its guides
 kept out of the four macro corners where the router's tail sat: the
 router came down twice as fast (549 markers after pass 8, against 1,092),
-but its tail stayed at the parent table's north-west corner, and the
-session was stopped before the round had a database. The 120 MHz revision starts from
+but its tail stayed at the parent table's north-west corner (548 markers
+after pass 9), and the session was stopped before the round had a
+database. The 120 MHz revision starts from
 the base closure's final database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
@@ -104,9 +105,15 @@ Every open item stands in `signoff/pending` with its figure. The next work
 is the base closure's first round as run 031 set it up: its route session
 (no layer shares held back in the round's incremental global route, the
 guides kept out of four macro corners) came down twice as fast as run
-030's, to 549 markers after pass 8 in 111 minutes, with the tail at the
-parent table's north-west corner; it was stopped there at the session's
-close and starts again from its saved global-route database. Then the
+030's, to 549 markers after pass 8 in 111 minutes, but then held 548 after
+pass 9, 138 of them in one 20 um square at the parent table's north-west
+corner, so it was stopped; it starts again from its saved global-route
+database. That corner, and the table's north-east one, are where the core
+grid's TopMetal1 straps stand flush with the table's edges (0.48 um from
+the west edge, across the east edge), so their via stacks leave no
+vertical track beside the macro (run 031); moving the table about 30 um
+east or west at the next base rebuild would give both edges about 22 um,
+and is to be judged at global route and the router's first passes. Then the
 round's timing as routed, the rounds after it and its sign-off run, then
 the 120 MHz rounds on its final database. Its timing will still fall short
 where the incremental global route detours the edited nets round the full
