@@ -34,6 +34,17 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Wire RC of the flow's estimates
+# The platform's layer RC (a correlation on small designs) gives the routed
+# nets of run 025 0.69 of the capacitance that sign-off extracts at the slow
+# corner (0.61 on nets over 1 mm), five times the resistance on Metal2 and
+# a tenth of it at each via. The repairs at placement, clock tree and global
+# route so judged long nets far lighter than routing made them: -0.043 ns at
+# global route, -3.264 ns routed with sign-off's parasitics (runs 025 and
+# 028; run 032). The values are fitted to sign-off's extraction of that
+# routed database by scripts/layer_rc_fit.py.
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/layer_rc.tcl
+
 # Stage reports
 # The stock metrics take several minutes a stage at this size, and the
 # project's own timing report replaces them.

@@ -55,7 +55,7 @@ HOOK_VARIABLES = {
     "SYNTH_CANONICALIZE_TCL": "synth",
     "MAKE_TRACKS": "floorplan", "FASTROUTE_TCL": "floorplan", "MACRO_PLACEMENT_TCL": "floorplan",
     "TAPCELL_TCL": "floorplan", "PDN_TCL": "floorplan", "FOOTPRINT_TCL": "floorplan",
-    "IO_CONSTRAINTS": "floorplan",
+    "IO_CONSTRAINTS": "floorplan", "LAYER_PARASITICS_FILE": "floorplan",
 }
 
 # ORFS and the kit

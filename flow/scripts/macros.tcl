@@ -72,12 +72,51 @@ proc place_column {plan side core_llx core_lly core_urx core_ury} {
 place_column $::plan_west west $core_llx $core_lly $core_urx $core_ury
 place_column $::plan_east east $core_llx $core_lly $core_urx $core_ury
 
-# Parent table at the middle of the corridor
+# Clearance of a vertical line at x from the nearest TopMetal1 strap edge of
+# the core grid (negative inside a strap)
+proc strap_clearance {x core_llx} {
+  set first [expr {$core_llx + $::tm1_strap_offset_um - $::tm1_strap_width_um / 2.0}]
+  set pair [expr {2.0 * $::tm1_strap_width_um + $::tm1_strap_spacing_um}]
+  set phase [expr {fmod($x - $first, $::tm1_strap_pitch_um)}]
+  if {$phase < 0} {
+    set phase [expr {$phase + $::tm1_strap_pitch_um}]
+  }
+  if {$phase <= $pair} {
+    return [expr {-min($phase, $pair - $phase)}]
+  }
+  return [expr {min($phase - $pair, $::tm1_strap_pitch_um - $phase)}]
+}
+
+# Parent table in the corridor
+# Its vertical edges stand clear of the core grid's TopMetal1 straps. Centred
+# in the corridor, a strap's via stacks stood 0.48 um from its west edge and
+# another strap crossed its east edge, so no vertical track ran beside the
+# macro at either corner, and the router's last violations of runs 025 and
+# 031 sat at its north-west corner (run 031). The table moves from the
+# corridor's middle by whole vertical track pitches (0.48 um, so that its pins
+# keep their place on the tracks) to the position within one strap pitch
+# whose nearer edge is farthest from any strap.
 foreach {role master unit choice orient} $::plan_corridor {
   set inst [plan_macro $master $unit $choice]
   set width [expr {[[$inst getMaster] getWidth] / 1e3}]
   set height [expr {[[$inst getMaster] getHeight] / 1e3}]
-  set x [snap [expr {($core_llx + $core_urx - $width) / 2.0}]]
+  set centred [expr {($core_llx + $core_urx - $width) / 2.0}]
+  set best_x $centred
+  set best_clearance -1e9
+  set steps [expr {int(ceil($::tm1_strap_pitch_um / 2.0 / $::site_width))}]
+  for {set k 0} {$k <= $steps} {incr k} {
+    foreach sign {-1 1} {
+      set x [expr {$centred + $sign * $k * $::site_width}]
+      set clearance [expr {min([strap_clearance $x $core_llx], [strap_clearance [expr {$x + $width}] $core_llx])}]
+      if {$clearance > $best_clearance + 1e-6} {
+        set best_x $x
+        set best_clearance $clearance
+      }
+    }
+  }
+  set x [snap $best_x]
+  puts [format "Macros: %s moved %.2f um from the corridor's middle, edges %.2f and %.2f um clear of the TopMetal1 straps" \
+    $role [expr {$x - $centred}] [strap_clearance $x $core_llx] [strap_clearance [expr {$x + $width}] $core_llx]]
   set y [on_track [expr {($core_lly + $core_ury - $height) / 2.0}] $height $orient]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM

@@ -8,11 +8,14 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+source $::env(FLOW_SCRIPTS)/plan.tcl
+
 # Core grid
 # TopMetal1 straps are the block's supply pins. TopMetal2 stays free for the SoC.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.00 -spacing 4.0 -pitch 60.0 -offset 20.0
+add_pdn_stripe -grid core_grid -layer TopMetal1 -width $::tm1_strap_width_um -spacing $::tm1_strap_spacing_um \
+  -pitch $::tm1_strap_pitch_um -offset $::tm1_strap_offset_um
 
 # Metal5 runs parallel to the followpins, so the via stacks from the
 # followpins to TopMetal1 must pass beside its straps. A strap over or next to

@@ -33,6 +33,15 @@ set ::back_to_back_um 1.8
 set ::channel_min_west_um 135.0
 set ::channel_min_east_um 125.0
 
+# Core grid's TopMetal1 straps (pdn.tcl): a VSS and a VDD strap each pitch,
+# the first VSS strap's centre at the offset from the core's west edge. Their
+# via stacks reach down to Metal1 at every row and take every vertical track
+# they stand on.
+set ::tm1_strap_width_um 4.0
+set ::tm1_strap_spacing_um 4.0
+set ::tm1_strap_pitch_um 60.0
+set ::tm1_strap_offset_um 20.0
+
 # Die margin around the core, on the site and track grid
 set ::die_margin_x 7.68
 set ::die_margin_y 7.56
