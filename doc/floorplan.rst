@@ -70,7 +70,14 @@ um of PWell, under the 1.8 um of NW.b1 (run 013).
 
 The west column holds seven macros. The last, grid bank 5, faces a channel
 along the south edge of the core. The east column holds eight. The parent
-table stands in the middle of the corridor.
+table stands in the corridor, 26.88 um west of its middle since run 032: the
+core grid's TopMetal1 straps come in VSS and VDD pairs that take 12 um of
+every 60 um pitch, and their via stacks reach Metal1 at every row. Centred,
+the table had a strap's via stacks 0.48 um from its west edge and another
+strap across its east edge, so no vertical track ran beside it where the
+router's last violations sat (runs 025 and 031). ``flow/scripts/macros.tcl``
+moves it by whole vertical track pitches to the place within one strap pitch
+whose nearer edge is farthest from a strap: both edges 22.40 um clear.
 
 =====================  ===========================  ======  ====  ==================
 Role                   Instance                     Column  Orn.  Origin (um), 011
@@ -92,6 +99,9 @@ track covariance       u_tracker.g_memory[1]        east    R0    (1905.92, 293.
 track gate terms       u_tracker.g_memory[2]        east    MX    (1905.92, 7.56)
 parent table           u_label.u_table              middle  R0    (1230.64, 751.05)
 =====================  ===========================  ======  ====  ==================
+
+The origins are those of run 011. Since run 032 the parent table's is
+(1203.28, 750.83) um.
 
 The macros are found in the database by master and owning unit, and the grid
 banks and track memories by their index in natural order of the instance

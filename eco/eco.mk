@@ -193,7 +193,7 @@ $(ECO_RESULTS)/round_$(1).grt.stamp: FORCE
 	  --value ECO_EDIT_THREADS=$(ECO_EDIT_THREADS) --value ECO_WIRE_STRETCH=$(ECO_WIRE_STRETCH) -- \
 	  $(FLOW_ROOT)/eco/$(ECO_ROUND_STEM)_$(1).tcl $(FLOW_ROOT)/eco/open_round.tcl $(FLOW_ROOT)/eco/close_round.tcl \
 	  $(FLOW_ROOT)/eco/size_paths.tcl \
-	  $(FLOW_ROOT)/flow/scripts/route_layers.tcl $(ECO_SDC_FILES)
+	  $(FLOW_ROOT)/flow/scripts/route_layers.tcl $(FLOW_ROOT)/flow/scripts/layer_rc.tcl $(ECO_SDC_FILES)
 
 $(ECO_RESULTS)/round_$(1).grt.done: private ECO_SESSION_THREADS = $(ECO_EDIT_THREADS)
 $(ECO_RESULTS)/round_$(1).grt.done: $(ECO_RESULTS)/round_$(2).done $(ECO_RESULTS)/round_$(1).grt.stamp
@@ -206,7 +206,8 @@ $(ECO_RESULTS)/round_$(1).grt.done: $(ECO_RESULTS)/round_$(2).done $(ECO_RESULTS
 $(ECO_RESULTS)/round_$(1).route.stamp: FORCE
 	$$(ECO_STAMP) $$(call eco_adopt,$(ECO_RESULTS)/round_$(1).route.done) $$@ --value ECO_ROUTE_END_ITERATION=$(ECO_ROUTE_END_ITERATION) --value ECO_ROUTE_LEGS=$(ECO_ROUTE_LEGS) \
 	  --value ECO_LEG_END_ITERATION=$(ECO_LEG_END_ITERATION) --value ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS) -- \
-	  $(FLOW_ROOT)/eco/route_round.tcl $(FLOW_ROOT)/eco/markers.tcl $(FLOW_ROOT)/flow/scripts/route_layers.tcl
+	  $(FLOW_ROOT)/eco/route_round.tcl $(FLOW_ROOT)/eco/markers.tcl $(FLOW_ROOT)/flow/scripts/route_layers.tcl \
+	  $(FLOW_ROOT)/flow/scripts/layer_rc.tcl
 
 $(ECO_RESULTS)/round_$(1).route.done: private ECO_SESSION_THREADS = $(ECO_ROUTE_THREADS)
 $(ECO_RESULTS)/round_$(1).route.done: $(ECO_RESULTS)/round_$(1).grt.done $(ECO_RESULTS)/round_$(1).route.stamp

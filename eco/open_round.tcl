@@ -2,7 +2,15 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The flow's wire RC, fitted to sign-off's extraction (flow/config.mk)
+proc eco_layer_rc {} {
+  if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+    uplevel #0 [list source $::env(LAYER_PARASITICS_FILE)]
+  } else {
+    uplevel #0 [list source $::env(PLATFORM_DIR)/setRC.tcl]
+  }
+}
+eco_layer_rc
 set block [ord::get_db_block]
 
 # Sign-off's parasitics of the previous database, maximum RC at the slow
@@ -137,11 +145,12 @@ est::set_parasitics_src placement
 # go round the SRAM columns, which block every vertical signal layer. Repairs
 # judged on plain Steiner estimates left a buf_1 driving 3,897 um (0.869 pF,
 # 5.3 ns of slew), and setup 1.1 ns worse after routing than before. So the
-# estimate of an edited signal net uses the platform's signal wire RC per
-# unit length times ECO_WIRE_STRETCH (eco/eco.mk). Estimates from the
+# estimate of an edited signal net uses the flow's signal wire RC per unit
+# length (fitted to sign-off's extraction since run 032; the platform's
+# before) times ECO_WIRE_STRETCH (eco/eco.mk). Estimates from the
 # incremental global routes instead stopped insert_buffer with signal 8 and
 # repair_design with RSZ-0074 on the routed database (run 029). Clock nets
-# keep the platform's clock wire RC.
+# keep the flow's clock wire RC.
 set ::eco_wire_stretch $::env(ECO_WIRE_STRETCH)
 rename set_wire_rc eco_platform_set_wire_rc
 proc set_wire_rc {args} {
@@ -149,7 +158,7 @@ proc set_wire_rc {args} {
     foreach key {-resistance -capacitance} {
       set i [lsearch -exact $args $key]
       if {$i < 0} {
-        error "ECO: the platform's signal wire RC has no $key"
+        error "ECO: the flow's signal wire RC has no $key"
       }
       lset args [expr {$i + 1}] [expr {[lindex $args [expr {$i + 1}]] * $::eco_wire_stretch}]
     }
@@ -157,6 +166,6 @@ proc set_wire_rc {args} {
   }
   eco_platform_set_wire_rc {*}$args
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+eco_layer_rc
 rename set_wire_rc ""
 rename eco_platform_set_wire_rc set_wire_rc

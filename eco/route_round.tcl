@@ -10,7 +10,11 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stem $::env(ECO_OUTPUT)
 read_db $stem.grt.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 set block [ord::get_db_block]
 
 set before_file [open $stem.grt.txt]
