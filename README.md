@@ -10,61 +10,51 @@ parity. It is one flat block in IHP SG13G2 with 16 SRAMs and about 75,500
 logic cells, designed for a base revision at 115.2 MHz and a second revision at
 120 MHz that is reached by timing ECO on the routed base database.
 
-![Layout of run 025](doc/figures/layout_run025.png)
+![Layout of run 032](doc/figures/layout_run032.png)
 
-The base database (run 025) after global route: SRAMs in colour by unit
+The rebuilt base (run 032) after global route: SRAMs in colour by unit
 (detection list orange, grid banks blue, parent table purple, accumulator
 green, track memories red), standard-cell density in grey, ports in yellow.
 The outer parts of the channels between the macros are kept free of logic,
-and their 500 um mouths at the corridor are open. The routed picture comes
-with the database's GDS.
+and their 500 um mouths at the corridor are open; the parent table stands
+26.88 um west of the corridor's middle. The routed picture comes with the
+database's GDS.
 
 **Status: neither revision is signed off.** The RTL is frozen at 630f4a7,
 with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The
-base database is run 025, the first run of the stamped sign-off build from
-synthesis (leaf clock repair, a buffer at each SRAM clock pin, shared tie
-cells, a density cap at the middle channel mouths, an antenna margin at
-global route). Its route stage ended in run 028, resumed from the router's
-checkpoint over two sessions (zero router violations, no antenna
-violation), and its first full sign-off run (run 028) passes LVS, the
-antenna check, equivalence, the RTL check, the gate-level bench, IR drop and
-the shift-mode port skew, and with the fill stage rebuilt without its
-extraction (which had dropped the router's patches) the routing check and
-DRC pass as well; the project's own checks (reset, scan flush, TopMetal2,
-floorplan) pass on it. It misses func setup by 3.264 ns on 1,237
-endpoints and the electrical limits on 339 slew and 240 capacitance pins at
-the slow corner, because nets that cross an SRAM column or pass the parent
-table run hundreds of microns beyond their pin boxes, far beyond what the
-repair at global route saw, and one clock pin is 10 ps over the typical
-slew limit (`signoff/pending`). These misses go to the base closure: ECO
-rounds on the routed database at 8.68 ns (`eco/`), each routed in a session
-of its own from a saved global-route database. Its first round (run 029)
-reached setup +0.001 ns and hold +0.142 / +0.051 ns by its own estimate;
-timed with sign-off's parasitics after its router's first call (183 router
-markers left, 3 hours 35 minutes), it mends hold at every corner (+0.131 /
-+0.097 / +0.033 ns) and splits the slow clock leaf, but func setup is worse
-than before it (-4.349 ns on 1,576 endpoints), because its repairs judged
-the nets they edited by Steiner-tree estimates and routing stretched them
-(one buf_1 it inserted drives 3,897 um of wire). Run 030 repeats the round
-with the edited nets estimated 1.9 times longer, as routing made them, and
-with the drivers on the worst paths sized by their timed effect after the
-setup repair, which had stopped at -1.764 ns: setup +0.002 ns and hold
-+0.095 / +0.051 ns by its own estimate, 992 cells added and 610 resized.
-It reroutes 3,165 nets, and its router's first call was stopped after pass
-10 (814 markers), since it could not end in the session. Timed with
-sign-off's parasitics after the router's passes 0 to 2 (run 031, 8,938
-markers left), that round misses func setup by 1.875 ns on 400 endpoints
-(the base before it: 3.264 ns on 1,237) and hold by 0.009 ns on one
-endpoint at the slow corner. Its long nets are the incremental global
-route's doing: 480 of the 482 edited nets routed more than 300 um beyond
-their pin boxes were guided so, because that route takes the routed wires
-as blockages and finds the corridor round the parent table full. Run 031
-routes the round again with the route's layer shares off and its guides
-kept out of the four macro corners where the router's tail sat: the
-router came down twice as fast (549 markers after pass 8, against 1,092),
-but its tail stayed at the parent table's north-west corner (548 markers
-after pass 9), and the session was stopped before the round had a
-database. The 120 MHz revision starts from
+only routed base so far is run 025, from the stamped sign-off build: its
+sign-off run (run 028) passes LVS, the antenna check, equivalence, the RTL
+check, the gate-level bench, IR drop, the routing check and DRC, and the
+project's own checks, but misses func setup by 3.264 ns on 1,237 endpoints
+and the electrical limits on 339 slew and 240 capacitance pins at the slow
+corner, where its global route had ended at -0.043 ns by the flow's own
+estimate. Three ECO rounds on that database (runs 029 to 031) did not
+close it: their reroutes of a few thousand nets on a full routed corridor
+came back 1.9 ns short or did not finish routing.
+
+Run 032 found the cause of the gap. Routing follows the global route's
+guides (routed length 1.02 times the guides', no net more than 300 um
+beyond them), but the flow judged every wire by the platform's layer RC,
+which gives run 025's routed nets 0.69 of the capacitance that sign-off
+extracts at the slow corner (0.61 on nets over 1 mm). With per-layer RC
+fitted to sign-off's extraction of that database
+(`scripts/layer_rc_fit.py`), the estimate on run 025's global route reads
+-2.982 ns and 250 slew and 243 capacitance misses, next to sign-off's
+-3.264 ns, 339 and 240 routed. The flow now reads the fitted RC
+(`flow/scripts/layer_rc.tcl`), and the parent table moves 26.88 um west so
+that its edges stand 22.4 um clear of the TopMetal1 straps whose via stacks
+had blocked the router at its corner. The base rebuilt from synthesis with
+both (run 032) reached global route in 61 minutes on four threads with no
+overflow and -0.363 ns by the corrected estimate, and its router on twelve
+threads came down to 49 violations after pass 15 in 2 hours 46 minutes,
+against run 025's 41 after pass 16 in 5 hours 22 minutes, with none left
+at the table's north-west corner. From pass 28 on two violations remain,
+one short between the clock's root net and a signal net east of the
+table's north-east corner (through pass 44 at this commit); the stage goes
+on to the router's last pass and its antenna loop, and had not ended at
+this commit.
+The base closure's rounds start again on the new base once it is routed
+and timed with sign-off's parasitics. The 120 MHz revision starts from
 the base closure's final database and has not been built.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
@@ -81,11 +71,11 @@ the figures are from the commits that carry their run records.
 |---|---|---|---|
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
-| Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.043 ns on one endpoint (a track memory input), hold met after the repair there | run 025 |
+| Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.363 ns on 20 endpoints (TNS -1.9 ns) by the flow's estimate with the wire RC fitted to sign-off's extraction, hold met after the repair there (run 025, on the platform's RC: -0.043 ns, which routing and sign-off made -3.264 ns; the fitted RC reads -2.982 ns on its guides) | runs 025, 032 |
 | Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.064 ns (typical), -0.095 ns (fast) in both modes; the closure's first round after its router's first call, sign-off's parasitics timed by `eco/report.tcl`: setup -4.349 ns (1,576 endpoints), hold +0.131 / +0.097 / +0.033 ns; the round repeated with stretched estimates and sizing: +0.002 ns setup by its own estimate, and after its router's passes 0 to 2: setup -1.875 ns (400 endpoints, TNS -121.2 ns), hold -0.009 ns (slow, one endpoint), +0.022 ns (typical), +0.013 ns (fast) | runs 028, 029, 030, 031 |
-| Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts | runs 025, 027, 028 |
+| Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts; run 032: 72,038 violations after the first pass, 49 after pass 15 (2 h 46 min with pin access), 2 from pass 28 on (one short between the clock's root net and a signal net), still routing at this commit | runs 025, 027, 028, 032 |
 | DRC, LVS, antennas | no marker, no short or open | all three pass on the routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
-| Full rebuild | within about five hours | not met after three different attempts, a fourth (the table move of run 027) not yet measured to its end: 65 minutes to global route on four threads, then 5 hours 22 minutes of detailed routing on twelve for sixteen passes (41 violations left), the late passes held up by a few workers at the parent table's corner | runs 025, 027 |
+| Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 032 (table clear of the straps, fitted RC): 61 minutes to global route on four threads, then the router at 49 violations after pass 15 in 2 hours 46 minutes on twelve and at 2 from pass 28 on; the stage (its last passes and antenna loop), the fill stage and the GDS had not ended at this commit | runs 025, 027, 032 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
 | Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025); the closure's first round splits that leaf net, not yet measured by sign-off | runs 028, 029 |
 | Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
@@ -102,33 +92,26 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the base closure's first round as run 031 set it up: its route session
-(no layer shares held back in the round's incremental global route, the
-guides kept out of four macro corners) came down twice as fast as run
-030's, to 549 markers after pass 8 in 111 minutes, but then held 548 after
-pass 9, 138 of them in one 20 um square at the parent table's north-west
-corner, so it was stopped; it starts again from its saved global-route
-database. That corner, and the table's north-east one, are where the core
-grid's TopMetal1 straps stand flush with the table's edges (0.48 um from
-the west edge, across the east edge), so their via stacks leave no
-vertical track beside the macro (run 031); moving the table about 30 um
-east or west at the next base rebuild would give both edges about 22 um,
-and is to be judged at global route and the router's first passes. Then the
-round's timing as routed, the rounds after it and its sign-off run, then
-the 120 MHz rounds on its final database. Its timing will still fall short
-where the incremental global route detours the edited nets round the full
-corridor beside the parent table (run 031: setup -1.875 ns after the
-router's first passes of run 030's round); the round's repairs need the
-detours the guides give, not a fixed stretch. The rebuild time stays missed: the router's late passes are held
-up wherever the last few hundred violations sit, and moving the parent
-table 90 um south (run 027, trial C) spread them without shortening the
-tail. Half of the nets routed far beyond their pin boxes, which cost the
-base its timing, cross SRAM columns, which block every north-south signal
-layer; a floorplan that keeps
-such nets from spanning a column is the candidate for the next base
-(run 028 record).
+is run 032's base: the end of its route stage (router and antenna loop),
+the fill stage and the GDS, then sign-off's parasitics to see how close
+the routed timing comes to the corrected estimate (-0.363 ns at global
+route), and the full sign-off run. Its misses go to the base closure's ECO
+rounds, which now estimate the nets they edit with the fitted RC as well;
+with a base that misses by tenths of a nanosecond instead of 3.3 ns they
+should edit far fewer nets than runs 029 to 031 did. If the routed misses
+are larger than the estimate's, a setup margin at the global route's
+repair, sized from that difference, is the next flow change. Then the
+120 MHz rounds on the closed base, its views and its sign-off.
 
 Known weaknesses, apart from the open items:
+
+- The flow's wire RC is fitted to one routed database (run 025) and carries
+  its mix of layers and neighbours: on its nets over 1 mm the fit is within
+  0.4% in total but each net lies between 0.91 and 1.11 of sign-off's
+  capacitance (10th to 90th percentile). A base whose wiring differs much
+  would need the fit made again on it (`scripts/layer_rc_fit.py`). The
+  flow's placement stage re-reads the platform's values in its detailed
+  placement step, which times nothing.
 
 - Synthesis merges the nine per-bank copies of the grid hand-over select in
   the neighbour unit into one register, although the RTL keeps them apart
