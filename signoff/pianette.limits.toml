@@ -86,10 +86,13 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
-# Throughput: a full frame (512 detections, 128 clusters, 64 tracks) completes
-# within 5,000 + 8,192 / lanes cycles after its last detection.
-# The bench prints 'FIGURE frame_cycles N' (worst frame of the workload run)
-# and 'FIGURE gating_lanes N' (read from the capability register).
+# Throughput: every full frame (512 detections, 128 clusters, 64 tracks)
+# completes within 5,000 + 8,192 / lanes cycles after its last detection.
+# The bench prints 'FIGURE frame_cycles N', the worst frame of the workload
+# run, whose full frames include the typical frame, frames whose tracks all
+# rank the clusters alike with every pair in the gate, and frames with most
+# detections in full bins; and 'FIGURE gating_lanes N' (read from the
+# capability register).
 [[goal]]
 figure = "frame_cycles_over_budget"
 value = "bench_frame_cycles - 5000 - 8192 / bench_gating_lanes"
