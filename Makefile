@@ -208,8 +208,10 @@ build-eco: build-base
 # Hand-off views
 # Each Liberty view is written in a session of its own corner, because with
 # several corners loaded the fast view takes the slow clock-to-output and
-# hides hold misses. Each reads the SPEF of its corner. The ORFS calls name
-# plain make, so that make -n only prints them.
+# hides hold misses. Each reads the SPEF of its corner. The views are written
+# from the final SDC without its port driving cells, which the model would
+# otherwise count into every arc from the clock pins; sign-off keeps them.
+# The ORFS calls name plain make, so that make -n only prints them.
 VIEWS := build/views
 VIEW_WORK := $(FLOW_ROOT)/build/views/work
 VIEW_CORNER_NAMES := slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C
@@ -223,7 +225,9 @@ $(addprefix views-,$(REVISIONS)): views-%: build-%
 	@$(STARTED)
 	rm -rf $(VIEWS)/$* $(VIEW_WORK)/$*
 	mkdir -p $(VIEWS)/$* $(VIEW_RESULTS)
-	cp $(RESULTS_$*)/6_final.odb $(RESULTS_$*)/6_final.sdc $(VIEW_RESULTS)/
+	cp $(RESULTS_$*)/6_final.odb $(VIEW_RESULTS)/
+	grep -q '^[[:space:]]*set_driving_cell' $(RESULTS_$*)/6_final.sdc
+	grep -v '^[[:space:]]*set_driving_cell' $(RESULTS_$*)/6_final.sdc > $(VIEW_RESULTS)/6_final.sdc
 	env $(period_$*) $(VIEW_ORFS) CORNERS=slow run RUN_SCRIPT=$(FLOW_ROOT)/scripts/extract_spef.tcl RUN_LOG_NAME_STEM=extract_spef \
 		VIEW_DIR=$(abspath $(VIEWS)/$*) VIEW_CORNER_NAMES="$(VIEW_CORNER_NAMES)"
 	set -- $(VIEW_CORNER_NAMES); while [ $$# -gt 0 ]; do \

@@ -170,7 +170,11 @@ SDC                constraints of each mode (``func`` and ``shift``), at
                    the revision's ``clk`` period
 =================  ======================================================
 
-Each Liberty view is written from the SPEF of its own corner. The kit has
+Each Liberty view is written from the SPEF of its own corner, and from the
+revision's final constraints without their port driving cells. Sign-off
+drives every input through a ``sg13g2_buf_2``, the clock ports included, and a
+timing model written with that driver would carry its delay in every arc from
+``clk`` and ``reg_clk``, a buffer that does not exist in the SoC. The kit has
 one extraction model, which gives the typical SPEF, and the slow and fast
 SPEF are that extraction scaled by 1.11 and 0.89 to match the sign-off's RC
 corners. The kit characterizes the SRAMs' fast corner at -55 C, so the
