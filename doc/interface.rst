@@ -73,14 +73,14 @@ are accepted, dropped and counted in ``DROPPED``.
 ``det_ready`` is low:
 
 * while ``rst_n`` is asserted and until the memory initialisation after it has
-  ended (about 330 cycles),
+  ended (261 ``clk`` cycles after ``rst_n`` rises),
 * from the cycle after a frame's last transfer until that frame's trailer has
   been accepted on the object stream and the grid has been cleared, and
 * while an insert queue of the grid is full (a burst into one bank).
 
 The shortest interval between the last transfers of two full frames is
-therefore the frame's processing time (``FIGURE frame_cycles``) plus the length
-of the next frame.
+therefore the frame time given in the specification (section Frame processing)
+plus the length of the next frame.
 
 Object stream
 -------------
@@ -197,7 +197,9 @@ Code   Phase
 6      gate
 7      assign
 8      update
-9      trailer, then waiting for the grid clear
+9      trailer, then waiting for the grid clear; the object stream ends in a
+       two-entry buffer, so this phase can begin while the last two object
+       words still wait at the port
 15     memory initialisation after ``rst_n``
 =====  ====================================================
 
@@ -208,10 +210,11 @@ written to that memory after ``armed`` is set, and ``armed`` then clears. With
 ``INJECT_WHERE.match`` set only writes to the given word address count, and the
 first ``INJECT_WHERE`` writes that count are let pass unchanged, so a test can
 reach one chosen write of one chosen word (for example the second write of
-parent entry 5 in a frame). Write ``INJECT_WHERE`` before ``INJECT``. The count
+parent entry 5 in a frame). The count applies with ``match`` clear too, to every
+write of the chosen memory. Write ``INJECT_WHERE`` before ``INJECT``. The count
 in ``INJECT_WHERE`` reads back as the number of writes still to be let pass. Bit
 positions count in the 64-bit word (16-bit for the parent table, bit positions
-above 15 then have no effect).
+above 15 then have no effect). A bit named twice is inverted once.
 
 When settings take effect
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -229,7 +232,10 @@ Requests that meet
 * A write of 1 to ``STATUS.error`` in the same cycle as a new error: the error wins,
   and the flag stays set.
 * A counter read while it counts: the value before or after the increment is
-  returned, both are correct.
+  returned, both are correct. ``DROPPED`` counts at the transfer, ``QUERY_ONLY``
+  one a cycle as detections are binned and inserted, ``CLUSTER_DROP`` in
+  resolve, ``ERRORS`` when the error is detected, and ``FRAMES`` when ingest
+  opens for the next frame.
 * Two errors in one cycle are counted as one.
 * A register access while ``rst_n`` is asserted is not acknowledged until
   ``rst_n`` has been released and its synchroniser has let the ``clk`` domain
