@@ -4,6 +4,20 @@ set ::clock_tree_built 1
 source $::env(PIANETTE_SDC)
 estimate_parasitics -placement
 
+# Clock nets on default rules
+# The tree builder gives its root nets a double-spaced rule. In run 032 the
+# router kept one short between the root net's Metal2 wire and a signal net
+# east of the parent table from pass 28 to pass 49, and only that short, so
+# the root nets are routed on the corridor's normal tracks.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+puts "Clock: non-default rule taken off $rule_nets nets"
+
 # Long clock leaves
 # Only leaf nets are mended, because a buffer on the trunk or a branch delays
 # a whole subtree that the tree builder has balanced. On run 018's placement,
