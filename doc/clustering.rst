@@ -32,15 +32,15 @@ From the skid buffer a detection goes through two registered stages:
    queue. The commit waits while that queue is full. The skid buffer then fills
    and ``det_ready`` falls.
 
-At commit, bit 49 of the detection-list word is set only for a detection
-outside the grid. A detection that later finds its bin full gets bit 49 set in
-the count phase, so the flag is complete before any unit relies on it.
-Detections with index 512 and up, and null transfers without ``det_last``, are
-accepted and dropped with a ``cnt_dropped`` pulse. A null transfer with
-``det_last`` ends the frame without a detection, so an empty frame is one null
-transfer. An outside detection and full bins in several banks can be found in
-the same cycle, so ``cnt_query_only`` pulses are counted up and sent one a
-cycle.
+At commit, bit 49 of the detection-list word is set for a detection outside the
+grid. A detection that finds its bin full keeps bit 49 clear. No unit reads the
+flag back, because the count and label phases take the query-only status from
+the neighbour search. Detections with index 512 and up, and null transfers
+without ``det_last``, are accepted and dropped with a ``cnt_dropped`` pulse. A
+null transfer with ``det_last`` ends the frame without a detection, so an empty
+frame is one null transfer. An outside detection and full bins in several banks
+can be found in the same cycle, so ``cnt_query_only`` pulses are counted up and
+sent one a cycle.
 
 ``ingest_done`` is pulsed once the last transfer has been committed and every
 insert queue and engine is idle, which is after the last grid write.
@@ -110,15 +110,11 @@ seven cycles after the detection-list read, into the parent table and into one
 of the two copies described under Label.
 
 A detection is query-only when it is outside the grid or its own index is not
-found in a slot of its own bin. When such a detection still has bit 49 clear,
-it met a full bin, and its detection-list word is read again and written back
-with bit 49 set and bit 48 inverted. The index waits in an eight-entry queue.
-The fix takes the port for one read and, two cycles later, one write, and
-searches are held back while the queue and the searches that may still add to
-it could overflow it.
+found in a slot of its own bin. The detection list is only read in this phase,
+so nothing holds the search back.
 
 The count phase takes *N* + 8 cycles from ``count_start`` to ``count_done``
-(2 for an empty frame), and about two more for each fixed word.
+(2 for an empty frame), whatever the frame holds.
 
 Label
 -----
@@ -151,11 +147,14 @@ out and stored with it:
 * a core query-only detection reads all its neighbours,
 * a non-core detection reads all its neighbours.
 
-When both slots of a word are earlier neighbours of a core detection and the
-pair unit says they are neighbours of each other, only one of them is read
-(slot 0 in an even bank, slot 1 in an odd bank). If both are core they were
-joined when the later one was labelled, so the second read adds nothing. When
-the entry read turns out not to be core, the other slot is read after all.
+When both slots of a word are earlier neighbours of a core detection that is
+not query-only, and the pair unit says they are neighbours of each other, only
+one of them is read (slot 0 in an even bank, slot 1 in an odd bank). If both
+are core they were joined when the later one was labelled, so the second read
+adds nothing. When the entry read turns out not to be core, the other slot is
+read after all. A core query-only detection reads both at once. Its
+neighbours are often not core, and the deferred read would then cost it
+another batch.
 
 The detection's own entry is read only when a query-only detection may have
 written it. The label unit keeps the highest entry index written above the
@@ -200,10 +199,20 @@ it with any attachment a query-only detection has written, and writes its
 entry (attached, parent = the lower one) one cycle after its last read returns.
 
 Reads go out three a cycle, and a batch is held back while the batches in
-flight hold more than three reads or the item queue is not empty. A detection
-with nothing to read takes one cycle, one batch takes three cycles and two
-batches take four, plus one cycle when the detection before it ended with a
-write.
+flight hold more than three reads or the item queue is not empty. Batches
+therefore go out in pairs, one pair every three cycles. A detection with
+nothing to read takes one cycle. One with *b* batches and no queued items takes
+3 floor((*b* - 1) / 2) + ((*b* - 1) mod 2) + 3 cycles, so one batch takes three
+cycles and two batches take four. A non-core detection takes one cycle more,
+and any detection one more when the detection before it ended with a write.
+Each queued item adds at least one cycle, and a find two cycles a step.
+
+A detection reads at most 19 entries, its 18 neighbour slots and its own entry.
+When they all have the same parity a batch holds only two of them, so the
+detection needs ten batches and 16 cycles, or 18 when it is non-core and
+follows a write. A core query-only detection can add an attach for each of its
+18 neighbours. Every non-core entry in the grid is attached at most once in a
+frame, because later detections have higher indices.
 
 Loop protection
 ~~~~~~~~~~~~~~~
@@ -286,7 +295,7 @@ start pulse to the done pulse.
 Phase     Rule                          Typical    Dense
 ========  ============================  =========  =======
 count     *N* + 8                       520        520
-label     from the model                1,544      2,175
+label     sum of the times under Label  1,544      2,175
 resolve   about 2 *N* + 7               1,031      1,031
 centroid  3 *L* + 18 (2 when *L* = 0)   402        213
 total                                   3,497      3,939
@@ -339,9 +348,8 @@ Signal                   Width  From        To          Function
 ``ins_full``             9      u_neighbor  u_ingest    bank queue full
 ``ins_idle``             1      u_neighbor  u_ingest    all queues and engines empty
 ``ins_query_only``       9      u_neighbor  u_ingest    pulse per bank, bin found full
-``dl_ce``, ``dl_we``     1, 1   u_neighbor  u_ingest    detection-list access in count and label
+``dl_ce``                1      u_neighbor  u_ingest    detection-list read in count and label
 ``dl_addr``              9      u_neighbor  u_ingest
-``dl_wdata``             64     u_neighbor  u_ingest    fixed word, count phase
 ``dl_acc_ce``            1      u_accum     u_ingest    detection-list read in resolve
 ``dl_acc_addr``          9      u_accum     u_ingest
 ``dl_rdata``             64     u_ingest    both        captured read data

@@ -211,7 +211,8 @@ written to that memory after ``armed`` is set, and ``armed`` then clears. With
 first ``INJECT_WHERE`` writes that count are let pass unchanged, so a test can
 reach one chosen write of one chosen word (for example the second write of
 parent entry 5 in a frame). The count applies with ``match`` clear too, to every
-write of the chosen memory. Write ``INJECT_WHERE`` before ``INJECT``. The count
+write of the chosen memory. The detection list is written once for
+each stored detection, when it is taken in. Write ``INJECT_WHERE`` before ``INJECT``. The count
 in ``INJECT_WHERE`` reads back as the number of writes still to be let pass. Bit
 positions count in the 64-bit word (16-bit for the parent table, bit positions
 above 15 then have no effect). A bit named twice is inverted once.

@@ -7,7 +7,6 @@ from collections import deque
 MASK64 = (1 << 64) - 1
 GRID_BINS = 48
 FIFO_DEPTH = 4
-FIX_DEPTH = 8
 CLUSTER_LIST = 128
 
 # memory numbers for injection
@@ -15,7 +14,6 @@ MEM_DETECTIONS = 9
 MEM_PARENT = 10
 MEM_SUMS = 11
 MEM_EXTENTS = 12
-ADDRESS_BITS = {9: 9, 10: 9, 11: 8, 12: 8}
 
 
 def parity(value):
@@ -38,10 +36,8 @@ class Injector:
         armed = self.armed
         if armed is None or armed["mem"] != mem:
             return value
-        addr_bits = ADDRESS_BITS.get(mem, 8)
-        if armed.get("addr") is not None:
-            if (armed["addr"] ^ addr) & ((1 << addr_bits) - 1):
-                return value
+        if armed.get("addr") is not None and armed["addr"] != addr:
+            return value
         if armed.get("skip", 0) > 0:
             armed["skip"] -= 1
             return value
@@ -253,43 +249,14 @@ def search(frame, index):
 
 
 def count_phase(frame):
-    """Count phase: core flags into the parent table, full-bin words fixed."""
+    """Count phase: one search a cycle, core flags into the parent table."""
     n = frame.count
-    results = [search(frame, index) for index in range(n)]
-    cycle = 1
-    next_read = 0
-    reads = {}
-    queue = deque()
-    reports = {}
-    fix_read = None
-    last_write = 0
-    while next_read < n or queue or reports or fix_read is not None:
-        if cycle in reports:
-            queue.append(reports.pop(cycle))
-        if fix_read is not None and cycle == fix_read[1] + 2:
-            index = fix_read[0]
-            word = frame.detections[index] ^ (3 << 48)
-            frame.detections[index] = frame.injector.write(MEM_DETECTIONS, index, word, 64)
-            last_write = cycle
-            fix_read = None
-        elif queue and fix_read is None:
-            fix_read = (queue.popleft(), cycle)
-        elif next_read < n:
-            unreported = sum(1 for at in range(cycle - 6, cycle) if at in reads.values())
-            if len(queue) + unreported < FIX_DEPTH:
-                reads[next_read] = cycle
-                result = results[next_read]
-                if result["query_only"] and not (result["word"] >> 49) & 1:
-                    reports[cycle + 7] = next_read
-                next_read += 1
-        cycle += 1
     for index in range(n):
-        result = results[index]
+        result = search(frame, index)
         if result["errors"]:
             frame.error()
         frame.write_parent(index, make_entry(index, result["core"], result["query_only"]))
-        last_write = max(last_write, reads[index] + 7)
-    frame.cycles["count"] = last_write + 1 if n else 2
+    frame.cycles["count"] = n + 8 if n else 2
 
 
 # label
@@ -313,7 +280,7 @@ class LabelEngine:
             if result["match"][lane] and (not result["core"] or result["query_only"]
                                           or result["neighbor"][lane] < index):
                 select[lane] = 1
-        if result["core"]:
+        if result["core"] and not result["query_only"]:
             for bank in range(9):
                 first, second = 2 * bank, 2 * bank + 1
                 if (select[first] and select[second] and result["pair"][bank]

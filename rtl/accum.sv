@@ -46,10 +46,7 @@ module accum (
   input  logic         inj_armed,
   input  logic         inj_counting,
   input  logic [3:0]   inj_mem,
-  // both memories have eight address bits
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   inj_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         inj_addr_en,
   input  logic [63:0]  inj_mask,
   output logic         inj_done,
@@ -436,11 +433,11 @@ module accum (
   logic [63:0] extents_result_data;
 
   assign sums_match_result = inj_mem == SUMS_MEMORY
-                          && (!inj_addr_en || inj_addr[7:0] == {1'b0, result_cluster});
+                          && (!inj_addr_en || inj_addr == {3'b000, result_cluster});
   assign sums_match_list = inj_mem == SUMS_MEMORY
-                        && (!inj_addr_en || inj_addr[7:0] == {1'b0, list_cluster});
+                        && (!inj_addr_en || inj_addr == {3'b000, list_cluster});
   assign extents_match_result = inj_mem == EXTENTS_MEMORY
-                             && (!inj_addr_en || inj_addr[7:0] == {1'b0, result_cluster});
+                             && (!inj_addr_en || inj_addr == {3'b000, result_cluster});
   assign sums_inject = !count_copy
                     && ((update_write && sums_match_result)
                         || (list_write && !update_read && !update_write && !reciprocal_ready

@@ -49,7 +49,7 @@ module grid_bank (
   input  logic        inj_armed,
   input  logic        inj_counting,
   input  logic [3:0]  inj_mem,
-  input  logic [7:0]  inj_addr,
+  input  logic [9:0]  inj_addr,
   input  logic        inj_addr_en,
   input  logic [63:0] inj_mask,
   output logic        inj_done,
@@ -198,9 +198,10 @@ module grid_bank (
   // through the same priority as the port select, so the compares run beside
   // the select instead of after it.
   assign inject_bank = inj_mem == bank_number;
-  assign tracker_hit = tracker_ce && tracker_we && (!inj_addr_en || inj_addr == tracker_addr);
-  assign clear_hit = !inj_addr_en || inj_addr == clear_addr;
-  assign insert_hit = !inj_addr_en || inj_addr == stage2_request[39:32];
+  assign tracker_hit = tracker_ce && tracker_we
+                    && (!inj_addr_en || inj_addr == {2'b00, tracker_addr});
+  assign clear_hit = !inj_addr_en || inj_addr == {2'b00, clear_addr};
+  assign insert_hit = !inj_addr_en || inj_addr == {2'b00, stage2_request[39:32]};
 
   always_comb begin
     if (tracker_select) begin

@@ -36,9 +36,7 @@ module ingest (
   input  logic [8:0]   ins_query_only,
 
   input  logic         dl_ce,
-  input  logic         dl_we,
   input  logic [8:0]   dl_addr,
-  input  logic [63:0]  dl_wdata,
   input  logic         dl_acc_ce,
   input  logic [8:0]   dl_acc_addr,
   output logic [63:0]  dl_rdata,
@@ -49,10 +47,7 @@ module ingest (
   input  logic         inj_armed,
   input  logic         inj_counting,
   input  logic [3:0]   inj_mem,
-  // the detection list has nine address bits
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   inj_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         inj_addr_en,
   input  logic [63:0]  inj_mask,
   output logic         inj_done,
@@ -117,11 +112,8 @@ module ingest (
   logic [63:0] rdata;
   logic        read_last;
   logic        capture_clock;
+  logic        inject_hit;
   logic        inject_match;
-  logic        list_flip;
-  logic        fix_flip;
-  logic [63:0] list_flipped;
-  logic [63:0] fix_flipped;
 
   // skid buffer
   assign det_ready = ingest_open && !closed && skid_count != 2'd2;
@@ -259,7 +251,7 @@ module ingest (
     end
   end
 
-  // detection list: commit write, then the clustering units' accesses
+  // detection list: commit write, then the clustering units' reads
   always_comb begin
     if (commit && store) begin
       ce = 1'b1;
@@ -267,7 +259,7 @@ module ingest (
       addr = index[8:0];
     end else if (dl_ce) begin
       ce = 1'b1;
-      we = dl_we;
+      we = 1'b0;
       addr = dl_addr;
     end else begin
       ce = dl_acc_ce;
@@ -276,17 +268,13 @@ module ingest (
     end
   end
 
-  assign inject_match = ce && we && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == addr);
+  // A stored detection has index 511 at most, so the compare with all ten bits
+  // of the injection address also rejects word addresses beyond the list.
+  assign inject_hit = inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr == index);
+  assign inject_match = commit && store && inject_hit;
   assign inj_done = inject_match && inj_armed;
   assign inj_skipped = inject_match && inj_counting && !inj_armed;
-
-  // The flip is applied to both write sources ahead of the commit select, which
-  // then only picks between them one gate before the data pins.
-  assign list_flip = inj_armed && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == index[8:0]);
-  assign fix_flip = inj_armed && inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == dl_addr);
-  assign list_flipped = list_flip ? list_word ^ inj_mask : list_word;
-  assign fix_flipped = fix_flip ? dl_wdata ^ inj_mask : dl_wdata;
-  assign write_word = (commit && store) ? list_flipped : fix_flipped;
+  assign write_word = (inj_armed && inject_hit) ? list_word ^ inj_mask : list_word;
 
   sram_512x64 u_list (
     .clk(clk),

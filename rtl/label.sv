@@ -47,10 +47,7 @@ module label (
   input  logic          inj_armed,
   input  logic          inj_counting,
   input  logic [3:0]    inj_mem,
-  // the parent table has nine address bits
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]    inj_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic          inj_addr_en,
   // only the low sixteen mask bits reach the table
   /* verilator lint_off UNUSEDSIGNAL */
@@ -203,7 +200,7 @@ module label (
   assign we = count_we || union_we || resolve_we;
   assign write_addr = count_we ? count_addr : (resolving ? resolve_write_addr : union_write_addr);
   assign wdata = count_we ? count_entry : (resolving ? resolve_entry : union_entry);
-  assign inject_hit = inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr[8:0] == write_addr);
+  assign inject_hit = inj_mem == MEMORY_NUMBER && (!inj_addr_en || inj_addr == {1'b0, write_addr});
   assign inject_match = we && inject_hit;
   assign inj_done = inject_match && inj_armed;
   assign inj_skipped = inject_match && inj_counting && !inj_armed;

@@ -40,7 +40,7 @@ module label_queue (
       select[lane] = result_match[lane] && (!result_core || result_query_only || earlier[lane]);
     end
     defer = 18'd0;
-    if (result_core) begin
+    if (result_core && !result_query_only) begin
       for (int bank = 0; bank < 9; bank++) begin
         // keep slot 0 in even banks and slot 1 in odd banks to balance the copies
         if (select[2 * bank] && select[2 * bank + 1] && result_pair[bank]

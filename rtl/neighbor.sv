@@ -1,10 +1,9 @@
 // Neighbour search over the nine grid banks, shared by the count and label phases.
 // One detection enters a cycle. Its detection-list word is read and binned, each
 // bank is read once, the compare units beside the banks match the slots and the
-// neighbours are counted. In the count phase
-// the parent entry goes to u_label seven cycles after the detection-list read, and
-// a detection that met a full bin gets its detection-list word fixed in a spare
-// cycle. The unit also owns the grid clear and hands the banks to the tracker.
+// neighbours are counted. In the count phase the parent entry goes to u_label
+// seven cycles after the detection-list read. The unit also owns the grid clear
+// and hands the banks to the tracker.
 module neighbor (
   input  logic          clk,
   input  logic          rst_n,
@@ -40,9 +39,7 @@ module neighbor (
   output logic [8:0]    ins_query_only,
 
   output logic          dl_ce,
-  output logic          dl_we,
   output logic [8:0]    dl_addr,
-  output logic [63:0]   dl_wdata,
   input  logic [63:0]   dl_rdata,
 
   input  logic          search_valid,
@@ -62,10 +59,7 @@ module neighbor (
   input  logic          inj_armed,
   input  logic          inj_counting,
   input  logic [3:0]    inj_mem,
-  // only the eight low address bits reach the grid banks
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]    inj_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic          inj_addr_en,
   input  logic [63:0]   inj_mask,
   output logic          inj_done,
@@ -76,26 +70,12 @@ module neighbor (
   localparam logic [1:0] STEP_ZERO = 2'b00;
   localparam logic [1:0] STEP_UP = 2'b01;
   localparam logic [1:0] STEP_DOWN = 2'b11;
-  localparam logic [1:0] FIX_IDLE = 2'd0;
-  localparam logic [1:0] FIX_WAIT = 2'd1;
-  localparam logic [1:0] FIX_WRITE = 2'd2;
 
   // count sequencer
   logic        count_active;
   logic [9:0]  next_read;
-  logic [8:0]  fix_queue [8];
-  logic [3:0]  fix_count;
-  logic [2:0]  fix_read_pointer;
-  logic [2:0]  fix_write_pointer;
-  logic [1:0]  fix_state;
-  logic [8:0]  fix_index;
-  logic        fix_read;
-  logic        fix_write;
-  logic        fix_push;
   logic        detection_read;
-  logic [3:0]  unreported;
   logic        count_finished;
-  logic [8:0]  dl_fix_addr;
 
   // clear
   logic        clear_active;
@@ -131,7 +111,6 @@ module neighbor (
   logic [6:0]  stage3_azimuth;
   logic [6:0]  stage3_doppler;
   logic        stage3_outside;
-  logic        stage3_flag;
   logic [6:0]  stage3_row [3];
   logic [6:0]  stage3_column [3];
 
@@ -139,7 +118,6 @@ module neighbor (
   logic        stage4_count;
   logic [8:0]  stage4_index;
   logic        stage4_outside;
-  logic        stage4_flag;
   logic [8:0]  stage4_enable;
   logic [15:0] stage4_range_window [3];
   logic [15:0] stage4_azimuth_window [3];
@@ -149,7 +127,6 @@ module neighbor (
   logic        stage5_count;
   logic [8:0]  stage5_index;
   logic        stage5_outside;
-  logic        stage5_flag;
   logic [8:0]  stage5_enable;
   logic [15:0] stage5_range_window [3];
   logic [15:0] stage5_azimuth_window [3];
@@ -162,7 +139,6 @@ module neighbor (
   logic        stage6_count;
   logic [8:0]  stage6_index;
   logic        stage6_outside;
-  logic        stage6_flag;
 
   logic [8:0]  bank_read;
   logic [8:0]  bank_idle;
@@ -240,28 +216,15 @@ module neighbor (
   endfunction
 
   // count sequencer
-  assign fix_write = fix_state == FIX_WRITE;
-  assign fix_read = !fix_write && fix_state == FIX_IDLE && fix_count != 4'd0;
-  assign unreported = 4'(stage1_valid & stage1_count) + 4'(stage2_valid & stage2_count)
-                    + 4'(stage3_valid & stage3_count) + 4'(stage4_valid & stage4_count)
-                    + 4'(stage5_valid & stage5_count) + 4'(stage6_valid & stage6_count);
-  assign detection_read = count_active && !fix_write && !fix_read && next_read < det_count
-                       && (fix_count + unreported) < 4'd8;
-  assign fix_index = fix_queue[fix_read_pointer];
-  assign fix_push = stage6_valid && stage6_count && query_only && !stage6_flag;
-  assign count_finished = count_active && next_read >= det_count && fix_count == 4'd0
-                       && fix_state != FIX_WAIT && !stage1_valid && !stage2_valid && !stage3_valid
-                       && !stage4_valid && !stage5_valid && !stage6_valid;
+  assign detection_read = count_active && next_read < det_count;
+  assign count_finished = count_active && next_read >= det_count && !stage1_valid && !stage2_valid
+                       && !stage3_valid && !stage4_valid && !stage5_valid && !stage6_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       count_active <= 1'b0;
       count_done <= 1'b0;
       next_read <= 10'd0;
-      fix_count <= 4'd0;
-      fix_read_pointer <= 3'd0;
-      fix_write_pointer <= 3'd0;
-      fix_state <= FIX_IDLE;
     end else begin
       count_done <= count_finished;
       if (count_start) begin
@@ -272,40 +235,14 @@ module neighbor (
       end else if (detection_read) begin
         next_read <= next_read + 10'd1;
       end
-      fix_count <= fix_count + 4'(fix_push) - 4'(fix_read);
-      if (fix_push) begin
-        fix_write_pointer <= fix_write_pointer + 3'd1;
-      end
-      if (fix_read) begin
-        fix_read_pointer <= fix_read_pointer + 3'd1;
-        fix_state <= FIX_WAIT;
-      end else if (fix_state == FIX_WAIT) begin
-        fix_state <= FIX_WRITE;
-      end else begin
-        fix_state <= FIX_IDLE;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fix_push) begin
-      fix_queue[fix_write_pointer] <= stage6_index;
-    end
-  end
-
-  // detection-list port: fix write, fix read, or search read
-  always_ff @(posedge clk) begin
-    if (fix_read) begin
-      dl_fix_addr <= fix_index;
-    end
-  end
-
+  // detection-list reads of the count and label phases
   assign read_valid = detection_read || (!count_active && search_valid);
   assign read_index = count_active ? next_read[8:0] : search_index;
-  assign dl_ce = read_valid || fix_read || fix_write;
-  assign dl_we = fix_write;
-  assign dl_addr = fix_write ? dl_fix_addr : (fix_read ? fix_index : read_index);
-  assign dl_wdata = dl_rdata ^ (64'd3 << 48);
+  assign dl_ce = read_valid;
+  assign dl_addr = read_index;
 
   // clear
   always_ff @(posedge clk or negedge rst_n) begin
@@ -386,7 +323,6 @@ module neighbor (
     stage3_azimuth <= azimuth_offset;
     stage3_doppler <= doppler;
     stage3_outside <= outside;
-    stage3_flag <= dl_rdata[49];
     stage3_row <= row_select;
     stage3_column <= column_select;
   end
@@ -411,7 +347,6 @@ module neighbor (
     stage4_count <= stage3_count;
     stage4_index <= stage3_index;
     stage4_outside <= stage3_outside;
-    stage4_flag <= stage3_flag;
     stage4_enable <= bank_read;
     stage4_range_window <= range_window;
     stage4_azimuth_window <= azimuth_window;
@@ -419,7 +354,6 @@ module neighbor (
     stage5_count <= stage4_count;
     stage5_index <= stage4_index;
     stage5_outside <= stage4_outside;
-    stage5_flag <= stage4_flag;
     stage5_enable <= stage4_enable;
     stage5_range_window <= stage4_range_window;
     stage5_azimuth_window <= stage4_azimuth_window;
@@ -427,7 +361,6 @@ module neighbor (
     stage6_count <= stage5_count;
     stage6_index <= stage5_index;
     stage6_outside <= stage5_outside;
-    stage6_flag <= stage5_flag;
   end
 
   // Tracker hand-over, one register per bank. The single copy from frame
@@ -486,7 +419,7 @@ module neighbor (
         .inj_armed(inj_armed),
         .inj_counting(inj_counting),
         .inj_mem(inj_mem),
-        .inj_addr(inj_addr[7:0]),
+        .inj_addr(inj_addr),
         .inj_addr_en(inj_addr_en),
         .inj_mask(inj_mask),
         .inj_done(bank_inj_done[bank_number]),

@@ -178,9 +178,7 @@ module pianette #(
   logic         ins_idle;
   logic [8:0]   ins_query_only;
   logic         dl_ce;
-  logic         dl_we;
   logic [8:0]   dl_addr;
-  logic [63:0]  dl_wdata;
   logic         dl_acc_ce;
   logic [8:0]   dl_acc_addr;
   logic [63:0]  dl_rdata;
@@ -344,9 +342,7 @@ module pianette #(
     .ins_idle          (ins_idle),
     .ins_query_only    (ins_query_only),
     .dl_ce             (dl_ce),
-    .dl_we             (dl_we),
     .dl_addr           (dl_addr),
-    .dl_wdata          (dl_wdata),
     .dl_acc_ce         (dl_acc_ce),
     .dl_acc_addr       (dl_acc_addr),
     .dl_rdata          (dl_rdata),
@@ -393,9 +389,7 @@ module pianette #(
     .ins_idle          (ins_idle),
     .ins_query_only    (ins_query_only),
     .dl_ce             (dl_ce),
-    .dl_we             (dl_we),
     .dl_addr           (dl_addr),
-    .dl_wdata          (dl_wdata),
     .dl_rdata          (dl_rdata),
     .search_valid      (search_valid),
     .search_index      (search_index),
