@@ -38,7 +38,8 @@ centroid   reciprocal multiply, cluster list written    ``u_accum``     403
 predict    64 tracks, beside count to centroid          ``u_tracker``   464, hidden
 gate       clusters against tracks, ``GATING_LANES``    ``u_tracker``   8,208 at one lane
            pairs a cycle, pair costs kept in the grid
-assign     global nearest neighbour                     ``u_tracker``   3 without contention
+assign     global nearest neighbour                     ``u_tracker``   3 without contention,
+                                                                        881 at most
 update     Kalman update, births, deletions, objects    ``u_tracker``   465
 trailer    trailer word                                 ``u_output``    4
 clear      grid cleared, beside update                  ``u_neighbor``  257
@@ -49,15 +50,24 @@ clusters of four with 64 live tracks (``python3 model/pianette.py --budget``).
 The clustering and tracker sections give each phase's schedule and its formula.
 ``GATING_LANES`` is 1, the setting whose first synthesis came nearest the
 first estimate of 33,000 cells (69,951 logic cells at one lane, 74,412 at two
-and 79,024 at three), so a full frame takes 12,187 cycles (insert tail of 6
+and 79,024 at three), so this frame takes 12,187 cycles (insert tail of 6
 included).
 
 The requirement is 5,000 + 8,192 / lanes cycles from the last detection to the
-trailer, which is 13,192 cycles at one lane and 9,096 at two. The reference model counts every
-phase for a given frame, and the testbench measures the worst frame of its
-workload run. Ingest of the next frame opens when the trailer has been taken and
-the grid is clear, so each frame has its whole budget from its own last
-detection.
+trailer, which is 13,192 cycles at one lane and 9,096 at two. The assign phase
+starts no new rescan after its first 860 cycles, so it ends within 881 cycles
+however hard the tracks contend, and a frame with the clustering phases of the
+one above then takes at most 13,068 cycles at one lane, 8,978 at two and 7,702
+at three. The label phase has no such bound. Its time grows with the neighbour
+entries that query-only and non-core detections read, so frames with many
+detections in full bins take longer. In the reference model a full frame with
+384 detections in full bins takes 13,184 cycles at one lane (7,812 at three),
+and one whose 128 query-only detections each list 18 neighbours takes 16,471,
+over the requirement. The reference model counts every phase for a given
+frame, and the testbench compares each frame of its workload run, which holds
+these kinds of full frame, with the model. Ingest of the next frame opens when
+the trailer has been taken and the grid is clear, so each frame has its whole
+budget from its own last detection.
 
 Clocks and resets
 -----------------
@@ -141,8 +151,8 @@ Detection list
 ~~~~~~~~~~~~~~
 
 Word *i* holds detection *i* of the frame as received, except bits 49:48 (the
-two low magnitude bits): bit 49 is the query-only flag and bit 48 the parity over
-the word.
+two low magnitude bits): bit 49 is set for a detection outside the grid and bit 48
+is the parity over the word.
 
 Parent table
 ~~~~~~~~~~~~
@@ -224,10 +234,13 @@ live track on the normalised innovation, the sum over both axes of the squared
 innovation divided by its variance, and a pair is in the gate when this cost is
 at most ``GATE``. Assignment is global nearest neighbour: pairs are taken in
 increasing order of cost, ties by track and then cluster number, and a pair whose
-track or cluster is already taken is skipped. Assigned tracks are updated with
-the cluster's centroid, unassigned live tracks coast and are deleted after
-``TRACK_RULES`` misses, and clusters left over start tracks in the lowest free
-track numbers.
+track or cluster is already taken is skipped. When the tracks contend too hard
+for assignment to finish in time, the assign phase takes no new rescan after
+860 cycles, and the tracks still without a cluster stay unassigned for that
+frame, so the result can then differ from the greedy one. Assigned tracks are
+updated with the cluster's centroid, unassigned live tracks coast and are
+deleted after ``TRACK_RULES`` misses, and clusters left over start tracks in the
+lowest free track numbers.
 
 Errors
 ------

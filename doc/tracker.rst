@@ -16,6 +16,8 @@ stream, one cluster a cycle. The pair costs go into the grid banks, which the
 tracker borrows from ``gate_start`` to ``assign_done``. Assignment is a
 proposal scheme over those stored costs. Its first proposals are made during
 gating, so the assign phase only handles the pairs that compete for a cluster.
+The assign phase starts no new work after a fixed number of cycles, and tracks
+still competing for a cluster then coast.
 
 Track memories
 --------------
@@ -144,7 +146,8 @@ track is written as zeros. For a live track, per axis,
    P22 = clamp(P22 + 4 q, 0, 2^21 - 1)
    S   = max(1, P11 + 16 n)
 
-and the gate terms *w* and *g* are formed from *S* so that *w* x
+*S* uses the *P11* just computed, before it is stored as U14. The gate terms
+*w* and *g* are formed from *S* so that *w* x
 2\ :sup:`-g` is 16 / sqrt(*S*). *L* is the smallest even shift for which
 *N* = *S* << *L* is at least 2\ :sup:`20`, the table index is
 *i* = *N* >> 15 (32 to 127), *w* = min(255, round(256 x sqrt(32 / (*i* + 0.5))))
@@ -236,14 +239,60 @@ pending[*t*]    track *t* was rejected or displaced and must propose again
 A proposal of track *t* with cost *k* to cluster *c* is accepted at once if
 held[*c*] is clear. Otherwise the table word is read and the proposal wins when
 (*k*, *t*) is below the holder's (cost, track). The loser gets pending set. The
-first proposals come from the lanes' minima during gating. In the assign phase
-the lowest pending track is taken, its last proposal's cost is read back from
-the grid as a threshold, and its row is scanned, eight costs a cycle, for the
-lowest (cost, cluster) above that threshold among in-gate pairs. If one is
-found the track proposes again, otherwise it stays unassigned. The phase ends
-when no track is pending. A cost field or table word with bad parity is
-reported. A bad cost field is treated as out of gate, a bad threshold field ends
-that track's search, and a bad table word counts as an empty entry.
+first proposals come from the lanes' minima during gating, and the assign phase
+handles the pending tracks.
+
+In the assign phase the scan takes the lowest pending track, reads its last
+proposal's cost back from the grid as a threshold, and rescans its row for the
+lowest (cost, cluster) above that threshold among in-gate pairs. If one is found
+the track proposes again, otherwise it stays unassigned. A rescan reads 16
+costs a cycle. Read *i*, for *i* = 0 to ceil(*N* / 16) - 1, takes the cost words
+*q* = 4 *i* to 4 *i* + 3 (clusters 16 *i* to 16 *i* + 15). By the placement of
+the cost words these lie in four different banks at the same word 4 *t* +
+(*i* >> 1), namely the banks *b* for which bit 2 of (*b* - *t*) mod 8 equals
+bit 0 of *i*. For track 5, read 0 takes banks 5, 6, 7 and 0 and read 1 takes
+banks 1 to 4, both at word 20.
+
+The four words are registered as they arrive because the banks are far from
+the tracker. Slot *s* (0 to 3) of this 256-bit register takes bank *s* or bank
+*s* + 4, whichever was read, and that 2:1 choice is the only logic in front of
+it. Slot *s* then holds *q* = 4 *i* + ((*s* - *t*) mod 4). The next stage checks
+each of the 16 fields (parity, cluster below *N*, above the threshold in (cost,
+cluster) order) and keeps the lower of each pair of fields. A second stage
+brings the eight pairs down to two in two levels, and a third keeps the lower
+of those two and updates the best over the reads. Within a slot the fields are
+in cluster order, so the first two levels compare the cost alone and keep the
+first field on a tie. The slot order is rotated by *t*, so the later levels
+compare the cost and then (*s* - *t*) mod 4. The reads come in cluster order,
+and the best over the reads changes only on a strictly lower cost.
+
+The gate and the saturated cost 32,767 are checked once a read, on the read's
+minimum, instead of on every field. When that minimum is out of the gate, no
+other field of the read can be in it, so the read is ignored.
+
+The scan hands its result to the proposal unit and can take the next pending
+track in the following cycle, while that proposal is still in flight. This is
+safe because a pending track holds no cluster and is not the proposer, and the
+proposal ends long before the next rescan's result arrives. A track that loses
+the proposal becomes pending when the proposal ends, so a rescan that starts in
+between does not see it. The order of the proposals does not change the stable
+matching, so the result is still the greedy one.
+
+New rescans start only in the first ``ASSIGN_LIMIT`` (860) cycles of the phase,
+counted from ``assign_start``. A proposal in flight completes, so the cluster
+table stays consistent. Tracks that are still pending when the phase ends stay
+unassigned and coast like any other unassigned live track. The tracks that hold
+a cluster at that point keep it, and because a later proposal could still have
+displaced them, this partial result can differ from the greedy one. With
+tracks that rank the clusters alike, deferred acceptance needs up to *T* (*T* -
+1) / 2 proposals, about 2,000 for 64 tracks. The cluster table takes one
+proposal at a time, so that many cannot fit in the frame time, and we bound the
+phase instead.
+
+A cost field or table word with bad parity is reported. A bad cost field is
+treated as out of gate, a bad threshold field ends that track's search, and a
+bad table word counts as an empty entry. A read gives one ``parity_error`` pulse
+if any of its fields of clusters below *N* is bad.
 
 Update
 ------
@@ -321,8 +370,12 @@ error in a gating lane's load            corrected without a pulse, or the
                                          track is left out of gating
 cluster word with bad parity in gating   ``parity_error`` once per group that
                                          reads it, cost 32,767
-cluster word with bad parity in update   ``parity_error``, the track is
-                                         written in hold
+cluster word with bad parity in update   ``parity_error`` once for each
+                                         track that reads it, and the track
+                                         is written in hold. In hold each
+                                         free track, and each live track
+                                         that a miss would delete, reads the
+                                         first leftover cluster word.
 cost field or table word with bad        ``parity_error``
 parity
 =======================================  ======================================
@@ -363,7 +416,7 @@ Cycle counts
 
 Counts run from the cycle of the start pulse (0) to the cycle of the done
 pulse. *L* is ``GATING_LANES``, *G* the number of groups that hold a live track
-after prediction, *R* is ceil(*N* / 8), and *p* and *h* are the numbers of the
+after prediction, *R* is ceil(*N* / 16), and *p* and *h* are the numbers of the
 last group's first proposals and of those that find their cluster held.
 
 ===========  ==============================================================
@@ -373,8 +426,8 @@ track init   65
 predict      464
 gate         2 when *G* or *N* is 0, else
              (*G* - 1) max(*N*, 16) + *N* + 2 *L* + 12 + *p* + 3 *h*
-assign       2, plus for each rescan *R* + 8, 2 more if it finds a new
-             cluster and 3 more if that cluster is held
+assign       2 when no track is pending, else from the schedule below,
+             at most ``ASSIGN_LIMIT`` + 12 + *R*
 update       464 when every object word is taken at once
 ===========  ==============================================================
 
@@ -384,19 +437,41 @@ its three stages. In the gate count the first group starts *L* + 2 cycles after
 deep, and the proposal unit spends one cycle on each lane of the last group and
 one more on each proposal.
 
-For a full frame (128 clusters, 64 live tracks, no contention) the counts are
-these.
+The assign phase follows this schedule. The scan can take a pending track from
+cycle 1, as long as the cycle is below ``ASSIGN_LIMIT``. A rescan taken in cycle
+*a* reads the threshold in cycle *a* + 1 and the row in cycles *a* + 2 to
+*a* + *R* + 1, and hands its result over in cycle *a* + *R* + 7, so the scan can
+take the next track in cycle *a* + *R* + 8. A proposal made at the hand-over
+ends 2 cycles later if its cluster is free and 5 if it is held, and its loser is
+pending from that cycle. The done pulse comes one cycle after the first cycle in
+which the scan is idle, no proposal is in flight and no pending track can be
+taken. For example, *k* rescans taken back to back, the last of which finds
+nothing, take *k* (*R* + 8) + 2 cycles.
 
-========  =========  ========  ======  ========  ===========================
-Lanes     predict    gate      assign  update    gate + assign + update
-========  =========  ========  ======  ========  ===========================
-1         464        8,207     2       464       8,673
-2         464        4,114     2       464       4,580
-3         464        2,835     2       464       3,301
-========  =========  ========  ======  ========  ===========================
+The last rescan starts in cycle ``ASSIGN_LIMIT`` - 1 at the latest, and a
+proposal to a held cluster at its hand-over ends in cycle ``ASSIGN_LIMIT`` +
+*R* + 11. The assign phase therefore takes at most ``ASSIGN_LIMIT`` + 12 + *R*
+cycles, which is 873 to 880 cycles (880 for *N* above 112).
+
+For a full frame (128 clusters, 64 live tracks, no contention) the counts are
+these. The last column puts the assign phase at its bound.
+
+========  =========  ========  ======  ========  =========================  ===========
+Lanes     predict    gate      assign  update    gate + assign + update     with bound
+========  =========  ========  ======  ========  =========================  ===========
+1         464        8,207     2       464       8,673                      9,551
+2         464        4,114     2       464       4,580                      5,458
+3         464        2,835     2       464       3,301                      4,179
+========  =========  ========  ======  ========  =========================  ===========
 
 Prediction is left out of the sum because it runs beside the clustering
-phases. Contention costs little. With 64 clusters and 32 pairs of tracks whose
-minima point at the same cluster, 32 tracks are displaced, find nothing else in
-the gate, and the assign phase takes 2 + 32 x (8 + 8) = 514 cycles. With 128
-clusters a rescan takes 24 to 29 cycles, so 32 of them stay below 1,000 cycles.
+phases. The bound adds 878 cycles to the full frame above, and a last gating
+group whose first proposals find their clusters held adds at most 3 cycles for
+each of its tracks. With the clustering phases of the typical frame, a full
+frame therefore takes at most 13,068 cycles at one lane, 8,978 at two and 7,702
+at three.
+
+The typical frame moved by 512 azimuth codes has 40 rescans and an assign phase
+of 643 cycles, and no track is cut. When 64 tracks rank 128 clusters alike with
+every pair in the gate, the greedy answer needs 2,013 rescans. The phase reaches
+its limit after 54 of them and takes 870 cycles, and 54 of the 64 tracks coast.

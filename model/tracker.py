@@ -16,10 +16,12 @@ ENGINE_CYCLES = 464
 GATE_EMPTY = 2
 GATE_TAIL = 12
 GROUP_FLOOR = 16
-ASSIGN_IDLE = 2
-RESCAN_FIXED = 8
-PROPOSE_EXTRA = 2
 HELD_EXTRA = 3
+ASSIGN_LIMIT = 860
+SCAN_WIDTH = 16
+RESCAN_FIXED = 7
+PROPOSE_FREE = 2
+PROPOSE_HELD = 5
 
 
 # SEC-DED
@@ -243,7 +245,7 @@ class Tracker:
     def _write_grid(self, bank, address, word):
         inject = self._inject
         if inject is not None and inject["mem"] == bank:
-            if inject.get("addr") is None or (inject["addr"] & 0xFF) == address:
+            if inject.get("addr") is None or inject["addr"] == address:
                 if inject.get("skip", 0) > 0:
                     inject["skip"] -= 1
                 else:
@@ -347,10 +349,13 @@ class Tracker:
                     proposals += 1
                     if self.held[minima[t][1]]:
                         proposals += HELD_EXTRA
-                    self._propose(t, minima[t][0], minima[t][1])
+                    loser = self._propose(t, minima[t][0], minima[t][1])
+                    if loser is not None:
+                        self.pending[loser] = True
             self.last_group_proposals = proposals
 
     def _propose(self, t, cost, c):
+        """Proposal of track t to cluster c, returning the track that must propose again."""
         self.target[t] = c
         entry = (t << 15) | cost
         entry |= (bin(entry).count("1") & 1) << 21
@@ -358,7 +363,7 @@ class Tracker:
             self.held[c] = True
             self._write_grid(8, c, entry)
             self.match[t] = True
-            return
+            return None
         stored = self.grid[(8, c)] & 0x3FFFFF
         if not parity_ok(stored):
             # a bad table word counts as empty, so the proposer wins and nobody is displaced
@@ -366,52 +371,79 @@ class Tracker:
             self.error_seen = True
             self._write_grid(8, c, entry)
             self.match[t] = True
-            return
+            return None
         holder, holder_cost = (stored >> 15) & 0x3F, stored & 0x7FFF
         if (cost, t) < (holder_cost, holder):
             self._write_grid(8, c, entry)
             self.match[t] = True
             self.match[holder] = False
-            self.pending[holder] = True
-        else:
-            self.pending[t] = True
+            return holder
+        return t
 
-    def _assign(self, clusters, cfg):
-        gate = cfg["gate"]
-        n = len(clusters)
-        cycles = ASSIGN_IDLE
-        while any(self.pending):
-            t = self.pending.index(True)
-            self.pending[t] = False
-            field = self._cost_field(t, self.target[t])
-            if parity_ok(field):
-                threshold = (field & 0x7FFF, self.target[t])
-            else:
+    def _rescan(self, t, n, gate):
+        """Next choice of track t, (cost, cluster) or None, as one rescan finds it."""
+        field = self._cost_field(t, self.target[t])
+        if parity_ok(field):
+            threshold = (field & 0x7FFF, self.target[t])
+        else:
+            self.parity_errors += 1
+            self.error_seen = True
+            threshold = (COST_MAX, self.target[t])
+        best = None
+        # each read takes SCAN_WIDTH consecutive clusters and gives one parity pulse at most
+        for first in range(0, n, SCAN_WIDTH):
+            bad = False
+            for c in range(first, min(first + SCAN_WIDTH, n)):
+                field = self._cost_field(t, c)
+                if not parity_ok(field):
+                    bad = True
+                    continue
+                cost = field & 0x7FFF
+                if cost <= gate and cost < COST_MAX and (cost, c) > threshold:
+                    if best is None or (cost, c) < best:
+                        best = (cost, c)
+            if bad:
                 self.parity_errors += 1
                 self.error_seen = True
-                threshold = (COST_MAX, self.target[t])
-            best = None
-            for first in range(0, n, 8):
-                bad = False
-                for c in range(first, min(first + 8, n)):
-                    field = self._cost_field(t, c)
-                    if not parity_ok(field):
-                        bad = True
-                        continue
-                    cost = field & 0x7FFF
-                    if cost <= gate and cost < COST_MAX and (cost, c) > threshold:
-                        if best is None or (cost, c) < best:
-                            best = (cost, c)
-                if bad:
-                    self.parity_errors += 1
-                    self.error_seen = True
-            cycles += (n + 7) // 8 + RESCAN_FIXED
-            if best is not None:
-                cycles += PROPOSE_EXTRA
-                if self.held[best[1]]:
-                    cycles += HELD_EXTRA
-                self._propose(t, best[0], best[1])
-        return cycles
+        return best
+
+    def _assign(self, clusters, cfg):
+        """Assign phase as the RTL schedules it, returning the cycle of assign_done.
+
+        The scan takes the lowest pending track from cycle 1 while the cycle is
+        below ASSIGN_LIMIT. A rescan taken at cycle a hands its result to the
+        proposal unit at a + reads + RESCAN_FIXED and the scan is free in the
+        next cycle. A proposal to a free cluster ends two cycles after the
+        hand-over, one to a held cluster five, and its loser becomes pending
+        only then, so a rescan taken in between does not see it.
+        """
+        gate = cfg["gate"]
+        n = len(clusters)
+        reads = (n + SCAN_WIDTH - 1) // SCAN_WIDTH
+        cycle = 1
+        proposal_end = 0
+        losers = []
+        while True:
+            for when, track in losers:
+                if when <= cycle:
+                    self.pending[track] = True
+            losers = [(when, track) for when, track in losers if when > cycle]
+            if cycle < ASSIGN_LIMIT and any(self.pending):
+                t = self.pending.index(True)
+                self.pending[t] = False
+                best = self._rescan(t, n, gate)
+                handover = cycle + reads + RESCAN_FIXED
+                if best is not None:
+                    held = self.held[best[1]]
+                    proposal_end = handover + (PROPOSE_HELD if held else PROPOSE_FREE)
+                    loser = self._propose(t, best[0], best[1])
+                    if loser is not None:
+                        losers.append((proposal_end, loser))
+                cycle = handover + 1
+            elif cycle < proposal_end:
+                cycle = proposal_end
+            else:
+                return cycle + 1
 
     def _update(self, clusters, cfg, frame_error):
         n = len(clusters)

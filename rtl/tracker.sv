@@ -41,10 +41,7 @@ module tracker #(
   input  logic         inj_armed,
   input  logic         inj_counting,
   input  logic [3:0]   inj_mem,
-  // Only the six address bits of a track memory are compared.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [9:0]   inj_addr,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         inj_addr_en,
   input  logic [63:0]  inj_mask,
   output logic         inj_done,
@@ -331,8 +328,9 @@ module tracker #(
       .word(encoded[m])
     );
 
-    // error injection, memories 13 to 15
-    assign inject_hit[m] = mem_we && (inj_mem == 4'(13 + m)) && (!inj_addr_en || (inj_addr[5:0] == mem_addr));
+    // Error injection, memories 13 to 15. The whole ten-bit address is compared
+    // so that a word beyond the memory never matches.
+    assign inject_hit[m] = mem_we && (inj_mem == 4'(13 + m)) && (!inj_addr_en || (inj_addr == {4'd0, mem_addr}));
     assign stored[m] = (inject_hit[m] && inj_armed && !inject_used) ? encoded[m] ^ inj_mask : encoded[m];
 
     sram_64x64 u_sram (

@@ -2,7 +2,8 @@
 // to clusters in increasing (cost, cluster) order and each cluster keeps the
 // proposal with the lower (cost, track), which gives the greedy global nearest
 // neighbour result. First proposals arrive from the gating lanes, and in the assign
-// phase each rejected or displaced track rescans its row for its next choice.
+// phase each rejected or displaced track rescans its row, 16 costs a cycle, for
+// its next choice. The phase stops taking new rescans after ASSIGN_LIMIT cycles.
 module tracker_assign #(
   parameter int GATING_LANES = 2
 ) (
@@ -34,6 +35,7 @@ module tracker_assign #(
 
   localparam int LANES = GATING_LANES;
   localparam logic [14:0] COST_MAX = 15'h7FFF;
+  localparam int ASSIGN_LIMIT = 860;
 
   typedef enum logic [2:0] {
     PROPOSE_IDLE,
@@ -48,8 +50,7 @@ module tracker_assign #(
     SCAN_THRESHOLD,
     SCAN_READ,
     SCAN_DRAIN,
-    SCAN_PROPOSE,
-    SCAN_FINISH
+    SCAN_PROPOSE
   } scan_t;
 
   propose_t propose_state;
@@ -321,10 +322,14 @@ module tracker_assign #(
 
   assign target_cluster = target[target_track];
 
-  // Rescan of the lowest pending track
+  // Rescan of the lowest pending track. New rescans start only in the first
+  // ASSIGN_LIMIT cycles of the phase, which bounds the phase at
+  // ASSIGN_LIMIT + 12 + ceil(N / 16) cycles. Tracks still pending then stay
+  // unassigned.
   logic        active;
-  logic [3:0]  scan_index;
-  logic [3:0]  scan_reads;
+  logic [9:0]  window;
+  logic [2:0]  scan_index;
+  logic [2:0]  scan_reads;
   logic [6:0]  threshold_cluster;
   logic [14:0] threshold_cost;
   logic [1:0]  threshold_field;
@@ -343,15 +348,28 @@ module tracker_assign #(
     end
   end
 
-  assign take_pending = active && (scan_state == SCAN_IDLE) && !proposals_busy && (pending_first_hot != 64'd0);
-  assign scan_reads = 4'((cluster_count + 8'd7) >> 3) - 4'd1;
+  // A rescan may start while the previous proposal is still in flight. The
+  // pending track cannot be the proposer or its holder, and the proposal ends
+  // well before this rescan's own result arrives.
+  assign take_pending = active && (scan_state == SCAN_IDLE) && (window != 10'd0) && (pending_first_hot != 64'd0);
+  assign scan_reads = 3'(((cluster_count + 8'd15) >> 4) - 8'd1);
   assign threshold_bank = threshold_cluster[4:2] + scan_track[2:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 10'd0;
+    end else if (assign_start) begin
+      window <= 10'(ASSIGN_LIMIT - 1);
+    end else if (window != 10'd0) begin
+      window <= window - 10'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       scan_state <= SCAN_IDLE;
-      scan_index <= 4'd0;
+      scan_index <= 3'd0;
       scan_track <= 6'd0;
       threshold_cluster <= 7'd0;
       threshold_field <= 2'd0;
@@ -369,7 +387,7 @@ module tracker_assign #(
         SCAN_IDLE: begin
           if (take_pending) begin
             scan_state <= SCAN_THRESHOLD;
-            scan_index <= 4'd0;
+            scan_index <= 3'd0;
             scan_track <= pending_first;
             threshold_cluster <= pending_target;
             threshold_field <= pending_target[1:0];
@@ -383,7 +401,7 @@ module tracker_assign #(
           scan_state <= SCAN_READ;
         end
         SCAN_READ: begin
-          scan_index <= scan_index + 4'd1;
+          scan_index <= scan_index + 3'd1;
           if (scan_index == scan_reads) begin
             scan_state <= SCAN_DRAIN;
             data_delay <= 3'd0;
@@ -395,13 +413,8 @@ module tracker_assign #(
             scan_state <= SCAN_PROPOSE;
           end
         end
-        SCAN_PROPOSE: begin
-          if (!queue_busy) begin
-            scan_state <= scan_found ? SCAN_FINISH : SCAN_IDLE;
-          end
-        end
         default: begin
-          if (!proposals_busy) begin
+          if (!queue_busy && (propose_state == PROPOSE_IDLE)) begin
             scan_state <= SCAN_IDLE;
           end
         end
@@ -424,12 +437,19 @@ module tracker_assign #(
     end
   end
 
-  // Scan reads, two banks a cycle
-  logic [2:0] scan_bank;
+  // Read i of a rescan takes q = 4 i to 4 i + 3, which lie in four banks at
+  // word 4 t + i / 2. Bank b holds q = 8 j + ((b - t) mod 8), so it is read
+  // when bit 2 of (b - t) mod 8 equals bit 0 of i.
   logic       scan_issue;
+  logic [2:0] bank_rank [8];
 
   assign scan_issue = scan_state == SCAN_READ;
-  assign scan_bank = {scan_index[1:0], 1'b0} + scan_track[2:0];
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      bank_rank[b] = 3'(b) - scan_track[2:0];
+    end
+  end
 
   // The grid port is driven from flip-flops because the banks sit at the far
   // end of a long route. Each request is formed in the cycle before its state.
@@ -437,8 +457,7 @@ module tracker_assign #(
   logic [2:0] threshold_bank_next;
   logic [7:0] threshold_addr_next;
   logic       scan_issue_next;
-  logic [3:0] scan_index_next;
-  logic [2:0] scan_bank_next;
+  logic [2:0] scan_index_next;
   logic       check_next;
   logic       write_next;
   logic [8:0] grid_ce_next;
@@ -452,11 +471,10 @@ module tracker_assign #(
   assign threshold_bank_next = pending_target[4:2] + pending_first[2:0];
   assign threshold_addr_next = {pending_first, pending_target[6:5]};
   assign scan_issue_next = (scan_state == SCAN_THRESHOLD) || (scan_issue && (scan_index != scan_reads));
-  assign scan_index_next = scan_issue ? scan_index + 4'd1 : scan_index;
-  assign scan_bank_next = {scan_index_next[1:0], 1'b0} + scan_track[2:0];
+  assign scan_index_next = scan_issue ? scan_index + 3'd1 : scan_index;
   assign check_next = (propose_state == PROPOSE_IDLE) && start;
   assign write_next = (propose_state == PROPOSE_DECIDE) && decide_winner;
-  assign bank_addr_next = threshold_next ? threshold_addr_next : {scan_track, scan_index_next[3:2]};
+  assign bank_addr_next = threshold_next ? threshold_addr_next : {scan_track, scan_index_next[2:1]};
   assign table_addr_next = check_next ? {1'b0, start_cluster} : {1'b0, proposer_cluster};
 
   // bank enables
@@ -464,10 +482,8 @@ module tracker_assign #(
     grid_ce_next = '0;
     grid_we_next = '0;
     for (int b = 0; b < 8; b++) begin
-      if (threshold_next && (32'(threshold_bank_next) == b)) begin
-        grid_ce_next[b] = 1'b1;
-      end
-      if (scan_issue_next && ((32'(scan_bank_next) == b) || (32'(3'(scan_bank_next + 3'd1)) == b))) begin
+      if ((threshold_next && (32'(threshold_bank_next) == b))
+          || (scan_issue_next && (bank_rank[b][2] == scan_index_next[0]))) begin
         grid_ce_next[b] = 1'b1;
       end
     end
@@ -508,16 +524,15 @@ module tracker_assign #(
 
   assign table_wdata = {42'd0, table_parity, proposer, proposer_cost};
 
-  // Scan data, registered, then filter and minimum
-  logic [2:0]   arrive_bank [2];
-  logic [3:0]   arrive_index [3];
+  // Scan data arrives two cycles after the read. Slot s of the capture
+  // register takes bank s or bank s + 4, whichever was read, and that 2:1
+  // choice is the only logic in front of it because of the long route from
+  // the banks.
   logic         arrive_valid [3];
-  logic [127:0] scan_words;
-  logic [6:0]   field_cluster [8];
-  logic [14:0]  field_cost [8];
-  logic         field_ok [8];
-  logic         field_bad [8];
-  logic         field_take [8];
+  logic [2:0]   arrive_index [3];
+  logic         words_clk;
+  logic [3:0]   slot_upper;
+  logic [255:0] scan_words;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -532,88 +547,176 @@ module tracker_assign #(
   end
 
   always_ff @(posedge clk) begin
-    arrive_bank[0] <= scan_bank;
     arrive_index[0] <= scan_index;
-    arrive_bank[1] <= arrive_bank[0];
     arrive_index[1] <= arrive_index[0];
     arrive_index[2] <= arrive_index[1];
-    scan_words <= {grid_rdata[64 * 3'(arrive_bank[1] + 3'd1) +: 64], grid_rdata[64 * arrive_bank[1] +: 64]};
   end
 
-  always_comb begin
-    for (int f = 0; f < 8; f++) begin
-      field_cluster[f] = {arrive_index[2], 3'(f)};
-      field_cost[f] = scan_words[16 * f +: 15];
-      field_ok[f] = !(^scan_words[16 * f +: 16]);
-      field_bad[f] = arrive_valid[2] && ({1'b0, field_cluster[f]} < cluster_count) && !field_ok[f];
-      field_take[f] = arrive_valid[2] && ({1'b0, field_cluster[f]} < cluster_count) && field_ok[f]
-                      && (field_cost[f] <= cfg_gate) && (field_cost[f] != COST_MAX)
-                      && ((field_cost[f] > threshold_cost)
-                          || ((field_cost[f] == threshold_cost) && (field_cluster[f] > threshold_cluster)));
+  // bank halves, chosen a cycle ahead
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      slot_upper[s] <= bank_rank[s][2] != arrive_index[0][0];
     end
   end
 
-  // pairs of fields, then a four-way minimum, then the running best
-  logic        pair_valid [4];
-  logic [14:0] pair_cost [4];
-  logic [6:0]  pair_cluster [4];
-  logic        quad_valid;
-  logic [14:0] quad_cost;
-  logic [6:0]  quad_cluster;
-  logic        half_valid [2];
-  logic [14:0] half_cost [2];
-  logic [6:0]  half_cluster [2];
-  logic        half_take [2];
-  logic        quad_take;
+  clock_gate u_words_gate (
+    .clk(clk),
+    .enable(arrive_valid[1]),
+    .test_enable(test_enable),
+    .gated_clk(words_clk)
+  );
 
+  always_ff @(posedge words_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      scan_words[64 * s +: 64] <= slot_upper[s] ? grid_rdata[64 * (s + 4) +: 64] : grid_rdata[64 * s +: 64];
+    end
+  end
+
+  // Field filter. Slot s holds q = 4 i + ((s - t) mod 4), so the cluster
+  // order of the slots is rotated by the track number. The gate and the
+  // saturated cost are checked on each read's minimum instead of on every
+  // field, because a minimum above the gate means that no field of the read
+  // is in it.
+  logic [1:0]  slot_rank [4];
+  logic [6:0]  field_cluster [16];
+  logic [14:0] field_cost [16];
+  logic        field_live [16];
+  logic        field_bad [16];
+  logic        field_after [16];
+  logic        field_take [16];
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      slot_rank[s] = bank_rank[s][1:0];
+    end
+    for (int k = 0; k < 16; k++) begin
+      field_cluster[k] = {arrive_index[2], slot_rank[k / 4], 2'(k % 4)};
+      field_cost[k] = scan_words[16 * k +: 15];
+      field_live[k] = arrive_valid[2] && ({1'b0, field_cluster[k]} < cluster_count);
+      field_bad[k] = field_live[k] && (^scan_words[16 * k +: 16]);
+      // above the threshold: a higher cost, or the same cost at a later cluster
+      field_after[k] = field_cluster[k] > threshold_cluster;
+      field_take[k] = field_live[k] && !(^scan_words[16 * k +: 16])
+                      && ({field_cost[k], field_after[k]} > {threshold_cost, 1'b0});
+    end
+  end
+
+  // Minimum of (cost, cluster) over the 16 fields, in stages of one, two and
+  // one level, the last of which also updates the running best. Within a slot
+  // the fields are in cluster order, so the first two levels compare the cost
+  // alone and keep the first field on a tie. Between slots a tie goes to the
+  // lower slot rank. Only the winner's field and slot are carried, and its
+  // cluster number is put together at the end.
+  function automatic logic first_cheaper(input logic valid_a, input logic [14:0] cost_a,
+                                         input logic valid_b, input logic [14:0] cost_b);
+    return valid_a && (!valid_b || (cost_a <= cost_b));
+  endfunction
+
+  function automatic logic first_lower(input logic valid_a, input logic [14:0] cost_a,
+                                       input logic [1:0] rank_a, input logic valid_b,
+                                       input logic [14:0] cost_b, input logic [1:0] rank_b);
+    return valid_a && (!valid_b || ({cost_a, rank_a} < {cost_b, rank_b}));
+  endfunction
+
+  logic        pair_valid [8];
+  logic [14:0] pair_cost [8];
+  logic        pair_odd [8];
+  logic [2:0]  pair_index;
+
+  // level 1
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 8; p++) begin
         pair_valid[p] <= 1'b0;
       end
     end else begin
-      for (int p = 0; p < 4; p++) begin
+      for (int p = 0; p < 8; p++) begin
         pair_valid[p] <= field_take[2 * p] || field_take[2 * p + 1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int p = 0; p < 4; p++) begin
-      if (field_take[2 * p] && (!field_take[2 * p + 1] || (field_cost[2 * p] <= field_cost[2 * p + 1]))) begin
+    pair_index <= arrive_index[2];
+    for (int p = 0; p < 8; p++) begin
+      if (first_cheaper(field_take[2 * p], field_cost[2 * p], field_take[2 * p + 1], field_cost[2 * p + 1])) begin
         pair_cost[p] <= field_cost[2 * p];
-        pair_cluster[p] <= field_cluster[2 * p];
+        pair_odd[p] <= 1'b0;
       end else begin
         pair_cost[p] <= field_cost[2 * p + 1];
-        pair_cluster[p] <= field_cluster[2 * p + 1];
+        pair_odd[p] <= 1'b1;
       end
     end
   end
 
+  // levels 2 and 3
+  logic        slot_valid [4];
+  logic [14:0] slot_cost [4];
+  logic [1:0]  slot_field [4];
+  logic        slot_first [4];
+  logic        half_first [2];
+  logic        half_valid [2];
+  logic [14:0] half_cost [2];
+  logic [1:0]  half_field [2];
+  logic        half_slot [2];
+  logic [2:0]  half_index;
+
   always_comb begin
-    for (int h = 0; h < 2; h++) begin
-      half_take[h] = pair_valid[2 * h] && (!pair_valid[2 * h + 1] || (pair_cost[2 * h] <= pair_cost[2 * h + 1]));
-      half_valid[h] = pair_valid[2 * h] || pair_valid[2 * h + 1];
-      half_cost[h] = half_take[h] ? pair_cost[2 * h] : pair_cost[2 * h + 1];
-      half_cluster[h] = half_take[h] ? pair_cluster[2 * h] : pair_cluster[2 * h + 1];
+    for (int s = 0; s < 4; s++) begin
+      slot_first[s] = first_cheaper(pair_valid[2 * s], pair_cost[2 * s], pair_valid[2 * s + 1], pair_cost[2 * s + 1]);
+      slot_valid[s] = pair_valid[2 * s] || pair_valid[2 * s + 1];
+      slot_cost[s] = slot_first[s] ? pair_cost[2 * s] : pair_cost[2 * s + 1];
+      slot_field[s] = slot_first[s] ? {1'b0, pair_odd[2 * s]} : {1'b1, pair_odd[2 * s + 1]};
     end
-    quad_take = half_valid[0] && (!half_valid[1] || (half_cost[0] <= half_cost[1]));
+    for (int h = 0; h < 2; h++) begin
+      half_first[h] = first_lower(slot_valid[2 * h], slot_cost[2 * h], slot_rank[2 * h],
+                                  slot_valid[2 * h + 1], slot_cost[2 * h + 1], slot_rank[2 * h + 1]);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      quad_valid <= 1'b0;
+      for (int h = 0; h < 2; h++) begin
+        half_valid[h] <= 1'b0;
+      end
     end else begin
-      quad_valid <= half_valid[0] || half_valid[1];
+      for (int h = 0; h < 2; h++) begin
+        half_valid[h] <= slot_valid[2 * h] || slot_valid[2 * h + 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    quad_cost <= quad_take ? half_cost[0] : half_cost[1];
-    quad_cluster <= quad_take ? half_cluster[0] : half_cluster[1];
+    half_index <= pair_index;
+    for (int h = 0; h < 2; h++) begin
+      half_cost[h] <= half_first[h] ? slot_cost[2 * h] : slot_cost[2 * h + 1];
+      half_field[h] <= half_first[h] ? slot_field[2 * h] : slot_field[2 * h + 1];
+      half_slot[h] <= !half_first[h];
+    end
   end
 
-  // Running best. Clusters arrive in increasing order, so a tie keeps the earlier one.
+  // level 4 and the running best
+  logic [1:0]  half_rank [2];
+  logic        row_first;
+  logic        row_valid;
+  logic [14:0] row_cost;
+  logic [6:0]  row_cluster;
+  logic        row_in_gate;
+
+  always_comb begin
+    for (int h = 0; h < 2; h++) begin
+      half_rank[h] = half_slot[h] ? slot_rank[2 * h + 1] : slot_rank[2 * h];
+    end
+    row_first = first_lower(half_valid[0], half_cost[0], half_rank[0],
+                            half_valid[1], half_cost[1], half_rank[1]);
+    row_valid = half_valid[0] || half_valid[1];
+    row_cost = row_first ? half_cost[0] : half_cost[1];
+    row_cluster = row_first ? {half_index, half_rank[0], half_field[0]}
+                            : {half_index, half_rank[1], half_field[1]};
+    row_in_gate = row_valid && (row_cost <= cfg_gate) && (row_cost != COST_MAX);
+  end
+
+  // Reads arrive in increasing cluster order, so a tie keeps the earlier one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       scan_found <= 1'b0;
@@ -621,10 +724,10 @@ module tracker_assign #(
       scan_cluster <= 7'd0;
     end else if (take_pending) begin
       scan_found <= 1'b0;
-    end else if (quad_valid && (!scan_found || (quad_cost < scan_cost))) begin
+    end else if (row_in_gate && (!scan_found || (row_cost < scan_cost))) begin
       scan_found <= 1'b1;
-      scan_cost <= quad_cost;
-      scan_cluster <= quad_cluster;
+      scan_cost <= row_cost;
+      scan_cluster <= row_cluster;
     end
   end
 
@@ -633,8 +736,8 @@ module tracker_assign #(
 
   always_comb begin
     any_field_bad = 1'b0;
-    for (int f = 0; f < 8; f++) begin
-      any_field_bad = any_field_bad | field_bad[f];
+    for (int k = 0; k < 16; k++) begin
+      any_field_bad = any_field_bad | field_bad[k];
     end
   end
 
