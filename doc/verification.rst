@@ -50,9 +50,10 @@ Each run is one simulation, chosen with ``+test``. The reset runs play the
 ==========================================  ============  =================================================
 Plusargs                                    Case          What it checks
 ==========================================  ============  =================================================
-``+test=workload``                          workload      four full frames back to back with ``obj_ready``
-                                                          high, each frame's cycles equal to the model's,
-                                                          prints ``FIGURE frame_cycles`` and
+``+test=workload``                          workload      full frames of five kinds back to back with
+                                                          ``obj_ready`` high (see Workload), each frame's
+                                                          cycles equal to the model's, prints
+                                                          ``FIGURE frame_cycles`` and
                                                           ``FIGURE gating_lanes``
 ``+test=backpressure +seed=3``              backpressure  gaps in ``det_valid`` and a random ``obj_ready``
 ``+test=grid``                              grid          the grid corner cases of the model, a third
@@ -65,7 +66,8 @@ Plusargs                                    Case          What it checks
                                                           variance passes 65,536
 ``+test=parity``                            parity        a parity error in each per-frame memory kind, in
                                                           a cost field that only a rescan reads and in a
-                                                          cluster-list word
+                                                          cluster-list word, injections at word addresses
+                                                          beyond the chosen memory
 ``+test=review``                            review        mid-frame settings, parent-table loop, contention,
                                                           shifts below 7 and ``CORE_MIN`` 0, a two-bit
                                                           parent-table flip that keeps parity, a track held
@@ -83,7 +85,8 @@ A run passes when its last line is ``BENCH PASS``. Every failed check prints a
 line starting with ``BENCH FAIL`` with the cycle and time, the run stops after
 20 of them, and the last line then reads ``BENCH FAIL``. A watchdog fails the
 run when no detection, object or register acknowledge has been transferred for
-60,000 cycles.
+100,000 cycles. It sits well above the longest frame seen on any revision, so
+that a frame far over its budget is still measured and reported.
 
 Cases
 -----
@@ -101,6 +104,16 @@ compare. The case's gating lanes must equal ``CAPABILITY``.
 
 The case generator also writes ``cycles.hex``, the model's cycle count for each
 frame, and the bench compares it with the frames it measures (see below).
+
+An injection whose match address lies beyond the chosen memory meets no write.
+The memories hold 256 words (grid banks, accumulator sums and extents), 512
+(detection list and parent table) or 64 (track memories). After the frame of
+such an injection the bench reads ``INJECT`` and ``INJECT_WHERE`` back exactly
+as they were written, so the injection is still armed and its count unchanged.
+The frame's trailer must be valid, and ``safety_corrected`` must not pulse in
+it. The ``parity`` case ends with four of them: word 180 of the track state,
+word 655 of the detection list (in a frame of 160 detections, so that word 143
+is written), word 668 of grid bank 0 and word 200 of the gate terms.
 
 After the last trailer the bench checks what the case implies for the flags and
 counters.
@@ -141,23 +154,81 @@ RTL's tail depends on the last transfer and on the bank queues:
 =========================================================  ==========  =============
 Last transfer                                              RTL tail    RTL - model
 =========================================================  ==========  =============
-a detection inserted into an idle bank queue               6           0
+a detection in the grid, with idle bank queues             6           0
 no insert (null transfer, beyond the 512th, outside grid)  3           -3
 an insert behind a burst into one bank                     up to 10    up to +4
 =========================================================  ==========  =============
 
-The last row was measured with a frame whose detections all fall into one bank,
-which keeps every queue of the insert path full. Every workload frame ends with
-an insert into an idle queue, so its frames must match the model exactly, and
-``FIGURE frame_cycles`` (12,187 at one lane) must equal the model's worst frame.
-In the other cases a frame passes from 3 cycles below to 4 cycles above the
-model. For example, frame 1 of the ``review`` case ends with a run of pairs in
-one bank and takes 1,106 cycles against the model's 1,102.
+A detection that finds its bin full still passes through the bank queue, so it
+counts as a detection in the grid. The last row was measured with a frame whose
+detections all fall into one bank, which keeps every queue of the insert path
+full. In the workload every full frame (512 detections) must match the model
+exactly, or take exactly 3 cycles less when its last transfer is a detection
+outside the grid, and ``FIGURE frame_cycles`` must equal the model's worst
+frame counted the same way. The other frames of the workload, and every frame
+of the other cases, pass from 3 cycles below to 4 cycles above the model. For
+example, frame 1 of the ``review`` case ends with a run of pairs in one bank
+and takes 1,106 cycles against the model's 1,102.
 
 The check catches changes that leave every object word alone but cost cycles.
 A mutant that stops the union engine from accepting the previous detection's
-root as a find result adds 1,219 cycles to the workload's worst frame and fails
-five runs.
+root as a find result adds 1,219 cycles to the worst of the movers' frames
+(12,187 cycles) and fails five runs.
+
+Workload
+--------
+
+The ``workload`` case plays full frames (512 detections, 128 clusters and 64
+live tracks), whose time the requirement bounds, of five kinds, with a few short
+frames between them. Settings change through ``midcfg.hex`` writes during the
+frame before. A frame of 110 detections outside the grid at a miss limit of 1
+deletes every track, so that each kind starts from an empty track table. The
+case generator checks the counts given here in the model's results.
+
+======  ==============================  ======================================================
+Frames  Settings                        Content
+======  ==============================  ======================================================
+0-3     reset values                    64 movers and 64 random clusters of four, the movers
+                                        born in frame 0 and hit in every later frame
+4       reset values,                   outside the grid, every track deleted
+        ``TRACK_RULES`` 0x21
+5       reset values                    the specification's typical frame (128 clusters of
+                                        four across a range-bin boundary), 64 tracks born
+6       ``BINNING`` 0x0707,             full bins: a pair fills each of bins 0-7 x 30-37, and
+        ``EPSILON`` 0x00027F7F,         the other 384 detections find their bin full. 128 of
+        ``CORE_MIN`` 5                  them list eight neighbours and are a cluster each, the
+                                        rest are noise. Every track coasts
+7       as 6, ``CORE_MIN`` 1,           outside the grid, every track deleted
+        ``GATE`` 0x7FFE, ``NOISE``
+        0xFFFF, ``TRACK_RULES`` 0x21
+8       as 7, ``TRACK_RULES`` 0xFF      80 detections in range bins 10-17: a pair fills each
+                                        bin, and each of the eight that follow is a cluster of
+                                        its own, so 64 tracks are born
+9       as 8                            no detection (one null transfer with ``det_last``)
+10      as 8                            contention: the same pattern in range bins 20-35
+                                        (128 clusters) and 352 detections outside the grid.
+                                        Every track ranks the clusters in the same order and
+                                        every pair is in the gate
+11      reset values,                   outside the grid, every track deleted
+        ``TRACK_RULES`` 0x21
+12-13   reset values                    the typical frame, then the same 512 azimuth codes
+                                        further on, where the 64 tracks contend for clusters
+14      reset values,                   outside the grid, every track deleted
+        ``TRACK_RULES`` 0x21
+15      reset values                    the typical frame, 64 tracks born
+16      ``BINNING`` 0x0707,             dense: an identical pair in each of bins 0-15 x
+        ``EPSILON`` 0x00107F7F,         0-11, exactly ``EPSILON`` (127 fine units) from the
+        ``CORE_MIN`` 18                 pairs of the next bins in range and azimuth. Each of
+                                        these 384 lists at most 17 neighbours and is not
+                                        core. The last 128 are third copies in bins 1-14 x
+                                        1-10 that find their bin full, and each lists 18
+                                        neighbours and is a cluster of its own. In the label
+                                        phase almost every detection reads a full
+                                        neighbourhood, and each copy attaches the stored
+                                        detections it lists
+======  ==============================  ======================================================
+
+The bench prints each frame's cycles and the model's count before the figure.
 
 Checks in every run
 -------------------
@@ -283,7 +354,8 @@ What is not checked
 * Counter saturation and the ``FRAMES`` wrap.
 * The ``STATUS.phase`` sequence, beyond phase 0 when idle, 15 during
   initialisation and 1 to 9 while a frame is processed.
-* The ``INJECT_WHERE`` count while an injection is waiting.
+* The ``INJECT_WHERE`` count while an injection is waiting, apart from the
+  injections beyond their memory.
 * A settings write in the same cycle as a frame's first transfer, a write of
   1 to ``STATUS.error`` in the same cycle as a new error, and two errors in one
   cycle.
@@ -333,10 +405,12 @@ Mutants
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic. On the current RTL the runs catch 28 of 30 and 17 of 20, against bars
 of 26 and 14. None of the five survivors changes anything at the pins or in
-the registers, so there is no better test to write for them. Each of them also
-passes 14 further runs (the ``rst_n`` run replaying each of the other six
-cases, ``reset_reg`` on ``parity``, ``reset_both`` on ``review`` and three more
-seeds of ``random`` and ``backpressure``).
+the registers, so there is no better test to write for them. The same five
+survived on the RTL of the previous freeze, where each of them also passed 14
+further runs (the ``rst_n`` run replaying each of the other six cases,
+``reset_reg`` on ``parity``, ``reset_both`` on ``review`` and three more seeds
+of ``random`` and ``backpressure``). Those further runs have not been repeated
+on the current RTL.
 
 ===  =============================================  ===============================================
 No.  Survivor                                       Why no run can see it
@@ -352,19 +426,19 @@ No.  Survivor                                       Why no run can see it
      (``stage5_valid`` stuck at 1 at ``GATE``)      cycle instead of only after a search read. They
                                                     are read only in the cycle after a load, which
                                                     sees the same value, so only power changes.
-101  ``u_accum.multiply_count`` load condition      The register loads in every cycle but the one
+100  ``u_accum.multiply_count`` load condition      The register loads in every cycle but the one
      (``sums1_valid``) inverted                     it should. Clusters enter the centroid pipeline
                                                     every third cycle, so it still holds the right
                                                     count when the list word takes it. The tracker
                                                     uses only the centroids and the parity of that
                                                     word in any case.
-105  ``u_label.u_union.final_root_query_only``      It changes only the query-only bit of a parent
+104  ``u_label.u_union.final_root_query_only``      It changes only the query-only bit of a parent
      select stuck at 0                              entry written in a final join, and parity is
                                                     formed over the changed entry. That bit is
                                                     copied from entry to entry but decides nothing:
                                                     ``QUERY_ONLY`` is counted at the insert, and
                                                     the clustering works on the neighbour lists.
-108  ``u_tracker.u_filter`` clamp compare           The two differ only for a predicted sum of
+106  ``u_tracker.u_filter`` clamp compare           The two differ only for a predicted sum of
      ``position_sum < 0`` as ``< 1``                exactly 0, which gives position 0 either way.
                                                     The clamp itself is reached by the ``ecc``
                                                     track that runs into azimuth 0.
@@ -377,7 +451,7 @@ The earlier survivor in ``u_label.u_union.lane_error`` (the compare of a parent
 with the previous detection's root stuck at 0) is now caught. The engine then
 queues a chase that reaches the same root, so every object word is unchanged,
 but the label phase grows and the frame-cycle check fails in five runs. The
-earlier ``push_valid`` survivor, which took the workload's worst frame from
+earlier ``push_valid`` survivor, which took the worst of the movers' frames from
 12,187 to 12,886 cycles, is of the same kind and now fails the workload run's
 exact compare.
 

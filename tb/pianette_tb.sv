@@ -28,6 +28,8 @@ module pianette_tb;
   // Memory numbers for INJECT
   localparam int MEMORY_DETECTION_LIST = 9;
   localparam int MEMORY_EXTENTS        = 12;
+  localparam logic [31:0] INJECT_FIELDS       = 32'h833F_3F0F;
+  localparam logic [31:0] INJECT_WHERE_FIELDS = 32'h000F_13FF;
 
   // Timing
   localparam real DRIVE_DELAY     = 1.0;
@@ -38,7 +40,7 @@ module pianette_tb;
   localparam real SHORT_RESET_START  = 4.0;
   localparam real SHORT_RESET_LENGTH = 10.0;
   localparam real TIME_LIMIT      = 30.0e6;
-  localparam int  WATCHDOG_CYCLES = 60000;
+  localparam int  WATCHDOG_CYCLES = 100000;
   localparam int  ACK_TIMEOUT     = 400;
   localparam int  GRID_WORDS      = 256;
   localparam int  MAX_DETECTIONS  = 512;
@@ -142,8 +144,11 @@ module pianette_tb;
 
   // Frame cycles against the model, last transfer to trailer taken
   bit          cycle_check;
+  bit          cycle_exact;
   int          cycle_below;
   int          cycle_above;
+  int          tail_cut [FRAME_LIMIT];
+  int          frame_cycles [FRAME_LIMIT];
 
   // Synthetic frames
   logic [65:0] own_mem [OWN_DEPTH];
@@ -432,7 +437,12 @@ module pianette_tb;
       return;
     end
     expected = int'(cycles_mem[frame + 1]);
-    if (cycles < expected - cycle_below || cycles > expected + cycle_above) begin
+    if (cycle_exact && obj_mem[obj_frame_end[frame]][21:12] == 10'(MAX_DETECTIONS)) begin
+      if (cycles != expected - tail_cut[frame]) begin
+        fail($sformatf("case %s frame %0d took %0d cycles to its trailer, expected %0d (model %0d)",
+                       case_name, frame, cycles, expected - tail_cut[frame], expected));
+      end
+    end else if (cycles < expected - cycle_below || cycles > expected + cycle_above) begin
       fail($sformatf("case %s frame %0d took %0d cycles from its last transfer to the trailer, model %0d",
                      case_name, frame, cycles, expected));
     end
@@ -490,6 +500,9 @@ module pianette_tb;
     end
     if (expect_case && cycle_check) begin
       compare_frame_cycles(trailers_taken - expect_first_frame, int'(cycle - last_accept_cycle));
+      if (trailers_taken - expect_first_frame < FRAME_LIMIT) begin
+        frame_cycles[trailers_taken - expect_first_frame] = int'(cycle - last_accept_cycle);
+      end
     end
     if (cycle - last_accept_cycle > worst_frame_cycles) begin
       worst_frame_cycles = cycle - last_accept_cycle;
@@ -1122,7 +1135,38 @@ module pianette_tb;
         case_grid_injection = 1'b1;
       end
     end
+
+    for (int number = 0; number < case_frames; number++) begin
+      tail_cut[number] = last_transfer_inserts(number) ? 0 : INSERT_TAIL_BELOW;
+    end
   endtask
+
+  // The model's insert tail holds when the last transfer is a detection in the grid, full bins
+  // included. Any other last transfer ends the tail 3 cycles sooner.
+  function automatic bit last_transfer_inserts(input int frame);
+    logic [65:0] word;
+    logic [31:0] binning;
+    int detections;
+    int range_shift;
+    int azimuth_shift;
+    word = det_mem[det_frame_start[frame + 1] - 1];
+    if (word[65]) begin
+      return 1'b0;
+    end
+    detections = 0;
+    for (int index = det_frame_start[frame]; index < det_frame_start[frame + 1] - 1; index++) begin
+      if (!det_mem[index][65]) begin
+        detections++;
+      end
+    end
+    if (detections >= MAX_DETECTIONS) begin
+      return 1'b0;
+    end
+    binning = setting_for_frame(ADDR_BINNING, frame, 32'h0909);
+    range_shift = binning[3:0] < 4'd7 ? 7 : int'(binning[3:0]);
+    azimuth_shift = binning[11:8] < 4'd7 ? 7 : int'(binning[11:8]);
+    return (int'(word[15:0]) >> range_shift) <= 47 && (int'(word[47:32]) >> azimuth_shift) <= 47;
+  endfunction
 
   bit load_request;
 
@@ -1159,6 +1203,43 @@ module pianette_tb;
     midcfg_pending--;
   endtask
 
+  function automatic int memory_words(input logic [3:0] memory);
+    case (memory)
+      4'd9, 4'd10: return 512;
+      4'd13, 4'd14, 4'd15: return 64;
+      default: return 256;
+    endcase
+  endfunction
+
+  // An injection whose match address lies beyond its memory meets no write. After its frame it
+  // must still be armed with an unchanged count, the trailer valid and no correction seen.
+  function automatic bit beyond_memory(input logic [31:0] where, input logic [31:0] word);
+    return word[31] && where[12] && int'(where[9:0]) >= memory_words(word[3:0]);
+  endfunction
+
+  task automatic check_unlanded_injection(input int frame, input int trailers_before,
+                                          input int pulses_before);
+    string what;
+    for (int index = 1; index <= int'(inject_mem[0]); index++) begin
+      if (int'(inject_mem[index][79:64]) == frame &&
+          beyond_memory(inject_mem[index][63:32], inject_mem[index][31:0])) begin
+        wait_trailers(trailers_before + frame + 1);
+        if (play_abandon) return;
+        what = $sformatf("frame %0d with word %0d of memory %0d chosen", frame,
+                         inject_mem[index][41:32], inject_mem[index][3:0]);
+        if (!last_trailer[63]) begin
+          fail($sformatf("case %s: trailer %h of %s is invalid", case_name, last_trailer[63:0], what));
+        end
+        if (corrected_pulses != pulses_before) begin
+          fail($sformatf("case %s: safety_corrected pulsed in %s", case_name, what));
+        end
+        reg_expect(ADDR_INJECT, inject_mem[index][31:0], INJECT_FIELDS, {"INJECT after ", what});
+        reg_expect(ADDR_INJECT_WHERE, inject_mem[index][63:32], INJECT_WHERE_FIELDS,
+                   {"INJECT_WHERE after ", what});
+      end
+    end
+  endtask
+
   // Plays the first play_count frames of the loaded case and compares the object stream.
   // play_offset is the number of frames the block has taken since rst_n before the case.
   task automatic serve_play();
@@ -1166,6 +1247,7 @@ module pianette_tb;
     int frame_offset;
     int trailers_before;
     int transfer;
+    int pulses_before;
     count = play_count;
     frame_offset = play_offset;
     trailers_before = trailers_taken;
@@ -1177,8 +1259,14 @@ module pianette_tb;
     write_case_settings();
     clk_drive_point();
 
+    pulses_before = corrected_pulses;
     for (int frame = 0; frame < count && !play_abandon; frame++) begin
+      if (frame > 0) begin
+        check_unlanded_injection(frame - 1, trailers_before, pulses_before);
+      end
+
       // injections wait for the previous trailer
+      pulses_before = corrected_pulses;
       for (int index = 1; index <= int'(inject_mem[0]); index++) begin
         if (int'(inject_mem[index][79:64]) == frame) begin
           wait_trailers(trailers_before + frame);
@@ -1207,6 +1295,9 @@ module pianette_tb;
       end
     end
 
+    if (!play_abandon) begin
+      check_unlanded_injection(count - 1, trailers_before, pulses_before);
+    end
     wait_trailers(trailers_before + count);
     while (midcfg_pending > 0 && !play_abandon) begin
       @(negedge clk);
@@ -1398,6 +1489,7 @@ module pianette_tb;
       ready_percent = 40 + random_below(50);
     end
     cycle_check = ready_mode == 0;
+    cycle_exact = 1'b0;
     cycle_below = INSERT_TAIL_BELOW;
     cycle_above = INSERT_TAIL_ABOVE;
     play_case(case_frames, 0);
@@ -1489,15 +1581,21 @@ module pianette_tb;
     error_allowed = meta_mem[5] != 0;
     worst_frame_cycles = 0;
     cycle_check = 1'b1;
-    cycle_below = 0;
-    cycle_above = 0;
+    cycle_exact = 1'b1;
+    cycle_below = INSERT_TAIL_BELOW;
+    cycle_above = INSERT_TAIL_ABOVE;
     play_case(case_frames, 0);
     cycle_check = 1'b0;
+    cycle_exact = 1'b0;
+    for (int frame = 0; frame < case_frames; frame++) begin
+      $display("frame %0d: %0d detections, %0d cycles, model %0d", frame,
+               obj_mem[obj_frame_end[frame]][21:12], frame_cycles[frame], cycles_mem[frame + 1]);
+    end
     $display("FIGURE frame_cycles %0d", worst_frame_cycles);
     model_worst = 0;
-    for (int frame = 1; frame <= case_frames; frame++) begin
-      if (int'(cycles_mem[frame]) > model_worst) begin
-        model_worst = int'(cycles_mem[frame]);
+    for (int frame = 0; frame < case_frames; frame++) begin
+      if (int'(cycles_mem[frame + 1]) - tail_cut[frame] > model_worst) begin
+        model_worst = int'(cycles_mem[frame + 1]) - tail_cut[frame];
       end
     end
     $display("model frame_cycles %0d", model_worst);
@@ -2357,8 +2455,11 @@ module pianette_tb;
     case_frames = 0;
     case_grid_injection = 1'b0;
     cycle_check = 1'b0;
+    cycle_exact = 1'b0;
     cycle_below = 0;
     cycle_above = 0;
+    foreach (tail_cut[frame]) tail_cut[frame] = 0;
+    foreach (frame_cycles[frame]) frame_cycles[frame] = 0;
     start_new_frame();
 
     if (!$value$plusargs("test=%s", test_name)) begin
