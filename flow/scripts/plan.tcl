@@ -42,6 +42,11 @@ set ::tm1_strap_spacing_um 4.0
 set ::tm1_strap_pitch_um 60.0
 set ::tm1_strap_offset_um 20.0
 
+# Core outline, fixed at the first RTL freeze (630f4a7): 56% utilization at
+# 1.6:1 of that commit's synthesized netlist, on the site and row grid
+set ::core_width_um 2682.72
+set ::core_height_um 1678.32
+
 # Die margin around the core, on the site and track grid
 set ::die_margin_x 7.68
 set ::die_margin_y 7.56
