@@ -329,11 +329,13 @@ Each failure pulses ``parity_error`` of the unit that reads the word. The
 results of the frame are then not specified, but every phase still ends, after
 the number of cycles the model gives.
 
-The model covers the writes from ingest to centroid. An injection into a grid
-bank that has not landed by then lands in the grid clear, on the first matching
-word, and the flipped word is read by the next frame. The model's grid clear
-helper gives that word for the next frame. Tracker writes through the grid
-port are outside the model.
+The clustering model covers the writes from ingest to centroid. An injection
+into a grid bank that has not landed by then lands on the tracker's next
+matching write through the grid port (pair costs, or the cluster table in
+bank 8), which the tracker model makes in the same order, and failing that in
+the grid clear, on the first matching word, where the flipped word is read by
+the next frame. The model's grid clear helper gives that word for the next
+frame.
 
 Interfaces between the units
 ----------------------------

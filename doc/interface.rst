@@ -98,7 +98,7 @@ Object word:
 Bits    Field            Meaning
 ======  ===============  ===============================================
 63:58   track            track number 0 to 63
-57:56   status           1 tentative, 2 confirmed, 3 coasting (missed this frame)
+57:56   status           1 tentative, 2 confirmed, 3 coasting (not updated this frame)
 55:40   range            range position, detection range code
 39:24   azimuth          azimuth position, detection azimuth code
 23:12   range rate       range velocity, signed, range codes per frame
@@ -211,8 +211,12 @@ written to that memory after ``armed`` is set, and ``armed`` then clears. With
 first ``INJECT_WHERE`` writes that count are let pass unchanged, so a test can
 reach one chosen write of one chosen word (for example the second write of
 parent entry 5 in a frame). The count applies with ``match`` clear too, to every
-write of the chosen memory. The detection list is written once for
-each stored detection, when it is taken in. Write ``INJECT_WHERE`` before ``INJECT``. The count
+write of the chosen memory. The detection list is written once for each
+stored detection, when it is taken in. An injection that meets no matching
+write stays armed. Word addresses beyond a memory never match, and neither do
+words 128 to 255 of memories 11 and 12, since only their accumulator and
+cluster-list writes count and those reach words 0 to 127. Write
+``INJECT_WHERE`` before ``INJECT``. The count
 in ``INJECT_WHERE`` reads back as the number of writes still to be let pass. Bit
 positions count in the 64-bit word (16-bit for the parent table, bit positions
 above 15 then have no effect). A bit named twice is inverted once.
@@ -238,6 +242,10 @@ Requests that meet
   resolve, ``ERRORS`` when the error is detected, and ``FRAMES`` when ingest
   opens for the next frame.
 * Two errors in one cycle are counted as one.
+* A write of ``INJECT`` or ``INJECT_WHERE`` in the same ``clk`` cycle in which
+  ``armed`` would clear after a landing, or the count would step down after a
+  write let pass: the written value is kept. The landed injection has flipped
+  its word either way.
 * A register access while ``rst_n`` is asserted is not acknowledged until
   ``rst_n`` has been released and its synchroniser has let the ``clk`` domain
   run. The access then completes normally.

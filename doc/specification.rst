@@ -39,7 +39,7 @@ predict    64 tracks, beside count to centroid          ``u_tracker``   464, hid
 gate       clusters against tracks, ``GATING_LANES``    ``u_tracker``   8,208 at one lane
            pairs a cycle, pair costs kept in the grid
 assign     global nearest neighbour                     ``u_tracker``   3 without contention,
-                                                                        881 at most
+                                                                        up to the deadline
 update     Kalman update, births, deletions, objects    ``u_tracker``   465
 trailer    trailer word                                 ``u_output``    4
 clear      grid cleared, beside update                  ``u_neighbor``  257
@@ -47,6 +47,8 @@ clear      grid cleared, beside update                  ``u_neighbor``  257
 
 The figures are the reference model's for a frame of 512 detections in 128
 clusters of four with 64 live tracks (``python3 model/pianette.py --budget``).
+They run from a phase's start to the next phase's start, one cycle more than
+the start-to-done counts in the clustering and tracker sections.
 The clustering and tracker sections give each phase's schedule and its formula.
 ``GATING_LANES`` is 1, the setting whose first synthesis came nearest the
 first estimate of 33,000 cells (69,951 logic cells at one lane, 74,412 at two
@@ -55,15 +57,16 @@ included).
 
 The requirement is 5,000 + 8,192 / lanes cycles from the last detection to the
 trailer, which is 13,192 cycles at one lane and 9,096 at two. The assign phase
-starts no new rescan after its first 860 cycles, so it ends within 881 cycles
-however hard the tracks contend, and a frame with the clustering phases of the
-one above then takes at most 13,068 cycles at one lane, 8,978 at two and 7,702
-at three. The label phase has no such bound. Its time grows with the neighbour
+starts a rescan only while the frame is below a deadline 489 cycles short of
+the requirement (12,703 cycles after the last detection at one lane, 8,607 at
+two and 7,241 at three), so every full frame whose phases before the assign
+phase end by the deadline meets the requirement however hard its tracks
+contend. The label phase has no such bound. Its time grows with the neighbour
 entries that query-only and non-core detections read, so frames with many
 detections in full bins take longer. In the reference model a full frame with
-384 detections in full bins takes 13,184 cycles at one lane (7,812 at three),
-and one whose 128 query-only detections each list 18 neighbours takes 16,471,
-over the requirement. The reference model counts every phase for a given
+384 detections in full bins takes 13,184 cycles at one lane (9,090 at two; 7,812
+at three, over the requirement), and one whose 128 query-only detections
+each list 18 neighbours takes 16,471, over the requirement. The reference model counts every phase for a given
 frame, and the testbench compares each frame of its workload run, which holds
 these kinds of full frame, with the model. Ingest of the next frame opens when
 the trailer has been taken and the grid is clear, so each frame has its whole
@@ -235,9 +238,11 @@ innovation divided by its variance, and a pair is in the gate when this cost is
 at most ``GATE``. Assignment is global nearest neighbour: pairs are taken in
 increasing order of cost, ties by track and then cluster number, and a pair whose
 track or cluster is already taken is skipped. When the tracks contend too hard
-for assignment to finish in time, the assign phase takes no new rescan after
-860 cycles, and the tracks still without a cluster stay unassigned for that
-frame, so the result can then differ from the greedy one. Assigned tracks are
+for assignment to finish in time, the assign phase takes no new rescan once
+the frame reaches its deadline, so the result can then differ from the greedy
+one. The tracks whose search was cut off coast for that frame with no miss
+counted, and no track is born in it, because the clusters left over may be
+theirs. Assigned tracks are
 updated with the cluster's centroid, unassigned live tracks coast and are
 deleted after ``TRACK_RULES`` misses, and clusters left over start tracks in the
 lowest free track numbers.
@@ -282,8 +287,10 @@ of a frame is accepted), ``last_accepted`` (a pulse with the last transfer) and
 has been written. ``u_accum`` gives ``cluster_count`` (clusters found) and
 ``cluster_list_count`` (at most 128) with ``centroid_done``. The frame control
 gives ``grid_to_tracker`` (a level from ``gate_start`` to ``assign_done``),
-which hands the nine grid banks to the tracker, and ``frame_error`` (a level,
-any error seen in the frame so far).
+which hands the nine grid banks to the tracker, ``frame_error`` (a level, any
+error seen in the frame so far) and ``frame_cycles`` (the cycles since the
+frame's last accepted transfer, 14 bits, saturating), which the tracker
+compares with its assign deadline.
 
 The tracker reads the cluster list through ``u_accum``: ``cl_rd_en`` and
 ``cl_rd_addr`` in cycle *t* give ``cl_rd_sums`` and ``cl_rd_extents`` in cycle
@@ -302,11 +309,13 @@ The working settings (``cfg_*``) come from ``u_regs``, which loads them on
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at the commit "Own checks, frame-cycle check and a shorter
-injection path in the grid banks" (630f4a7). From there on an RTL change needs
-a reason from a report, a review finding or a failing test. The outline that
-56% utilization at 1.6:1 gives from that commit's synthesized netlist is fixed
-with it:
+The RTL is frozen at the commit "Tracker: assign phase bounded at 881 cycles,
+rescans read sixteen costs a cycle" (21e0eb7). From there on an RTL change
+needs a reason from a report, a review finding or a failing test. The freeze
+before it, at "Own checks, frame-cycle check and a shorter injection path in
+the grid banks" (630f4a7), fixed the outline that 56% utilization at 1.6:1
+gives from that commit's synthesized netlist. The outline stays with the
+current freeze, whose synthesized netlist fills 0.560 of the core (run 034):
 
 =====================  =======================
 Item                   Value
@@ -315,7 +324,7 @@ die                    2698.08 x 1693.44 um
 core                   2682.72 x 1678.32 um
 die_area_um2           4,569,037
 core origin            (7.68, 7.56) um
-utilization            0.559
+utilization            0.559 (630f4a7), 0.560 (21e0eb7)
 =====================  =======================
 
 Before the freeze a back-to-back pair of 256x64 macros at the 1.8 um gap was
@@ -329,16 +338,19 @@ Size
 
 The first estimate of the block was about 33,000 cells. The first synthesis at
 one gating lane gave 69,951 logic cells (run 020), and the flow's synthesis of
-the frozen RTL, with register arrays mapped word by word, gives 75,502 (run
-016). Buffers, delay cells and tie cells are not counted. The planned size is
-corrected to about 75,500 logic cells, and nothing was cut or added to reach
-it. The size limit in the specification's limits is unchanged at 1.5 times
-66,000, which is 99,000 logic cells, so the frozen RTL is 23,498 cells below
+the first frozen RTL, with register arrays mapped word by word, gave 75,502
+(run 016). Buffers, delay cells and tie cells are not counted. The planned
+size is corrected to about 75,500 logic cells, and nothing was cut or added
+to reach it. The current freeze synthesizes to 75,445 (run 034): the count
+phase lost its detection-list fix and the assignment gained its wider rescan.
+The size limit in the specification's limits is unchanged at 1.5 times
+66,000, which is 99,000 logic cells, so the frozen RTL is 23,555 cells below
 it.
 
-The table splits the logic cells by unit. The flat netlist has anonymous gate
-names, so the split comes from a synthesis of the same RTL with the same
-scripts that keeps every module (run 022). Its units add up to 87,715 rather
+The table splits the logic cells of the first freeze by unit. The flat
+netlist has anonymous gate names, so the split comes from a synthesis of the
+same RTL with the same scripts that keeps every module (run 022). It has not
+been made again for the current freeze. Its units add up to 87,715 rather
 than 75,502, because flat synthesis optimises across the units and drives high
 fanout with buffers, which are not counted, while the kept modules more often
 duplicate or upsize gates, which are. The figures compare the units with their

@@ -16,8 +16,8 @@ stream, one cluster a cycle. The pair costs go into the grid banks, which the
 tracker borrows from ``gate_start`` to ``assign_done``. Assignment is a
 proposal scheme over those stored costs. Its first proposals are made during
 gating, so the assign phase only handles the pairs that compete for a cluster.
-The assign phase starts no new work after a fixed number of cycles, and tracks
-still competing for a cluster then coast.
+The assign phase starts no new work once the frame nears the end of its time
+budget, and tracks still competing for a cluster then coast for that frame.
 
 Track memories
 --------------
@@ -278,16 +278,31 @@ the proposal becomes pending when the proposal ends, so a rescan that starts in
 between does not see it. The order of the proposals does not change the stable
 matching, so the result is still the greedy one.
 
-New rescans start only in the first ``ASSIGN_LIMIT`` (860) cycles of the phase,
-counted from ``assign_start``. A proposal in flight completes, so the cluster
-table stays consistent. Tracks that are still pending when the phase ends stay
-unassigned and coast like any other unassigned live track. The tracks that hold
-a cluster at that point keep it, and because a later proposal could still have
-displaced them, this partial result can differ from the greedy one. With
-tracks that rank the clusters alike, deferred acceptance needs up to *T* (*T* -
-1) / 2 proposals, about 2,000 for 64 tracks. The cluster table takes one
-proposal at a time, so that many cannot fit in the frame time, and we bound the
-phase instead.
+With tracks that rank the clusters alike, deferred acceptance needs up to *T*
+(*T* - 1) / 2 proposals, about 2,000 for 64 tracks. The cluster table takes one
+proposal at a time, so that many cannot fit in the frame time, and we stop the
+phase by a deadline in the frame instead. The frame control counts the cycles
+since the frame's last accepted transfer (``frame_cycles``, 0 in the cycle after
+that transfer, saturating at 16,383), and the scan takes a new pending track
+only in a cycle in which this count is below ``ASSIGN_DEADLINE``.
+
+=================  ==========  ========
+``GATING_LANES``   Budget      Deadline
+=================  ==========  ========
+1                  13,192      12,703
+2                  9,096       8,607
+3                  7,730       7,241
+=================  ==========  ========
+
+The deadline is the frame budget of 5,000 + 8,192 / ``GATING_LANES`` cycles less
+489, as derived under Frame time. If the count has reached the deadline by the
+time the assign phase starts, the phase takes no rescan and the first proposals
+from gating stand. A proposal in flight completes, so the cluster table stays
+consistent. Tracks that are still pending when the phase ends are the cut
+tracks, and a frame with at least one is a cut frame, which the update phase
+treats in its own way (see Update). The tracks that hold a cluster at that
+point keep it, and because a later proposal could still have displaced them,
+this partial result can differ from the greedy one.
 
 A cost field or table word with bad parity is reported. A bad cost field is
 treated as out of gate, a bad threshold field ends that track's search, and a
@@ -305,15 +320,29 @@ Outcome       Condition and result
 ============  =================================================================
 update        live and assigned, Kalman update with the cluster centroid,
               hits + 1, misses 0, status 1 or 2
-miss          live and not assigned, misses + 1, status 3, deleted instead when
-              misses reach the miss limit
+miss          live, not assigned and not cut, misses + 1, status 3, deleted
+              instead when misses reach the miss limit
 birth         free (or deleted by a miss) while a leftover cluster remains,
-              new track from the lowest leftover cluster
-free          free and no leftover cluster, zeros
+              in a frame that is not cut, new track from the lowest leftover
+              cluster
+cut           live and still pending after the assign phase, written back
+              unchanged as in hold, status 3
+free          free and no birth, zeros
 hold          the frame has an error (see Errors), the predicted track is
               written back unchanged, status 3 if live
 delete        a word of the track is uncorrectable, zeros
 ============  =================================================================
+
+A leftover cluster of a cut frame may be the one a cut track would have
+taken, so no track is born in a cut frame. The cut tracks coast without a
+miss, so a miss limit of 1 does not delete a track only because the deadline
+stopped its search. All other tracks are handled as usual. An assigned track
+is updated, and a live unassigned track that is not cut gets its miss and is
+deleted at the miss limit, its slot then staying free for that frame. For
+example, when 64 tracks all rank 128 clusters alike (the contention frame of
+the workload at one lane), 102 rescans fit before the deadline, 14 tracks are
+updated and the other 50 are cut and coast, and none of the 114 leftover
+clusters starts a track.
 
 The measurement noise of a cluster grows with its extent, so elongated clusters
 count less. With *e* = max - min of ``x >> 4`` of the axis from the extents word,
@@ -375,7 +404,8 @@ cluster word with bad parity in update   ``parity_error`` once for each
                                          is written in hold. In hold each
                                          free track, and each live track
                                          that a miss would delete, reads the
-                                         first leftover cluster word.
+                                         first leftover cluster word, unless
+                                         the frame is cut.
 cost field or table word with bad        ``parity_error``
 parity
 =======================================  ======================================
@@ -391,7 +421,10 @@ error since ``predict_start``. Our own errors are included because
 ``frame_error`` follows them with the frame control's delay. A track whose own
 cluster word fails parity, or whose word is uncorrectable, counts as written in
 hold. In hold no track is updated, born, deleted for a miss or charged a miss,
-but uncorrectable tracks are still deleted.
+but uncorrectable tracks are still deleted. A cut frame can be in hold as well.
+Its tracks are then written as in any frame in hold, and the cut only means
+that no free track, and no track that a miss would delete, reads a leftover
+cluster word, so a bad one is not reported by the update phase.
 
 Write order
 -----------
@@ -426,8 +459,8 @@ track init   65
 predict      464
 gate         2 when *G* or *N* is 0, else
              (*G* - 1) max(*N*, 16) + *N* + 2 *L* + 12 + *p* + 3 *h*
-assign       2 when no track is pending, else from the schedule below,
-             at most ``ASSIGN_LIMIT`` + 12 + *R*
+assign       2 when no track is pending or the deadline has passed, else
+             from the schedule below
 update       464 when every object word is taken at once
 ===========  ==============================================================
 
@@ -438,9 +471,9 @@ deep, and the proposal unit spends one cycle on each lane of the last group and
 one more on each proposal.
 
 The assign phase follows this schedule. The scan can take a pending track from
-cycle 1, as long as the cycle is below ``ASSIGN_LIMIT``. A rescan taken in cycle
-*a* reads the threshold in cycle *a* + 1 and the row in cycles *a* + 2 to
-*a* + *R* + 1, and hands its result over in cycle *a* + *R* + 7, so the scan can
+cycle 1, as long as ``frame_cycles`` is below ``ASSIGN_DEADLINE`` in that cycle.
+A rescan taken in cycle *a* reads the threshold in cycle *a* + 1 and the row in
+cycles *a* + 2 to *a* + *R* + 1, and hands its result over in cycle *a* + *R* + 7, so the scan can
 take the next track in cycle *a* + *R* + 8. A proposal made at the hand-over
 ends 2 cycles later if its cluster is free and 5 if it is held, and its loser is
 pending from that cycle. The done pulse comes one cycle after the first cycle in
@@ -448,30 +481,72 @@ which the scan is idle, no proposal is in flight and no pending track can be
 taken. For example, *k* rescans taken back to back, the last of which finds
 nothing, take *k* (*R* + 8) + 2 cycles.
 
-The last rescan starts in cycle ``ASSIGN_LIMIT`` - 1 at the latest, and a
-proposal to a held cluster at its hand-over ends in cycle ``ASSIGN_LIMIT`` +
-*R* + 11. The assign phase therefore takes at most ``ASSIGN_LIMIT`` + 12 + *R*
-cycles, which is 873 to 880 cycles (880 for *N* above 112).
-
 For a full frame (128 clusters, 64 live tracks, no contention) the counts are
-these. The last column puts the assign phase at its bound.
+these.
 
-========  =========  ========  ======  ========  =========================  ===========
-Lanes     predict    gate      assign  update    gate + assign + update     with bound
-========  =========  ========  ======  ========  =========================  ===========
-1         464        8,207     2       464       8,673                      9,551
-2         464        4,114     2       464       4,580                      5,458
-3         464        2,835     2       464       3,301                      4,179
-========  =========  ========  ======  ========  =========================  ===========
+========  =========  ========  ======  ========  =========================
+Lanes     predict    gate      assign  update    gate + assign + update
+========  =========  ========  ======  ========  =========================
+1         464        8,207     2       464       8,673
+2         464        4,114     2       464       4,580
+3         464        2,835     2       464       3,301
+========  =========  ========  ======  ========  =========================
 
 Prediction is left out of the sum because it runs beside the clustering
-phases. The bound adds 878 cycles to the full frame above, and a last gating
-group whose first proposals find their clusters held adds at most 3 cycles for
-each of its tracks. With the clustering phases of the typical frame, a full
-frame therefore takes at most 13,068 cycles at one lane, 8,978 at two and 7,702
-at three.
+phases.
+
+Frame time
+----------
+
+The frame time runs from the clock edge of the frame's last accepted transfer
+to the edge of the trailer's transfer, with ``obj_ready`` held high. In the
+cycle after the last transfer ``frame_cycles`` is 0, so a trailer transferred
+in the cycle in which it is *k* gives a frame time of *k* + 1. The count
+includes the insert tail, which is 3 cycles shorter when the last transfer
+inserts nothing into the grid (a null transfer, a detection beyond the 512th or
+one outside the grid), and such a frame reaches the assign phase 3 cycles
+earlier in the count.
+
+``ASSIGN_DEADLINE`` follows from the schedule above at *R* = 8, the most for
+128 clusters. Take the last rescan to start when ``frame_cycles`` is *f*. Its
+result is handed over at *f* + 15, a proposal to a held cluster ends at *f* +
+20 and ``assign_done`` comes at *f* + 21. ``update_start`` follows at *f* + 22
+and ``update_done`` 464 cycles later at *f* + 486. ``trailer_start`` comes at
+*f* + 487, the output stream takes the trailer in at *f* + 488 and offers it
+at *f* + 489, and it is transferred at the edge that ends that cycle. The frame
+time is then *f* + 490. Because *f* is at most ``ASSIGN_DEADLINE`` - 1, the
+frame time is at most ``ASSIGN_DEADLINE`` + 489, which is the budget. Fewer
+clusters, a rescan that finds nothing or a proposal to a free cluster only end
+the phase sooner. When no rescan starts, the assign phase takes 2 cycles and
+the frame time is the ``frame_cycles`` of ``assign_start`` plus 471, which is
+within the budget if the phase starts by ``ASSIGN_DEADLINE`` + 18.
+
+Every full frame whose phases before the assign phase end before the deadline
+therefore meets the requirement, however hard its tracks contend. A frame whose
+clustering and gate phases run past the deadline is not helped by it, and the
+specification lists the kinds of full frame that do.
+
+With the clustering phases of the typical frame (3,501 cycles with their
+hand-overs, after an insert tail of 6) the assign phase starts at these counts,
+and the scan can start at most the number of back-to-back rescans given before
+the deadline.
+
+========  ============  ========  ========
+Lanes     Phase start   Deadline  Rescans
+========  ============  ========  ========
+1         11,716        12,703    62
+2         7,623         8,607     62
+3         6,344         7,241     56
+========  ============  ========  ========
 
 The typical frame moved by 512 azimuth codes has 40 rescans and an assign phase
 of 643 cycles, and no track is cut. When 64 tracks rank 128 clusters alike with
-every pair in the gate, the greedy answer needs 2,013 rescans. The phase reaches
-its limit after 54 of them and takes 870 cycles, and 54 of the 64 tracks coast.
+every pair in the gate, the greedy answer needs 2,013 rescans. In the workload's
+contention frame at one lane the assign phase starts at 11,083, takes 102
+rescans in 1,638 cycles and cuts 50 tracks, and the frame takes 13,190 cycles
+(its last detection is outside the grid).
+Clusters of a core and three border detections, moved by 512 azimuth codes,
+need 2,313 cycles of label and 1,161 of resolve phase. At one lane the assign
+phase then starts at 12,613, takes 6 rescans and cuts 24 tracks, and the frame
+takes 13,184 cycles. At three lanes the phase starts at the deadline and takes
+no rescan, and the frame takes 7,712 cycles.

@@ -7,8 +7,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cluster import cluster_frame, grid_clear  # noqa: E402
-from tracker import Tracker  # noqa: E402
+from cluster import cluster_frame, geometry, grid_clear, outside, settings  # noqa: E402
+from tracker import ENGINE_CYCLES, Tracker  # noqa: E402
 
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
@@ -52,6 +52,8 @@ INJECT_WHERE_FIELDS = 0x000F13FF
 # cycle per phase hand-over, and trailer_start to the reopened ingest.
 INSERT_TAIL = 6
 HANDOVER = 1
+# The insert tail is this much shorter when the last transfer inserts nothing
+EMPTY_TAIL_CUT = 3
 TRAILER_CYCLES = 4
 
 
@@ -209,8 +211,9 @@ class Pianette:
 
         # tracker phases, then the grid clear for a grid injection that missed every insert
         cluster_error = bool(clusters["parity_error"])
+        gate_start = self.gate_start(clusters["cycles"], self.insert_tail(transfers))
         tracks = self.tracker.frame(clusters["cluster_list"], self.tracker_settings(), cluster_error,
-                                    grid_left if grid_left is not None else tracker_inject)
+                                    grid_left if grid_left is not None else tracker_inject, gate_start)
         if grid_left is not None:
             left = tracks["inject_left"]
             if left is not None:
@@ -261,6 +264,22 @@ class Pianette:
             "labels": clusters["labels"],
             "max_depth": clusters["max_depth"],
         }
+
+    def insert_tail(self, transfers):
+        """Cycles from the last transfer to ingest_done when no bank queue is backed up."""
+        null, _, data = transfers[-1]
+        stored = sum(1 for transfer in transfers if not transfer[0])
+        if null or stored > MAX_DETECTIONS:
+            return INSERT_TAIL - EMPTY_TAIL_CUT
+        if outside(geometry(data & MASK64, settings(self.cluster_settings()))):
+            return INSERT_TAIL - EMPTY_TAIL_CUT
+        return INSERT_TAIL
+
+    @staticmethod
+    def gate_start(cluster_cycles, insert_tail):
+        """Frame cycle of gate_start, counted from the last transfer."""
+        clustering = sum(cluster_cycles[phase] + HANDOVER for phase in ("count", "label", "resolve", "centroid"))
+        return insert_tail + max(clustering, ENGINE_CYCLES + HANDOVER) + HANDOVER
 
     @staticmethod
     def frame_cycles(cluster_cycles, tracker_cycles):

@@ -17,11 +17,19 @@ GATE_EMPTY = 2
 GATE_TAIL = 12
 GROUP_FLOOR = 16
 HELD_EXTRA = 3
-ASSIGN_LIMIT = 860
 SCAN_WIDTH = 16
 RESCAN_FIXED = 7
 PROPOSE_FREE = 2
 PROPOSE_HELD = 5
+HANDOVER = 1
+
+# Frame cycles from a rescan taken at 128 clusters to the trailer's transfer
+DEADLINE_MARGIN = 489
+
+
+def assign_deadline(lanes):
+    """Frame cycle, counted from the last transfer, from which no rescan starts."""
+    return 5000 + 8192 // lanes - DEADLINE_MARGIN
 
 
 # SEC-DED
@@ -222,6 +230,7 @@ class Tracker:
         if lanes not in (1, 2, 3):
             raise ValueError("lanes must be 1, 2 or 3")
         self.lanes = lanes
+        self.deadline = assign_deadline(lanes)
         self.init()
 
     def init(self):
@@ -407,15 +416,17 @@ class Tracker:
                 self.error_seen = True
         return best
 
-    def _assign(self, clusters, cfg):
+    def _assign(self, clusters, cfg, start):
         """Assign phase as the RTL schedules it, returning the cycle of assign_done.
 
-        The scan takes the lowest pending track from cycle 1 while the cycle is
-        below ASSIGN_LIMIT. A rescan taken at cycle a hands its result to the
-        proposal unit at a + reads + RESCAN_FIXED and the scan is free in the
-        next cycle. A proposal to a free cluster ends two cycles after the
-        hand-over, one to a held cluster five, and its loser becomes pending
-        only then, so a rescan taken in between does not see it.
+        start is the frame cycle of assign_start. The scan takes the lowest
+        pending track from cycle 1 while start + cycle is below the deadline,
+        and tracks still pending at the end are the cut tracks. A rescan taken
+        at cycle a hands its result to the proposal unit at a + reads +
+        RESCAN_FIXED and the scan is free in the next cycle. A proposal to a
+        free cluster ends two cycles after the hand-over, one to a held cluster
+        five, and its loser becomes pending only then, so a rescan taken in
+        between does not see it.
         """
         gate = cfg["gate"]
         n = len(clusters)
@@ -428,7 +439,7 @@ class Tracker:
                 if when <= cycle:
                     self.pending[track] = True
             losers = [(when, track) for when, track in losers if when > cycle]
-            if cycle < ASSIGN_LIMIT and any(self.pending):
+            if start + cycle < self.deadline and any(self.pending):
                 t = self.pending.index(True)
                 self.pending[t] = False
                 best = self._rescan(t, n, gate)
@@ -447,6 +458,7 @@ class Tracker:
 
     def _update(self, clusters, cfg, frame_error):
         n = len(clusters)
+        cut = any(self.pending)
         meas = cfg["meas_noise"]
         limit = max(1, cfg["miss_limit"])
         confirm = cfg["confirm_hits"]
@@ -471,7 +483,7 @@ class Tracker:
             misses = min(15, track.misses + 1)
             miss_delete = bool(track.live) and not assigned and misses >= limit
             free_after = not track.live or miss_delete
-            birth = free_after and candidate is not None
+            birth = free_after and candidate is not None and not cut
             cluster = self.target[t] if assigned else candidate
             bad = False
             if assigned or birth:
@@ -479,7 +491,7 @@ class Tracker:
                 bad = not (parity_ok(sums) and parity_ok(extents))
                 if bad:
                     self.parity_errors += 1
-            hold = frame_error or self.error_seen or bad
+            hold = frame_error or self.error_seen or bad or (bool(track.live) and self.pending[t])
             if bad:
                 self.error_seen = True
 
@@ -546,11 +558,13 @@ class Tracker:
             track.p12[axis] = (k2 * r) >> 10
             track.p22[axis] = max(0, p22 - (((k2 * mantissa) << shift) >> 10))
 
-    def frame(self, cluster_list, cfg, frame_error, inject=None):
+    def frame(self, cluster_list, cfg, frame_error, inject=None, gate_start=0):
         """Run one frame.
 
         inject may name a track memory (13 to 15) or a grid bank (0 to 8), whose
-        tracker writes are the cost words and the cluster table. Returns objects,
+        tracker writes are the cost words and the cluster table. gate_start is
+        the frame cycle of the gate_start pulse, counted from the frame's last
+        transfer, for the assign deadline. Returns objects,
         cycles per phase, corrected and uncorrectable as pulse counts,
         parity_error as a flag (parity_errors counts pulses), and the injection
         outcome.
@@ -570,9 +584,6 @@ class Tracker:
 
         self._predict(cfg)
         self._gate(clusters, cfg)
-        assign_cycles = self._assign(clusters, cfg)
-        objects = self._update(clusters, cfg, bool(frame_error))
-
         n = len(clusters)
         if n == 0 or self.group_count == 0:
             gate_cycles = GATE_EMPTY
@@ -580,6 +591,9 @@ class Tracker:
             period = max(n, GROUP_FLOOR)
             gate_cycles = ((self.group_count - 1) * period + n + 2 * self.lanes + GATE_TAIL
                            + self.last_group_proposals)
+        assign_cycles = self._assign(clusters, cfg, gate_start + gate_cycles + HANDOVER)
+        objects = self._update(clusters, cfg, bool(frame_error))
+
         cycles = {
             "predict": ENGINE_CYCLES,
             "gate": gate_cycles,

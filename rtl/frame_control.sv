@@ -54,7 +54,8 @@ module frame_control
   output logic [3:0]  phase,
   output logic        busy,
   output logic        init_done,
-  output logic [15:0] frames
+  output logic [15:0] frames,
+  output logic [13:0] frame_cycles
 );
 
   phase_t state;
@@ -261,6 +262,18 @@ module frame_control
       end else if (collecting && error_event) begin
         frame_error <= 1'b1;
       end
+    end
+  end
+
+  // Cycles since the frame's last transfer, for the assign deadline. The count
+  // saturates so that a stalled frame never wraps back below the deadline.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_cycles <= '0;
+    end else if (last_accepted) begin
+      frame_cycles <= '0;
+    end else if (frame_cycles != '1) begin
+      frame_cycles <= frame_cycles + 14'd1;
     end
   end
 

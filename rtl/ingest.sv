@@ -10,7 +10,7 @@ module ingest (
   input  logic         test_enable,
 
   input  logic         det_valid,
-  // bits 49:48 are replaced by the query-only flag and parity
+  // bits 49:48 are replaced by the outside-grid flag and parity
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [63:0]  det_data,
   /* verilator lint_on UNUSEDSIGNAL */

@@ -117,6 +117,7 @@ module pianette #(
   logic        busy;
   logic        init_done;
   logic [15:0] frames;
+  logic [13:0] frame_cycles;
 
   // Working settings
   logic [3:0]  cfg_range_shift;
@@ -268,7 +269,8 @@ module pianette #(
     .phase              (phase),
     .busy               (busy),
     .init_done          (init_done),
-    .frames             (frames)
+    .frames             (frames),
+    .frame_cycles       (frame_cycles)
   );
 
   // Registers
@@ -525,6 +527,7 @@ module pianette #(
     .update_start       (update_start),
     .update_done        (update_done),
     .frame_error        (frame_error),
+    .frame_cycles       (frame_cycles),
     .cluster_list_count (cluster_list_count),
     .cl_rd_en           (cl_rd_en),
     .cl_rd_addr         (cl_rd_addr),

@@ -20,6 +20,7 @@ module tracker #(
   input  logic         update_start,
   output logic         update_done,
   input  logic         frame_error,
+  input  logic [13:0]  frame_cycles,
   input  logic [7:0]   cluster_list_count,
   output logic         cl_rd_en,
   output logic [6:0]   cl_rd_addr,
@@ -103,6 +104,7 @@ module tracker #(
   logic         live_value;
   logic [63:0]  live;
   logic [63:0]  match;
+  logic [63:0]  pending;
   logic [127:0] held;
   logic [5:0]   target_track;
   logic [6:0]   target_cluster;
@@ -127,6 +129,7 @@ module tracker #(
     .cfg_miss_limit(cfg_miss_limit),
     .cfg_confirm_hits(cfg_confirm_hits),
     .match(match),
+    .pending(pending),
     .held(held),
     .target_track(target_track),
     .target_cluster(target_cluster),
@@ -230,6 +233,7 @@ module tracker #(
     .gate_start(gate_start),
     .assign_start(assign_start),
     .assign_done(assign_done),
+    .frame_cycles(frame_cycles),
     .cluster_count(clusters),
     .cfg_gate(cfg_gate),
     .offer(offer),
@@ -239,6 +243,7 @@ module tracker #(
     .offer_cluster(offer_cluster),
     .proposals_busy(proposals_busy),
     .match(match),
+    .pending(pending),
     .held(held),
     .target_track(target_track),
     .target_cluster(target_cluster),

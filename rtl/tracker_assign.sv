@@ -3,7 +3,8 @@
 // proposal with the lower (cost, track), which gives the greedy global nearest
 // neighbour result. First proposals arrive from the gating lanes, and in the assign
 // phase each rejected or displaced track rescans its row, 16 costs a cycle, for
-// its next choice. The phase stops taking new rescans after ASSIGN_LIMIT cycles.
+// its next choice. New rescans start only while the frame is below
+// ASSIGN_DEADLINE cycles from its last transfer.
 module tracker_assign #(
   parameter int GATING_LANES = 2
 ) (
@@ -13,6 +14,7 @@ module tracker_assign #(
   input  logic                        gate_start,
   input  logic                        assign_start,
   output logic                        assign_done,
+  input  logic [13:0]                 frame_cycles,
   input  logic [7:0]                  cluster_count,
   input  logic [14:0]                 cfg_gate,
   input  logic                        offer,
@@ -22,6 +24,7 @@ module tracker_assign #(
   input  logic [7*GATING_LANES-1:0]   offer_cluster,
   output logic                        proposals_busy,
   output logic [63:0]                 match,
+  output logic [63:0]                 pending,
   output logic [127:0]                held,
   input  logic [5:0]                  target_track,
   output logic [6:0]                  target_cluster,
@@ -35,7 +38,12 @@ module tracker_assign #(
 
   localparam int LANES = GATING_LANES;
   localparam logic [14:0] COST_MAX = 15'h7FFF;
-  localparam int ASSIGN_LIMIT = 860;
+
+  // The deadline leaves 489 cycles for a last rescan at 128 clusters, its
+  // proposal to a held cluster, the update phase and the trailer, so that the
+  // frame still ends within its budget.
+  localparam int FRAME_BUDGET = 5000 + 8192 / GATING_LANES;
+  localparam int ASSIGN_DEADLINE = FRAME_BUDGET - 489;
 
   typedef enum logic [2:0] {
     PROPOSE_IDLE,
@@ -197,7 +205,6 @@ module tracker_assign #(
   end
 
   // Per-track and per-cluster state
-  logic [63:0]  pending;
   logic         accept_now;
   logic         accept_late;
   logic         reject_late;
@@ -322,12 +329,10 @@ module tracker_assign #(
 
   assign target_cluster = target[target_track];
 
-  // Rescan of the lowest pending track. New rescans start only in the first
-  // ASSIGN_LIMIT cycles of the phase, which bounds the phase at
-  // ASSIGN_LIMIT + 12 + ceil(N / 16) cycles. Tracks still pending then stay
-  // unassigned.
+  // Rescan of the lowest pending track. Tracks still pending at the deadline
+  // coast, and the update phase holds them.
   logic        active;
-  logic [9:0]  window;
+  logic        open;
   logic [2:0]  scan_index;
   logic [2:0]  scan_reads;
   logic [6:0]  threshold_cluster;
@@ -351,17 +356,16 @@ module tracker_assign #(
   // A rescan may start while the previous proposal is still in flight. The
   // pending track cannot be the proposer or its holder, and the proposal ends
   // well before this rescan's own result arrives.
-  assign take_pending = active && (scan_state == SCAN_IDLE) && (window != 10'd0) && (pending_first_hot != 64'd0);
+  assign take_pending = active && (scan_state == SCAN_IDLE) && open && (pending_first_hot != 64'd0);
   assign scan_reads = 3'(((cluster_count + 8'd15) >> 4) - 8'd1);
   assign threshold_bank = threshold_cluster[4:2] + scan_track[2:0];
 
+  // compared a cycle early, so open is high while frame_cycles is below the deadline
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window <= 10'd0;
-    end else if (assign_start) begin
-      window <= 10'(ASSIGN_LIMIT - 1);
-    end else if (window != 10'd0) begin
-      window <= window - 10'd1;
+      open <= 1'b0;
+    end else begin
+      open <= frame_cycles < 14'(ASSIGN_DEADLINE - 1);
     end
   end
 

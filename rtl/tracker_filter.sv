@@ -20,6 +20,7 @@ module tracker_filter (
   input  logic [3:0]   cfg_miss_limit,
   input  logic [3:0]   cfg_confirm_hits,
   input  logic [63:0]  match,
+  input  logic [63:0]  pending,
   input  logic [127:0] held,
   output logic [5:0]   target_track,
   input  logic [6:0]   target_cluster,
@@ -306,6 +307,7 @@ module tracker_filter (
   logic [5:0] lookup_track;
   logic       lookup_load;
   logic       match_kept;
+  logic       pending_kept;
   logic [6:0] target_kept;
 
   assign lookup_load = slot_start || (advance && phase_last);
@@ -315,10 +317,24 @@ module tracker_filter (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_kept <= 1'b0;
+      pending_kept <= 1'b0;
       target_kept <= 7'd0;
     end else if (lookup_load) begin
       match_kept <= match[lookup_track];
+      pending_kept <= pending[lookup_track];
       target_kept <= target_cluster;
+    end
+  end
+
+  // A frame is cut when tracks are still pending after the assign phase.
+  // No track is born in it, because the leftover clusters may belong to them.
+  logic cut;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cut <= 1'b0;
+    end else if (update_start) begin
+      cut <= pending != 64'd0;
     end
   end
 
@@ -331,11 +347,13 @@ module tracker_filter (
 
   // Front, phase 1
   logic       front_match;
+  logic       front_pending;
   logic [6:0] front_cluster;
   logic       front_candidate;
 
   always_ff @(posedge clk_phase[1]) begin
     front_match <= match_now;
+    front_pending <= pending_kept;
     front_cluster <= cl_rd_addr;
     front_candidate <= candidate_valid;
   end
@@ -416,9 +434,9 @@ module tracker_filter (
   assign assigned = live && front_match;
   assign miss_delete = live && !front_match && (misses_next >= miss_limit);
   assign free_after = !live || miss_delete;
-  assign birth_wanted = free_after && front_candidate;
+  assign birth_wanted = free_after && front_candidate && !cut;
   assign cluster_bad = update_mode && !front_uncorrectable && (assigned || birth_wanted) && !front_cluster_ok;
-  assign hold = frame_error || error_seen || cluster_bad;
+  assign hold = frame_error || error_seen || cluster_bad || (live && front_pending);
 
   always_comb begin
     if (front_uncorrectable) begin
