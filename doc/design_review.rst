@@ -39,7 +39,8 @@ Plan review
      - Ingest of the next frame opens once the previous trailer has been taken
        and the grid is clear. The interface states the minimum frame interval.
      - bench run ``workload`` (``FIGURE frame_cycles``)
-     - closed: worst frame 12,187 of 13,192 cycles
+     - closed for back-to-back frames: the movers' frames take 12,187 of
+       13,192 cycles; other full frames are entries 20 to 25
    * - 3
      - Two inserts into one grid word both saw it empty, and the second
        overwrote the first.
@@ -173,7 +174,7 @@ Second reading
      - serious
      - All pair costs are kept in the grid banks, which are idle during gating,
        and assignment works from them. Its result equals the greedy order of
-       cost.
+       cost unless the frame deadline cuts it (entry 20).
      - bench run ``review`` (assignment contention)
      - closed: the run passes
    * - 17
@@ -193,7 +194,8 @@ Second reading
      - See the clustering section of the specification for the label scheme
        and its measured cycles.
      - model budget report, bench run ``review`` (dense frame)
-     - closed: label 2,175 cycles in the dense frame, the run passes
+     - closed for this frame: label 2,175 cycles, the run passes; the label
+       phase has no bound in general (entry 25)
    * - 19
      - A bin width or epsilon written during a frame split clusters in a frame
        still marked valid.
@@ -202,3 +204,88 @@ Second reading
        is accepted and used until the frame ends.
      - bench run ``review`` (settings written mid-frame)
      - closed: the run passes
+
+Third reading
+-------------
+
+These cases came from reading the plan against every kind of full frame, and
+from working the changed assign phase through contention, misses and births.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 18 15
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 20
+     - 64 tracks that rank 128 clusters alike, every pair in the gate, need
+       about 2,000 proposals, each with a rescan of 24 to 29 cycles: the full
+       frame took 70,001 cycles at one lane. The typical frame moved by 512
+       azimuth codes (40 rescans) took 13,275.
+     - serious
+     - Rescans read sixteen costs a cycle and overlap the previous proposal.
+       A rescan starts only while the frame is below a deadline 489 cycles
+       short of the frame time, so the assign phase can never make a frame
+       late.
+     - bench run ``workload`` (contention frame and moved typical frame)
+     - closed: 13,190 and 12,828 cycles
+   * - 21
+     - In the count phase each detection that met a full bin had its
+       detection-list word read and written back, holding the search two
+       cycles: a full frame with 384 such detections took 14,119 cycles.
+     - serious
+     - The rewrite is gone, since no unit reads the flag it set. A core
+       query-only detection reads both slots of a neighbour pair at once.
+     - bench run ``workload`` (full-bin frame)
+     - closed at one and two lanes: 13,184 cycles; at three lanes the model
+       gives 7,812 of 7,730 (not built)
+   * - 22
+     - An ``INJECT_WHERE`` word address beyond a memory (word 180 of the
+       64-word track state) flipped word 180 mod 64, since each unit compared
+       only its own address bits.
+     - serious
+     - Every unit compares all ten address bits.
+     - bench run ``parity`` (four injections beyond their memories)
+     - closed: the run passes
+   * - 23
+     - With the assign phase bounded on its own (860 cycles), a full frame at
+       reset settings whose clusters have border points, moved by 512 azimuth
+       codes, took 13,725 cycles at one lane: its label and resolve phases
+       left too little for 644 cycles of assignment.
+     - serious
+     - The bound is the frame deadline of entry 20, not a phase length.
+     - bench run ``workload`` (border-point frame, moved)
+     - closed: 13,184 cycles
+   * - 24
+     - A track cut off by the bound coasted with a miss: at a miss limit of 1
+       the contention frame deleted 54 confirmed tracks and started them
+       again, and clusters that cut tracks would have taken started duplicate
+       tracks.
+     - serious
+     - A cut track is written back as in hold, with no update, miss or
+       deletion, and no track is born in a cut frame.
+     - bench run ``review`` (cut frame at miss limit 1, then the next frame)
+     - closed: the run passes
+   * - 25
+     - The label phase has no bound: a full frame whose 128 query-only
+       detections each list 18 neighbours spends 5,690 cycles in label and
+       takes 16,471 at one lane. The full-bin frame over contending tracks
+       takes 9,098 at two lanes.
+     - serious
+     - None yet. Bounding it needs a change of how the label phase reads
+       neighbour entries, for example core flags known without reading them.
+     - bench run ``workload`` (dense query-only frame)
+     - open: listed in the pending file
+   * - 26
+     - Documents: an injection into a grid bank after centroid was said to
+       land in the grid clear (it lands on the tracker's next matching cost
+       or table write); injections that can never match, and a register
+       write that meets a landing, were not described.
+     - minor
+     - The clustering section and the interface say what happens.
+     - reading of the documents
+     - closed

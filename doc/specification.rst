@@ -309,13 +309,14 @@ The working settings (``cfg_*``) come from ``u_regs``, which loads them on
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at the commit "Tracker: assign phase bounded at 881 cycles,
-rescans read sixteen costs a cycle" (21e0eb7). From there on an RTL change
-needs a reason from a report, a review finding or a failing test. The freeze
+The RTL is frozen at the commit "Tracker: assign phase cut at a frame
+deadline; cut tracks coast without a miss and no track is born" (3fb3511).
+From there on an RTL change needs a reason from a report, a review finding or
+a failing test. The freeze
 before it, at "Own checks, frame-cycle check and a shorter injection path in
 the grid banks" (630f4a7), fixed the outline that 56% utilization at 1.6:1
 gives from that commit's synthesized netlist. The outline stays with the
-current freeze, whose synthesized netlist fills 0.560 of the core (run 034):
+current freeze, whose synthesized netlist fills 0.561 of the core (run 035):
 
 =====================  =======================
 Item                   Value
@@ -324,7 +325,7 @@ die                    2698.08 x 1693.44 um
 core                   2682.72 x 1678.32 um
 die_area_um2           4,569,037
 core origin            (7.68, 7.56) um
-utilization            0.559 (630f4a7), 0.560 (21e0eb7)
+utilization            0.559 (630f4a7), 0.561 (3fb3511)
 =====================  =======================
 
 Before the freeze a back-to-back pair of 256x64 macros at the 1.8 um gap was
@@ -341,11 +342,11 @@ one gating lane gave 69,951 logic cells (run 020), and the flow's synthesis of
 the first frozen RTL, with register arrays mapped word by word, gave 75,502
 (run 016). Buffers, delay cells and tie cells are not counted. The planned
 size is corrected to about 75,500 logic cells, and nothing was cut or added
-to reach it. The current freeze synthesizes to 75,445 (run 034): the count
-phase lost its detection-list fix and the assignment gained its wider rescan.
-The size limit in the specification's limits is unchanged at 1.5 times
-66,000, which is 99,000 logic cells, so the frozen RTL is 23,555 cells below
-it.
+to reach it. The current freeze synthesizes to 76,112 (run 035): the count
+phase lost its detection-list fix, and the assignment gained its wider rescan
+and the frame deadline. The size limit in the specification's limits is
+unchanged at 1.5 times 66,000, which is 99,000 logic cells, so the frozen RTL
+is 22,888 cells below it.
 
 The table splits the logic cells of the first freeze by unit. The flat
 netlist has anonymous gate names, so the split comes from a synthesis of the

@@ -50,7 +50,7 @@ Each run is one simulation, chosen with ``+test``. The reset runs play the
 ==========================================  ============  =================================================
 Plusargs                                    Case          What it checks
 ==========================================  ============  =================================================
-``+test=workload``                          workload      full frames of five kinds back to back with
+``+test=workload``                          workload      full frames of six kinds back to back with
                                                           ``obj_ready`` high (see Workload), each frame's
                                                           cycles equal to the model's, prints
                                                           ``FIGURE frame_cycles`` and
@@ -71,7 +71,8 @@ Plusargs                                    Case          What it checks
 ``+test=review``                            review        mid-frame settings, parent-table loop, contention,
                                                           shifts below 7 and ``CORE_MIN`` 0, a two-bit
                                                           parent-table flip that keeps parity, a track held
-                                                          at range 65,535 for 20 frames
+                                                          at range 65,535 for 20 frames, a cut assign phase
+                                                          (see Cut frame)
 ``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``
 ``+test=registers +seed=2``                 own frames    the register map and the error flag
 ``+test=reset_clk +seed=4``                 backpressure  ``rst_n`` alone
@@ -179,7 +180,7 @@ Workload
 --------
 
 The ``workload`` case plays full frames (512 detections, 128 clusters and 64
-live tracks), whose time the requirement bounds, of five kinds, with a few short
+live tracks), whose time the requirement bounds, of six kinds, with a few short
 frames between them. Settings change through ``midcfg.hex`` writes during the
 frame before. A frame of 110 detections outside the grid at a miss limit of 1
 deletes every track, so that each kind starts from an empty track table. The
@@ -226,9 +227,73 @@ Frames  Settings                        Content
                                         phase almost every detection reads a full
                                         neighbourhood, and each copy attaches the stored
                                         detections it lists
+17      reset values,                   outside the grid, every track deleted
+        ``TRACK_RULES`` 0x21
+18-19   reset values                    star: cluster *k* has its centre *r* in range bin
+                                        2 (*k* mod 24) and straddles the azimuth boundary
+                                        *B* below bin 2 (*k* div 24) + 1. Its core detection
+                                        lies at (*r*, *B* + 8) fine units, and three border
+                                        detections at (*r* +/- 16, *B* - 8) and (*r*, *B* +
+                                        24) are neighbours of the core only. The core comes
+                                        last in each group of four. 64 tracks are born, then
+                                        the same frame comes 512 azimuth codes further on
 ======  ==============================  ======================================================
 
 The bench prints each frame's cycles and the model's count before the figure.
+
+In the star frames the border detections make the label and resolve phases
+long (2,313 and 1,161 cycles), so the moved star frame reaches the assign
+deadline after 6 of the 40 rescans that the greedy answer needs. Of its 64
+tracks, 40 are updated and 24 are cut and coast, and the frame takes 13,184
+cycles, where all 40 rescans would take it to 13,725. The contention frame
+(frame 10) is cut after 102 rescans. There 14 tracks are updated and 50 coast,
+and the frame takes 13,190 cycles, 3 fewer than the model's count because its
+last transfer lies outside the grid.
+
+Cut frame
+---------
+
+Tracks still pending when the assign phase reaches its deadline are cut. A cut
+track coasts as in hold, without an update, a miss or a deletion, and no track
+is born in a frame with a cut track. The ``review`` case ends with such a
+frame, built so that a breach of this rule shows at the pins:
+
+======  ======================================================================
+Frame   Content
+======  ======================================================================
+28      the settings of the contention frame and ``TRACK_RULES`` 0x21 (miss
+        limit 1, two hits to confirm) are written during it, padded with null
+        transfers, because at shift 11 nothing lies outside the grid
+29      outside the grid, every track deleted
+30-31   the births' pattern of the workload in range bins 10-15, twice, so
+        that 48 confirmed tracks and 16 free track numbers remain
+32      the workload's contention pattern: 128 clusters that every track ranks
+        alike, every pair in the gate. The greedy answer needs 1,126 rescans,
+        and 230 fit before the deadline. ``NOISE`` and ``GATE`` return to
+        their reset values during the frame
+33      the births' pattern again, where each cut track finds its own cluster
+======  ======================================================================
+
+``meta.hex`` entry 6 names the cut frame (0 when a case has none). Apart from
+the comparison with the model, the bench checks the object words and trailers
+of the three frames around it against the rule:
+
+=====================  ==========================================================
+Frame                  Check
+=====================  ==========================================================
+before the cut frame   valid, every track confirmed
+cut frame              valid, the same track numbers as the frame before and as
+                       many objects in the trailer, no tentative track (a birth,
+                       or a track deleted and born again), at least one track
+                       coasting, which at a miss limit of 1 only a cut track can
+after the cut frame    valid, every track that coasted in the cut frame updated
+                       and confirmed
+=====================  ==========================================================
+
+The ``review`` run fails when its case names no cut frame, and the case
+generator checks the same rule in the model's results. In that case 21 of the
+48 tracks are updated in frame 32 and 27 coast, and all 27 are updated in
+frame 33.
 
 Checks in every run
 -------------------

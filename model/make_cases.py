@@ -188,6 +188,23 @@ def typical_records(azimuth_offset=0):
     return records
 
 
+def star_records(azimuth_offset=0):
+    """128 clusters of four at the reset binning, each a core detection with three border
+    detections that are not neighbours of each other. Cluster k sits in range bin 2 (k mod 24)
+    across the azimuth boundary below bin 2 (k div 24) + 1. In fine units around range r and
+    boundary B the core is at (r, B + 8), the border at (r +- 16, B - 8) and (r, B + 24), and the
+    core comes last in its group."""
+    records = []
+    for cluster in range(128):
+        centre = 2 * BIN * (cluster % 24) + 64
+        boundary = BIN * (2 * (cluster // 24) + 1)
+        points = [(centre + 16, boundary - 8), (centre - 16, boundary - 8), (centre, boundary + 24),
+                  (centre, boundary + 8)]
+        records += [record(FINE * range_fine, FINE * azimuth_fine + azimuth_offset)
+                    for range_fine, azimuth_fine in points]
+    return records
+
+
 def full_bin_records():
     """512 detections at BINNING 0x0707 over bins (0 to 7, 30 to 37). A pair fills each bin,
     and the other 384 meet full bins. Those with n mod 3 = 0 list eight detections and are
@@ -239,6 +256,7 @@ class Case:
         self.inject = []
         self.midcfg = []
         self.random_ready = 0
+        self.cut_frame = 0
         self.checks = []
         self.cycle_limit = CYCLE_LIMIT
 
@@ -296,7 +314,7 @@ class Case:
         if len(detections) > DET_DEPTH or len(objects) > OBJ_DEPTH:
             raise ValueError("%s does not fit the bench memories" % self.name)
         meta = [len(self.frames), self.lanes, self.random_ready, self.model.corrected_pulses,
-                self.model.error]
+                self.model.error, self.cut_frame]
         files = {
             "det.hex": (17, detections, None),
             "obj.hex": (17, objects, None),
@@ -322,6 +340,10 @@ class Case:
 
 def statuses(result):
     return [(word >> 56) & 3 for word in result["objects"]]
+
+
+def tracks_by_number(result):
+    return {word >> 58: (word >> 56) & 3 for word in result["objects"]}
 
 
 def signed_field(word, high, low):
@@ -359,6 +381,7 @@ def check_workload(case):
     dense = results[case.dense]
     expect(dense["query_only"] == 128, case, "dense frame: %d detections met full bins"
            % dense["query_only"])
+    expect(1 not in statuses(results[case.moved_star]), case, "moved star frame started a track")
 
 
 def inject_word(memory, first_bit, second_bit=None):
@@ -380,8 +403,9 @@ def where_word(address=None, let_pass=0):
 def case_workload(lanes):
     case = Case("workload", "full frames of 512 detections in 128 clusters with 64 tracks: 4 with "
                 "movers, the typical frame, one with most detections in full bins, one whose tracks "
-                "all rank the clusters alike, the typical frame moved in azimuth, and one whose "
-                "clusters are single detections that each list 18 neighbours", lanes)
+                "all rank the clusters alike, the typical frame moved in azimuth, one whose "
+                "clusters are single detections that each list 18 neighbours, and clusters of a core "
+                "and three border detections, then moved in azimuth", lanes)
     for transfers in workload_frames():
         last = case.add_frame(transfers)
     case.clear_frames = []
@@ -425,6 +449,14 @@ def case_workload(lanes):
     case.write_during(typical, DENSE_SETTINGS)
     case.dense = case.add_frame(close_frame(dense_records()))
     case.full_frames += [typical, case.dense]
+
+    # the star frame, then the same moved by 512 azimuth codes
+    case.write_during(case.dense, [(address, data) for address, data in RESET_SETTINGS
+                                   if address != TRACK_RULES])
+    clear_tracks(case.dense, [(TRACK_RULES, 0x23)])
+    star = case.add_frame(close_frame(star_records()))
+    case.moved_star = case.add_frame(close_frame(star_records(512)))
+    case.full_frames += [star, case.moved_star]
 
     case.checks.append(check_workload)
     return case
@@ -752,7 +784,7 @@ def contention_frames(rng):
 def case_review(lanes):
     case = Case("review", "settings written mid-frame, a parent-table flip that forms a loop, "
                 "assignment contention beyond running minima, a dense 384-detection cluster "
-                "(GATE 0x3000)", lanes)
+                "(GATE 0x3000), a cut assign phase at a miss limit of 1", lanes)
     case.cfg.append((GATE, 0x3000))
     rng = random.Random(6001)
     births, contention = contention_frames(rng)
@@ -811,6 +843,23 @@ def case_review(lanes):
         range_code = min(64000 + 90 * number, 65520)
         case.add_frame(close_frame([record(range_code + 5 * step, 30000 + 40 * step) for step in range(4)]))
 
+    # frames 28 to 33: 48 confirmed tracks, then 128 clusters that they all rank alike, every
+    # pair in the gate, at a miss limit of 1, so the assign phase is cut. The next frame repeats
+    # the births' scene under the reset NOISE and GATE, where each cut track finds its own
+    # cluster. Frame 28 carries the settings and is padded with null transfers, because at
+    # shift 11 no detection lies outside the grid.
+    case.cycle_limit = ECC_LIMIT
+    settings = case.add_frame([(1, 0, 0)] * 226 + close_frame(
+        [record(65520 + 5 * step, 30000 + 40 * step) for step in range(4)]))
+    case.write_during(settings, [(address, data) for address, data in CONTENTION_SETTINGS
+                                 if address != TRACK_RULES] + [(TRACK_RULES, CLEAR_RULES)])
+    case.add_frame(close_frame(outside_records(110)))
+    cut_births = case.add_frame(close_frame(crowded_bins(range(10, 16))))
+    case.add_frame(close_frame(crowded_bins(range(10, 16))))
+    case.cut_frame = case.add_frame(close_frame(contention_records()))
+    case.write_during(case.cut_frame, [(NOISE, 0x1004), (GATE, 0x0400)])
+    case.add_frame(close_frame(crowded_bins(range(10, 16))))
+
     def check(case):
         results = case.results
         expect(all(result["valid"] for number, result in enumerate(results) if number not in (3, 5)),
@@ -822,7 +871,7 @@ def case_review(lanes):
                "shift 7 frame: %d clusters, %d query only" % (results[7]["cluster_count"],
                                                                results[7]["query_only"]))
         top = [[word for word in result["objects"] if (word >> 40) & 0xFFFF > 60000]
-               for result in results[top_first:]]
+               for result in results[top_first:top_first + 20]]
         expect(all(len(words) == 1 for words in top), case, "top track lost")
         expect(len({words[0] >> 58 for words in top}) == 1, case, "top track renumbered")
         expect([(words[0] >> 56) & 3 for words in top[:5]] == [1, 1, 1, 2, 2], case,
@@ -839,6 +888,19 @@ def case_review(lanes):
         expect(labels[:8] == [0] * 4 + [1] * 4, case, "contention clusters")
         azimuth = [(objects[track] >> 24) & 0xFFFF for track in (0, 1)]
         expect(azimuth[1] > azimuth[0], case, "track 1 did not take cluster 1")
+
+        cut = case.cut_frame
+        expect(not results[cut_births - 1]["objects"], case, "tracks left before frame %d" % cut_births)
+        expect(statuses(results[cut_births]) == [1] * 48 and statuses(results[cut - 1]) == [2] * 48,
+               case, "frames %d and %d: %s, %s" % (cut_births, cut - 1, statuses(results[cut_births]),
+                                                   statuses(results[cut - 1])))
+        expect(results[cut]["cluster_count"] == 128, case, "cut frame has %d clusters"
+               % results[cut]["cluster_count"])
+        before, during, after = (tracks_by_number(results[number]) for number in (cut - 1, cut, cut + 1))
+        expect(sorted(during) == sorted(before) and 1 not in during.values() and 3 in during.values(),
+               case, "cut frame: %s after %s" % (during, before))
+        expect(all(after.get(track) == 2 for track, status in during.items() if status == 3), case,
+               "cut tracks in the next frame: %s" % after)
     case.checks.append(check)
     return case
 

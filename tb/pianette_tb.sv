@@ -150,6 +150,12 @@ module pianette_tb;
   int          tail_cut [FRAME_LIMIT];
   int          frame_cycles [FRAME_LIMIT];
 
+  // Tracks seen in each frame of the case, by status
+  logic [63:0] frame_live [FRAME_LIMIT];
+  logic [63:0] frame_confirmed [FRAME_LIMIT];
+  logic [63:0] frame_coasting [FRAME_LIMIT];
+  logic [63:0] frame_trailer [FRAME_LIMIT];
+
   // Synthetic frames
   logic [65:0] own_mem [OWN_DEPTH];
   int          own_count;
@@ -174,6 +180,9 @@ module pianette_tb;
   int          dets_in_frame;
   int          words_in_frame;
   int          previous_track;
+  logic [63:0] words_live;
+  logic [63:0] words_confirmed;
+  logic [63:0] words_coasting;
   bit          frame_order_ok;
   bit          frame_status_ok;
   int          expected_frame_number;
@@ -409,6 +418,9 @@ module pianette_tb;
     dets_in_frame = 0;
     words_in_frame = 0;
     previous_track = -1;
+    words_live = '0;
+    words_confirmed = '0;
+    words_coasting = '0;
     frame_order_ok = 1'b1;
     frame_status_ok = 1'b1;
   endfunction
@@ -462,6 +474,9 @@ module pianette_tb;
         frame_status_ok = 1'b0;
       end
       previous_track = int'(word[63:58]);
+      words_live[word[63:58]] = 1'b1;
+      words_confirmed[word[63:58]] = word[57:56] == 2'd2;
+      words_coasting[word[63:58]] = word[57:56] == 2'd3;
       words_in_frame++;
       return;
     end
@@ -503,6 +518,12 @@ module pianette_tb;
       if (trailers_taken - expect_first_frame < FRAME_LIMIT) begin
         frame_cycles[trailers_taken - expect_first_frame] = int'(cycle - last_accept_cycle);
       end
+    end
+    if (expect_case && trailers_taken - expect_first_frame < FRAME_LIMIT) begin
+      frame_live[trailers_taken - expect_first_frame] = words_live;
+      frame_confirmed[trailers_taken - expect_first_frame] = words_confirmed;
+      frame_coasting[trailers_taken - expect_first_frame] = words_coasting;
+      frame_trailer[trailers_taken - expect_first_frame] = word[63:0];
     end
     if (cycle - last_accept_cycle > worst_frame_cycles) begin
       worst_frame_cycles = cycle - last_accept_cycle;
@@ -1477,6 +1498,63 @@ module pianette_tb;
     wait (!case_end_request);
   endtask
 
+  // meta.hex entry 6 names a frame in which every live track contends, at a miss limit of 1, so
+  // that the assign phase is cut. The frame before it holds only confirmed tracks, and the frame
+  // after it gives each track that was cut its own cluster.
+  task automatic check_cut_frame(input bit required);
+    int cut;
+    logic [63:0] started;
+    logic [63:0] missing;
+    cut = meta_mem[0] >= 6 ? int'(meta_mem[6]) : 0;
+    if (cut == 0) begin
+      if (required) fail($sformatf("case %s names no cut frame", case_name));
+      return;
+    end
+    if (cut + 1 >= case_frames) begin
+      fail($sformatf("case %s: cut frame %0d beyond the case", case_name, cut));
+      return;
+    end
+    for (int frame = cut - 1; frame <= cut + 1; frame++) begin
+      if (!frame_trailer[frame][63]) begin
+        fail($sformatf("case %s: frame %0d around the cut frame is invalid", case_name, frame));
+      end
+    end
+    if (frame_live[cut - 1] == '0 || frame_confirmed[cut - 1] != frame_live[cut - 1]) begin
+      fail($sformatf("case %s: frame %0d before the cut frame has tracks %h, confirmed %h",
+                     case_name, cut - 1, frame_live[cut - 1], frame_confirmed[cut - 1]));
+    end
+
+    // no deletion for a miss and no birth in the cut frame
+    missing = frame_live[cut - 1] & ~frame_live[cut];
+    started = (frame_live[cut] & ~frame_live[cut - 1]) |
+              (frame_live[cut] & ~frame_confirmed[cut] & ~frame_coasting[cut]);
+    if (missing != '0) begin
+      fail($sformatf("case %s: tracks %h deleted in cut frame %0d", case_name, missing, cut));
+    end
+    if (started != '0) begin
+      fail($sformatf("case %s: tracks %h started in cut frame %0d", case_name, started, cut));
+    end
+    if (int'(frame_trailer[cut][55:48]) != $countones(frame_live[cut - 1])) begin
+      fail($sformatf("case %s: cut frame %0d trailer counts %0d objects, frame %0d had %0d",
+                     case_name, cut, frame_trailer[cut][55:48], cut - 1,
+                     $countones(frame_live[cut - 1])));
+    end
+    if (frame_coasting[cut] == '0) begin
+      fail($sformatf("case %s: no track coasts in frame %0d, so its assign phase was not cut",
+                     case_name, cut));
+    end
+
+    // the cut tracks are updated in the next frame
+    if ((frame_coasting[cut] & ~frame_confirmed[cut + 1]) != '0) begin
+      fail($sformatf("case %s: cut tracks %h not updated in frame %0d", case_name,
+                     frame_coasting[cut] & ~frame_confirmed[cut + 1], cut + 1));
+    end
+    $display("cut frame %0d: %0d tracks before, %0d objects, %0d coasting; %0d of them updated in frame %0d",
+             cut, $countones(frame_live[cut - 1]), frame_trailer[cut][55:48],
+             $countones(frame_coasting[cut]), $countones(frame_coasting[cut] & frame_confirmed[cut + 1]),
+             cut + 1);
+  endtask
+
   task automatic run_case_test(input string name, input bit gaps, input bit allow_random_ready);
     initial_reset();
     load_case(name);
@@ -1495,6 +1573,7 @@ module pianette_tb;
     play_case(case_frames, 0);
     cycle_check = 1'b0;
     ready_mode = 0;
+    check_cut_frame(name == "review");
     check_case_end(0);
   endtask
 
@@ -2460,6 +2539,10 @@ module pianette_tb;
     cycle_above = 0;
     foreach (tail_cut[frame]) tail_cut[frame] = 0;
     foreach (frame_cycles[frame]) frame_cycles[frame] = 0;
+    foreach (frame_live[frame]) frame_live[frame] = '0;
+    foreach (frame_confirmed[frame]) frame_confirmed[frame] = '0;
+    foreach (frame_coasting[frame]) frame_coasting[frame] = '0;
+    foreach (frame_trailer[frame]) frame_trailer[frame] = '0;
     start_new_frame();
 
     if (!$value$plusargs("test=%s", test_name)) begin
