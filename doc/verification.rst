@@ -435,13 +435,13 @@ Coverage
 --------
 
 The sign-off coverage check runs all twelve runs on the RTL and counts lines and
-branches. Its run on this revision gives:
+branches. Its run at 71f28e2 (``make ci-function``) gives:
 
 ==========  ========  ================
 Measure     Reached   Points
 ==========  ========  ================
-lines       98.6 %    2,548 of 2,584
-branches    97.1 %    985 of 1,014
+lines       98.8 %    2,572 of 2,604
+branches    97.2 %    979 of 1,007
 ==========  ========  ================
 
 Four exclusions in the sign-off configuration take out code that no legal input

@@ -20,42 +20,33 @@ and their 500 um mouths at the corridor are open; the parent table stands
 26.88 um west of the corridor's middle. The routed picture comes with the
 database's GDS.
 
-**Status: neither revision is signed off.** The RTL is frozen at 630f4a7,
-with the outline it gives (die 2698.08 x 1693.44 um, 4,569,037 um2). The
-only routed base so far is run 025, from the stamped sign-off build: its
-sign-off run (run 028) passes LVS, the antenna check, equivalence, the RTL
-check, the gate-level bench, IR drop, the routing check and DRC, and the
-project's own checks, but misses func setup by 3.264 ns on 1,237 endpoints
-and the electrical limits on 339 slew and 240 capacitance pins at the slow
-corner, where its global route had ended at -0.043 ns by the flow's own
-estimate. Three ECO rounds on that database (runs 029 to 031) did not
-close it: their reroutes of a few thousand nets on a full routed corridor
-came back 1.9 ns short or did not finish routing.
+**Status: neither revision is signed off.** The RTL is frozen at 3fb3511.
+That freeze bounds the frame rather than a phase: the tracker's assign phase
+starts a rescan only while the frame is below a deadline 489 cycles short of
+the frame time, tracks cut off by it coast without a miss, and the count
+phase no longer rewrites full-bin detections. Full frames whose tracks
+contend for the clusters, or whose clusters have border points or meet full
+bins, now keep the frame time at one lane; a full frame whose query-only
+detections each list 18 neighbours does not, because the label phase has no
+bound (below and in `signoff/pending`). The outline of the first freeze
+(630f4a7) is now fixed in the flow (die 2698.08 x 1693.44 um, 4,569,037 um2),
+and the current RTL fills 0.561 of its core (run 035).
 
-Run 032 found the cause of the gap. Routing follows the global route's
-guides (routed length 1.02 times the guides', no net more than 300 um
-beyond them), but the flow judged every wire by the platform's layer RC,
-which gives run 025's routed nets 0.69 of the capacitance that sign-off
-extracts at the slow corner (0.61 on nets over 1 mm). With per-layer RC
-fitted to sign-off's extraction of that database
-(`scripts/layer_rc_fit.py`), the estimate on run 025's global route reads
--2.982 ns and 250 slew and 243 capacitance misses, next to sign-off's
--3.264 ns, 339 and 240 routed. The flow now reads the fitted RC
-(`flow/scripts/layer_rc.tcl`), and the parent table moves 26.88 um west so
-that its edges stand 22.4 um clear of the TopMetal1 straps whose via stacks
-had blocked the router at its corner. The base rebuilt from synthesis with
-both (run 032) reached global route in 61 minutes on four threads with no
-overflow and -0.363 ns by the corrected estimate, and its router on twelve
-threads came down to 49 violations after pass 15 in 2 hours 46 minutes,
-against run 025's 41 after pass 16 in 5 hours 22 minutes, with none left
-at the table's north-west corner. From pass 28 on two violations remain,
-one short between the clock's root net and a signal net east of the
-table's north-east corner (through pass 44 at this commit); the stage goes
-on to the router's last pass and its antenna loop, and had not ended at
-this commit.
-The base closure's rounds start again on the new base once it is routed
-and timed with sign-off's parasitics. The 120 MHz revision starts from
-the base closure's final database and has not been built.
+No layout of the current RTL is routed yet. The only routed base is run 025
+of the first freeze: its sign-off run (run 028) passes LVS, the antenna
+check, equivalence, the RTL check, the gate-level bench, IR drop, the routing
+check and DRC, and the project's own checks, but misses func setup by 3.264
+ns on 1,237 endpoints and the electrical limits on 339 slew and 240
+capacitance pins at the slow corner, where its global route had ended at
+-0.043 ns by the flow's own estimate. Run 032 found the cause: the flow
+judged every wire by the platform's layer RC, which gives the routed nets
+0.69 of the capacitance that sign-off extracts at the slow corner (0.61 on
+nets over 1 mm). The flow now reads per-layer RC fitted to sign-off's
+extraction (`scripts/layer_rc_fit.py`, `flow/scripts/layer_rc.tcl`), and the
+parent table stands clear of the TopMetal1 straps whose via stacks had
+blocked the router. The clock tree's root nets now route on default rules,
+since run 032's router kept one short on the root net's double-spaced wire
+for 22 passes.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
@@ -78,17 +69,17 @@ the figures are from the commits that carry their run records.
 | Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 032 (table clear of the straps, fitted RC): 61 minutes to global route on four threads, then the router at 49 violations after pass 15 in 2 hours 46 minutes on twelve and at 2 from pass 28 on; the stage (its last passes and antenna loop), the fill stage and the GDS had not ended at this commit | runs 025, 027, 032 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
 | Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025); the closure's first round splits that leaf net, not yet measured by sign-off | runs 028, 029 |
-| Frame time | 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 12,187 cycles (worst workload frame), equal to the model | bench `workload` |
+| Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload` at 71f28e2 |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,502 logic cells on the frozen RTL, split by unit in run 022; no function was cut | runs 016, 022 |
-| Utilization | 56% at 1.6:1 | 0.559, core 2681.76 x 1678.32 um | runs 016 to 018 |
+| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,445 logic cells on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 034 |
+| Utilization | 56% at 1.6:1 | 0.560 of the first freeze's core, 2682.72 x 1678.32 um (first freeze 0.559) | runs 016, 034 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
 | SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | routed base, sign-off's parasitics, slow corner: 0.260 to 0.570 ns (mean 0.387 ns), 9 of 16 below 0.4 ns (after the tree on placement estimates: 0.383 to 0.561 ns, run 025) | run 028 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
-| Bench | every run passes | 16 of 16 items pass | `make test` at fb98040 |
+| Bench | every run passes | 16 of 16 items pass | `make ci-function` at 71f28e2 |
 | Gate-level bench | every run from every start | 24 of 24 on run 013's synthesized and final netlists | run 013, full sign-off run |
-| Coverage | 90% of lines and branches | 98.6% of lines, 97.1% of branches | `make test` at fb98040 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make test` at fb98040 |
+| Coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `make ci-function` at 71f28e2 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make ci-function` at 71f28e2 |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
@@ -104,6 +95,17 @@ repair, sized from that difference, is the next flow change. Then the
 120 MHz rounds on the closed base, its views and its sign-off.
 
 Known weaknesses, apart from the open items:
+
+- The assign phase is bounded by cutting it: tracks still competing for a
+  cluster 860 cycles into the phase coast, so under heavy contention the
+  assignment differs from the greedy one (the workload's contention frame:
+  54 rescans, then 54 of its 64 tracks coast). Frames that need fewer
+  rescans, such as the typical frame moved by 512 azimuth codes (40), are
+  not cut.
+- The label phase has no bound within the frame time. Besides the dense
+  frame listed in `signoff/pending`, the full-bin frame keeps the budget at
+  one lane by 8 cycles (13,184), and at three lanes, which is not built, it
+  takes 7,812 cycles against 7,730 in the reference model.
 
 - The flow's wire RC is fitted to one routed database (run 025) and carries
   its mix of layers and neighbours: on its nets over 1 mm the fit is within
