@@ -29,3 +29,6 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 030,2026-12-27,"base closure round 1 again: edits, router in its first call at this record",0.002,0.0,0.051,,"55,437 after the first pass, 1,034 after pass 9 (first call still running)",4500851,75502,"figures are the round's own estimate (unedited nets with sign-off's parasitics, edited nets stretched 1.9 times), not routed: edited nets estimated as routing made them in run 029; drivers on the worst paths sized by their timed effect after repair_timing stopped at -1.764 ns; 992 cells added, 610 resized, 3,165 nets rerouted; ECO stages stamped by content; same recipe at 8.333 ns on the base before closure: -0.516 ns by estimate, 1.6% of instances"
 031,2026-12-27,"base closure round 1: run 030's edits timed after the router's passes 0 to 2; the round routed again with no layer shares and four corners kept out, stopped after pass 9",-1.875,-121.2,-0.009,880,"run 030's edits: 8,938 after pass 2; routed again: 51,635 after the first pass, 549 after pass 8 in 111 minutes (run 030: 1,092 in 156), 548 after pass 9",4500851,75502,"figures with sign-off's parasitics on run 030's edits after three router passes (slew 154, capacitance 68 pins at slow); overflow is the round's incremental global route's; it takes the routed wires as blockages, and 480 of the 482 edited nets routed over 300 um beyond their pin boxes were guided so; rounds now route with no layer shares and keep their guides out of four macro corners; infinite capacity and demand obstructions tried and not used; tail at the parent table's north-west corner, where a TopMetal1 strap's via stacks stand 0.48 um from the macro's edge"
 032,2026-12-28,detailed route (pass 44 at this record; base rebuilt from synthesis),-0.363,-1.9,0.050,0,"72,038 after the first pass, 49 after pass 15 (2 h 46 min with pin access), 2 from pass 28 on",4500851,75502,"flow reads per-layer wire RC fitted to sign-off's extraction of run 025 (the platform's gives 0.61 of sign-off's slow capacitance on nets over 1 mm; on run 025's guides the fitted RC reads -2.982 ns against -3.264 ns routed); parent table 26.88 um west, edges 22.4 um clear of the TopMetal1 straps; slack is the global route's repair by the fitted estimate (20 endpoints), not routed; 61 minutes to global route on four threads, 101,277 instances; router's last short on the clock's root net east of the table; stage not ended at this record"
+034,2026-12-28,synthesis and placement (21e0eb7); stopped in the tree stage,,,,,,4502463,75445,"RTL with the assign phase bounded at 881 cycles and the count phase without its list rewrite; the outline script sized the core from this netlist to a die over the specification's area, so the outline is now fixed (0.5598 of the fixed core)"
+035,2026-12-28,global route (3fb3511),-2.134,-413.3,,0,,4502463,76112,"frozen RTL (frame deadline); after the tree -4.592 ns before repair and -1.190 ns after (run 033: -1.522 and +0.021) at the label queue's entry clock-gate enables: the placer put the union-find engine 560 um south of its queue; slack is the global route's repair by the fitted estimate (812 endpoints), hold not reached; stopped"
+036,2026-12-28,global placement (3fb3511),,,,,,4502463,76112,"label engine and queue kept together by a region: an inclusive region was ignored, exclusive fences at 0.5 and 0.3 of the members' area made global placement diverge (GPL-0305); none kept"
