@@ -12,9 +12,9 @@ with the run that produced them (see the run records).
 Outline
 -------
 
-The core is sized from the synthesized netlist, before scan replacement, so
-that standard cells and macros fill 56% of it, at an aspect ratio of 1.6 with
-the long edge east-west::
+The core was sized at the first RTL freeze from its synthesized netlist,
+before scan replacement, so that standard cells and macros fill 56% of it, at
+an aspect ratio of 1.6 with the long edge east-west::
 
     core area = (macro area + cell area) / 0.56
     width = sqrt(1.6 x core area),  height = core area / width
@@ -23,8 +23,13 @@ The cell area counts every standard cell except buffers and tie cells, since
 the synthesis buffers are removed at the start of the floorplan. Width and
 height are rounded up to the site (0.48 um) and the row (3.78 um), and the die
 adds 7.68 um east and west and 7.56 um north and south, so that the core
-corner falls on the routing tracks. The floorplan hook script computes all of
-this from the database at the start of the floorplan step.
+corner falls on the routing tracks. That core (2682.72 x 1678.32 um) is now
+fixed in the plan script, because the outline is fixed at the freeze and a
+synthesis of the same RTL on another machine gave a core one site narrower
+(run 033). The floorplan hook script takes it from there and stops when the
+netlist's utilization of it is more than 0.01 from 0.56, when its aspect is
+off 1.6, or when a macro column no longer fits its height. The current
+freeze fills 0.561 of it (run 035).
 
 =====================================  ======================  =====
 Quantity                               Value                   Run
@@ -45,8 +50,8 @@ planned size is corrected to about 75,500 logic cells, the flow's count of
 the frozen RTL once register arrays are mapped word by word (run 016). It
 stays well under the size limit. The Size section of the specification splits
 the cells by unit and gives the reason for each unit's growth. The
-derivation follows the netlist, so the outline has grown with it, and the
-corridor is 1,114 um wide instead of about 800 um.
+outline grew with the netlist at the first freeze, so the corridor is 1,114
+um wide instead of about 800 um.
 
 Macro columns
 -------------

@@ -56,12 +56,12 @@ read whether the queue's head is done, and the pop and the entry clock-gate
 enables follow in the same cycle, so the engine and the queue must stand
 close together. They did not:
 
-==========================  =====================  =====================
+==========================  ======================  =====================
 Mean cell position (um)     run 033 (first freeze)  run 035 (3fb3511)
-==========================  =====================  =====================
-label queue (929 cells)     1,230, 1,564           1,350, 1,570
-union-find engine (482)     1,709, 1,508           1,620, 945
-==========================  =====================  =====================
+==========================  ======================  =====================
+label queue                 1,230, 1,564            1,350, 1,570
+union-find engine           1,709, 1,508            1,620, 945
+==========================  ======================  =====================
 
 Run 035's placer pulled the engine 560 um south, toward the parent table and
 the accumulator memories that it reads, and left the queue at the north
@@ -73,7 +73,7 @@ Run 036
 -------
 
 Three placements tried to keep the engine and the queue together, each as a
-region over their 2,378 cells set before global placement:
+region over their cells (2,378 at global placement) set before it:
 
 =========================================  =================================
 Region                                     Result
@@ -93,5 +93,25 @@ register between the engine's decision and the queue's pop, which costs the
 label phase a cycle for each detection and so needs the frame-time figures
 made again first.
 
-Not run: the router, sign-off and the project's own layout checks on the
-frozen RTL.
+The frozen RTL's netlists
+-------------------------
+
+Run 035's placement, made again from its stamped floorplan after the fence
+trials (the same cell positions), was judged by ``signoff run --only
+equiv,rtl,gatesim -D final=3_place``::
+
+    PASS  equiv        6 of 6 items passed, 33 s
+    PASS  gatesim      24 of 24 items passed, 276 s
+    PASS  rtl          7 of 7 items passed, 621 s
+    note: not a full proof: 368 of 39524 compare points rest on 20000 random cycles
+
+So the synthesized and placed netlists of the frozen RTL pass all twelve
+bench runs from four starts each, and the placed netlist is equivalent to
+the synthesized one; against the RTL, 368 compare points (track memory data
+inputs among them) rest on random simulation. A first try with the
+floorplan's database as the final netlist failed the equivalence and the
+gate-level runs on the final side, since scan is not stitched there; it is
+not a result.
+
+Not run: the router, sign-off's layout checks and the project's own layout
+checks on the frozen RTL.

@@ -10,15 +10,15 @@ parity. It is one flat block in IHP SG13G2 with 16 SRAMs and about 75,500
 logic cells, designed for a base revision at 115.2 MHz and a second revision at
 120 MHz that is reached by timing ECO on the routed base database.
 
-![Layout of run 032](doc/figures/layout_run032.png)
+![Layout of run 033](doc/figures/layout_run033.png)
 
-The rebuilt base (run 032) after global route: SRAMs in colour by unit
-(detection list orange, grid banks blue, parent table purple, accumulator
-green, track memories red), standard-cell density in grey, ports in yellow.
-The outer parts of the channels between the macros are kept free of logic,
-and their 500 um mouths at the corridor are open; the parent table stands
-26.88 um west of the corridor's middle. The routed picture comes with the
-database's GDS.
+The first freeze routed with the flow's current settings (run 033, router's
+database before the antenna diodes): SRAMs in colour by unit (detection list
+orange, grid banks blue, parent table purple, accumulator green, track
+memories red), standard-cell density in grey, ports in yellow. The outer
+parts of the channels between the macros are kept free of logic, and their
+500 um mouths at the corridor are open; the parent table stands 26.88 um
+west of the corridor's middle. The frozen RTL has not been routed yet.
 
 **Status: neither revision is signed off.** The RTL is frozen at 3fb3511.
 That freeze bounds the frame rather than a phase: the tracker's assign phase
@@ -48,6 +48,18 @@ blocked the router. The clock tree's root nets now route on default rules,
 since run 032's router kept one short on the root net's double-spaced wire
 for 22 passes.
 
+With these changes the first freeze was routed again (run 033): global route
+in 42 minutes on four threads at -0.352 ns by the flow's estimate, the router
+clean after pass 22 in under two hours, and routed timing with sign-off's
+parasitics at -0.351 ns on 8 endpoints, hold -0.016 ns at the fast corner,
+and 19 slew and 31 capacitance pins over their limits. The estimate now
+tells what sign-off will see. The frozen RTL does not place as well yet: its
+placement puts the label unit's union-find engine 560 um from its result
+queue, whose pop it decides in the same cycle, and global route ends at
+-2.134 ns (run 035); fences to hold the two together made global placement
+diverge (run 036). The frozen RTL's synthesized and placed netlists pass the
+gate-level bench and equivalence (run 035).
+
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
 of 5,457 instances (5% of 109,139), so the RTL stays frozen (run 018 record).
@@ -62,11 +74,11 @@ the figures are from the commits that carry their run records.
 |---|---|---|---|
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
-| Base clock at global route | no overflow, timing nearly met | no overflow; setup -0.363 ns on 20 endpoints (TNS -1.9 ns) by the flow's estimate with the wire RC fitted to sign-off's extraction, hold met after the repair there (run 025, on the platform's RC: -0.043 ns, which routing and sign-off made -3.264 ns; the fitted RC reads -2.982 ns on its guides) | runs 025, 032 |
-| Base clock at sign-off | setup and hold met in every mode and corner | routed base before its closure: func setup -3.264 ns at slow (1,237 endpoints), hold -0.142 ns (slow), -0.064 ns (typical), -0.095 ns (fast) in both modes; the closure's first round after its router's first call, sign-off's parasitics timed by `eco/report.tcl`: setup -4.349 ns (1,576 endpoints), hold +0.131 / +0.097 / +0.033 ns; the round repeated with stretched estimates and sizing: +0.002 ns setup by its own estimate, and after its router's passes 0 to 2: setup -1.875 ns (400 endpoints, TNS -121.2 ns), hold -0.009 ns (slow, one endpoint), +0.022 ns (typical), +0.013 ns (fast) | runs 028, 029, 030, 031 |
-| Detailed route | no violation | run 025: none after the router's passes (6 h 17 min), none after two antenna rounds (resumed, 2 h 22 min); sign-off's routing check passes on the final database once the fill stage no longer extracts; run 032: 72,038 violations after the first pass, 49 after pass 15 (2 h 46 min with pin access), 2 from pass 28 on (one short between the clock's root net and a signal net), still routing at this commit | runs 025, 027, 028, 032 |
-| DRC, LVS, antennas | no marker, no short or open | all three pass on the routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
-| Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 032 (table clear of the straps, fitted RC): 61 minutes to global route on four threads, then the router at 49 violations after pass 15 in 2 hours 46 minutes on twelve and at 2 from pass 28 on; the stage (its last passes and antenna loop), the fill stage and the GDS had not ended at this commit | runs 025, 027, 032 |
+| Base clock at global route | no overflow, timing nearly met | frozen RTL: no overflow, setup -2.134 ns on 812 endpoints, because the placer puts the label unit's union-find engine 560 um from its queue (run 035); first freeze with the wire RC fitted to sign-off's extraction: no overflow, setup -0.352 ns on 14 endpoints (TNS -1.9 ns), which routing and sign-off's parasitics then gave as -0.351 ns (run 033) | runs 033, 035 |
+| Base clock at sign-off | setup and hold met in every mode and corner | no routed database of the frozen RTL; the first freeze routed with the fitted RC, timed with sign-off's parasitics by `eco/report.tcl`: func setup -0.351 ns on 8 endpoints (TNS -0.772 ns), hold +0.033 ns slow and -0.016 ns fast (4 endpoints), shift the same for hold (run 033); run 025's routed base on the platform's RC: setup -3.264 ns on 1,237 endpoints (run 028), and its closure rounds did not close it (runs 029 to 031) | runs 028 to 031, 033 |
+| Detailed route | no violation | first freeze, fitted RC, default-rule clock roots: none after pass 22, 1 h 58 min on ten threads with pin access (70,162 after the first pass, 2 from pass 15 to 20); its antenna loop had not ended at this commit (run 033); run 025: none after 6 h 17 min, and none after two antenna rounds (runs 025, 027); frozen RTL not routed | runs 025, 027, 033 |
+| DRC, LVS, antennas | no marker, no short or open | all three pass on run 025's routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
+| Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 033: synthesis to global route in 42 minutes on four threads, the router to no violation in 1 h 58 min on ten; the antenna loop, the fill stage and the GDS not yet timed | runs 025, 027, 033 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
 | Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025); the closure's first round splits that leaf net, not yet measured by sign-off | runs 028, 029 |
 | Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload` at 71f28e2 |
@@ -77,22 +89,20 @@ the figures are from the commits that carry their run records.
 | SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | routed base, sign-off's parasitics, slow corner: 0.260 to 0.570 ns (mean 0.387 ns), 9 of 16 below 0.4 ns (after the tree on placement estimates: 0.383 to 0.561 ns, run 025) | run 028 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
 | Bench | every run passes | 16 of 16 items pass | `make ci-function` at 71f28e2 |
-| Gate-level bench | every run from every start | 24 of 24 on run 013's synthesized and final netlists | run 013, full sign-off run |
+| Gate-level bench | every run from every start | 24 of 24 on the frozen RTL's synthesized and placed netlists, each from four starts; the placed netlist is equivalent to the synthesized one and to the RTL (368 of 39,524 compare points of the RTL check rest on 20,000 random cycles, not a proof) | run 035 (`signoff run --only equiv,rtl,gatesim` on its placement) |
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `make ci-function` at 71f28e2 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make ci-function` at 71f28e2 |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is run 032's base: the end of its route stage (router and antenna loop),
-the fill stage and the GDS, then sign-off's parasitics to see how close
-the routed timing comes to the corrected estimate (-0.363 ns at global
-route), and the full sign-off run. Its misses go to the base closure's ECO
-rounds, which now estimate the nets they edit with the fitted RC as well;
-with a base that misses by tenths of a nanosecond instead of 3.3 ns they
-should edit far fewer nets than runs 029 to 031 did. If the routed misses
-are larger than the estimate's, a setup margin at the global route's
-repair, sized from that difference, is the next flow change. Then the
-120 MHz rounds on the closed base, its views and its sign-off.
+is the frozen RTL's placement: the union-find engine and its queue must
+stand together (a placement that holds them without a fence, or a register
+between the engine's decision and the queue's pop, which costs the label
+phase a cycle a detection and so needs the frame-time figures made again
+first). Then the base is built to GDS as run 033 was, its few misses go to
+the base closure's ECO rounds, and the full sign-off runs on it; then the
+120 MHz rounds, the views and their sign-off. The label phase's bound for
+every full frame needs a change of how it reads neighbour entries.
 
 Known weaknesses, apart from the open items:
 
