@@ -83,8 +83,8 @@ the figures are from the commits that carry their run records.
 | Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025); the closure's first round splits that leaf net, not yet measured by sign-off | runs 028, 029 |
 | Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload` at 71f28e2 |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 75,445 logic cells on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 034 |
-| Utilization | 56% at 1.6:1 | 0.560 of the first freeze's core, 2682.72 x 1678.32 um (first freeze 0.559) | runs 016, 034 |
+| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 76,112 logic cells on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 035 |
+| Utilization | 56% at 1.6:1 | 0.561 of the core fixed at the first freeze, 2682.72 x 1678.32 um (first freeze 0.559) | runs 016, 035 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
 | SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | routed base, sign-off's parasitics, slow corner: 0.260 to 0.570 ns (mean 0.387 ns), 9 of 16 below 0.4 ns (after the tree on placement estimates: 0.383 to 0.561 ns, run 025) | run 028 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
@@ -106,16 +106,27 @@ every full frame needs a change of how it reads neighbour entries.
 
 Known weaknesses, apart from the open items:
 
-- The assign phase is bounded by cutting it: tracks still competing for a
-  cluster 860 cycles into the phase coast, so under heavy contention the
-  assignment differs from the greedy one (the workload's contention frame:
-  54 rescans, then 54 of its 64 tracks coast). Frames that need fewer
-  rescans, such as the typical frame moved by 512 azimuth codes (40), are
-  not cut.
+- The frame time is kept by cutting the assign phase at a deadline: tracks
+  still competing for a cluster then coast without a miss and no track is
+  born in that frame, so under heavy contention, or after long clustering
+  phases, the assignment differs from the greedy one (the workload's
+  contention frame: 102 rescans, then 50 of its 64 tracks cut; the moved
+  border-point frame: 6 rescans, 24 cut). The frame does not say that it was
+  cut; a cut track reads as coasting.
 - The label phase has no bound within the frame time. Besides the dense
   frame listed in `signoff/pending`, the full-bin frame keeps the budget at
   one lane by 8 cycles (13,184), and at three lanes, which is not built, it
-  takes 7,812 cycles against 7,730 in the reference model.
+  takes 7,812 cycles against 7,730, and the full-bin frame over contending
+  tracks 9,098 at two lanes (reference model).
+- The reference model takes the insert tail after the last transfer as a
+  fixed 6 cycles (3 when the last transfer inserts nothing); behind a full
+  insert queue the real tail is up to 10, and the RTL's frame counter then
+  runs up to 4 cycles ahead of the model's. A frame that reaches the assign
+  deadline in those cycles would differ between model and RTL; no bench
+  frame does.
+- The sign-off tool's mutant check once failed to start a bench run ("Text
+  file busy" from prlimit) in a `make test` on a loaded machine; the same
+  commit passed on a rerun.
 
 - The flow's wire RC is fitted to one routed database (run 025) and carries
   its mix of layers and neighbours: on its nets over 1 mm the fit is within
