@@ -30,8 +30,9 @@ global route        24 min; no overflow after 9 extra iterations, 9,921 mm;
                     0.038 ns short of its 0.05 ns margin; 42 min from the
                     start of synthesis
 router              0 violations after pass 22, 1 h 58 min with pin access
-antenna loop        236 nets over the ratio after the router; still routing
-                    their diodes at this record
+antenna loop        236 nets over the ratio after the router; after the
+                    first round's diodes and routing (no violation again),
+                    3 nets; the second round was stopped at the landing
 ==================  ==========================================================
 
 Router passes: 70,162 after the first, 36,196, 34,312, 5,353, 1,991, 1,039,

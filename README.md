@@ -76,7 +76,7 @@ the figures are from the commits that carry their run records.
 | Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
 | Base clock at global route | no overflow, timing nearly met | frozen RTL: no overflow, setup -2.134 ns on 812 endpoints, because the placer puts the label unit's union-find engine 560 um from its queue (run 035); first freeze with the wire RC fitted to sign-off's extraction: no overflow, setup -0.352 ns on 14 endpoints (TNS -1.9 ns), which routing and sign-off's parasitics then gave as -0.351 ns (run 033) | runs 033, 035 |
 | Base clock at sign-off | setup and hold met in every mode and corner | no routed database of the frozen RTL; the first freeze routed with the fitted RC, timed with sign-off's parasitics by `eco/report.tcl`: func setup -0.351 ns on 8 endpoints (TNS -0.772 ns), hold +0.033 ns slow and -0.016 ns fast (4 endpoints), shift the same for hold (run 033); run 025's routed base on the platform's RC: setup -3.264 ns on 1,237 endpoints (run 028), and its closure rounds did not close it (runs 029 to 031) | runs 028 to 031, 033 |
-| Detailed route | no violation | first freeze, fitted RC, default-rule clock roots: none after pass 22, 1 h 58 min on ten threads with pin access (70,162 after the first pass, 2 from pass 15 to 20); its antenna loop had not ended at this commit (run 033); run 025: none after 6 h 17 min, and none after two antenna rounds (runs 025, 027); frozen RTL not routed | runs 025, 027, 033 |
+| Detailed route | no violation | first freeze, fitted RC, default-rule clock roots: none after pass 22, 1 h 58 min on ten threads with pin access (70,162 after the first pass, 2 from pass 15 to 20); its antenna loop went from 236 nets to 3 in its first round and was stopped in its second (run 033); run 025: none after 6 h 17 min, and none after two antenna rounds (runs 025, 027); frozen RTL not routed | runs 025, 027, 033 |
 | DRC, LVS, antennas | no marker, no short or open | all three pass on run 025's routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
 | Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 033: synthesis to global route in 42 minutes on four threads, the router to no violation in 1 h 58 min on ten; the antenna loop, the fill stage and the GDS not yet timed | runs 025, 027, 033 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
