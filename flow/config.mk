@@ -72,13 +72,14 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # Placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/place_skip_io_pre.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/pins.tcl
 # Cells take about half of the area that the macros leave free, so a target
 # just above that keeps them from crowding the channel mouths.
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/mouth_density.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/ties.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_pre.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place_post.tcl
 export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/supplies.tcl
 
 # Clock tree
