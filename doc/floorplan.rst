@@ -260,7 +260,7 @@ every such net that it takes straight across the pair as overflow. With the
 placer free to use the whole channel, run 007 had about 490 such nets in each
 column, and up to 284 of them crossed one height of the west column.
 
-We keep the logic near the mouths instead. A soft placement blockage covers
+The logic is kept near the mouths instead. A soft placement blockage covers
 the outer part of each channel, from the core edge to 500 um short of the
 corridor, so the global placer leaves it empty, while repair buffers and tie
 cells may still be put there. The blockages take 0.47 mm2. The mouth is a
@@ -296,6 +296,25 @@ The SRAMs' fixed inputs (byte masks, BIST inputs and A_DLY) are driven by tie
 cells. The placer pulls them to the edge of the keep-out, up to 800 um from
 their pins, so after global placement each tie that feeds one macro is put
 back in front of its pin and legalized there.
+
+The label unit's union-find engine decides from the parent entries it has
+just read whether its result queue's head is done, and the queue's pop,
+count and entry clock-gate enables follow in the same cycle, from the
+accumulator's copy registers by the east memories. Left alone, the placer
+spread the queue's registers along the north edge, where the die had room,
+though nothing north of them connects to them, and that path crossed the
+die twice (-2.134 ns at global route, run 035). Before the first global
+placement the queue's 807 registers and clock gates are set as a block at
+half density, 640 x 160 um, 258 um north of the parent table, one bit of the
+four entries side by side; the placer builds the engine and the rest round
+them, and the block is released to the later stages after global placement.
+The global placer also times each clock gate's clock pin early by the delay
+of the subtree it drives (0.45 + 0.12 log2(sinks / 8) ns, fitted on run 035's
+tree), which its ideal clocks otherwise hide. With both, the tree's repair
+ends at -0.011 ns on one endpoint and global route at -0.732 ns on 20 (run
+037). Fences for the engine and the queue were tried first: an inclusive
+region was ignored, and exclusive ones made global placement diverge (run
+036).
 
 Scan
 ----

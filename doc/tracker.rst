@@ -219,7 +219,7 @@ cluster) and skips a pair whose track or cluster is taken. Running minima alone
 are not enough. With costs T1-C1 1, T1-C2 2.5, T2-C1 2 and T2-C2 3, both
 tracks' minima point at C1, and the answer is T1-C1 and T2-C2.
 
-We get the same answer with deferred acceptance. Tracks propose to clusters in
+Deferred acceptance gives the same answer. Tracks propose to clusters in
 increasing order of their own (cost, cluster), and a cluster keeps the proposal
 with the lower (cost, track) and rejects the other. When both sides rank by the
 same pair order there is exactly one stable matching, and the greedy matching
@@ -280,8 +280,8 @@ matching, so the result is still the greedy one.
 
 With tracks that rank the clusters alike, deferred acceptance needs up to *T*
 (*T* - 1) / 2 proposals, about 2,000 for 64 tracks. The cluster table takes one
-proposal at a time, so that many cannot fit in the frame time, and we stop the
-phase by a deadline in the frame instead. The frame control counts the cycles
+proposal at a time, so that many cannot fit in the frame time, and the phase
+is stopped by a deadline in the frame instead. The frame control counts the cycles
 since the frame's last accepted transfer (``frame_cycles``, 0 in the cycle after
 that transfer, saturating at 16,383), and the scan takes a new pending track
 only in a cycle in which this count is below ``ASSIGN_DEADLINE``.

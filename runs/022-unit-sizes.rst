@@ -2,7 +2,7 @@
 =======================
 
 The flat netlist names its gates anonymously, so it cannot say which unit
-the 75,502 logic cells belong to. We synthesized the frozen RTL (630f4a7) a
+the 75,502 logic cells belong to. The frozen RTL (630f4a7) was synthesized a
 second time with the flow's own synthesis scripts and settings, but with every
 module kept, on one thread in a scratch folder::
 
