@@ -103,3 +103,59 @@ write registers and the queue's gates (up to -0.990 ns; the engine's
 registers spread towards the block's east corner, and two drivers on
 long wires, 1.53 and 1.17 ns), and the ingest unit's query-only flags from
 its bank register (up to -0.726 ns; -1.78 ns at placement in run 035 too).
+
+Router
+------
+
+The router (twelve threads, pin access first) went from 71,129 violations
+after its first pass to 36,021, 33,623, 4,411, 1,681, 885, 532, 403, 286,
+133, 39, 38, 38, then 3 for three passes, and 0 after pass 17: 4,670 s (1 h
+18 min) for the whole call, against 1 h 58 min on ten threads for run 033.
+Its database before the antenna diodes (``5_2_route_drt.odb``) was written
+at 1 h 18 min into the stage. The antenna check then found 222 nets (243
+pins) over the ratio, and the loop's first round put in 352 diodes and
+routed again.
+
+Timing with sign-off's parasitics
+---------------------------------
+
+``signoff run --only parasitics -D final=5_2_route_drt`` on the router's
+checkpoint, then ``eco/report.tcl`` in each mode at the slow and fast
+corners::
+
+    func setup, slow corner: WNS -0.499 ns, TNS -4.200 ns, 21 endpoints missed
+      u_accum -> u_label        3 endpoints, worst -0.499 ns
+      u_neighbor -> u_tracker  15 endpoints, worst -0.425 ns
+      u_neighbor -> u_neighbor  1 endpoints, worst -0.260 ns
+      u_ingest -> u_ingest      2 endpoints, worst -0.167 ns
+    func hold, slow corner:  WNS -0.100 ns, 1 endpoint (u_tracker -> u_tracker)
+    func setup, fast corner: WNS 2.645 ns
+    func hold, fast corner:  WNS -0.149 ns, TNS -1.567 ns, 39 endpoints missed
+      u_tracker -> u_tracker   33 endpoints, worst -0.149 ns
+      u_accum -> u_accum        5 endpoints, worst -0.042 ns
+      u_neighbor -> u_neighbor  1 endpoints, worst -0.003 ns
+    shift setup: WNS 15.023 ns slow, 16.352 ns fast
+    shift hold: the same misses as func
+
+OpenSTA's checks on the same parasitics (both corners loaded) count 21 pins
+over the slew limit (worst 2.884 ns against 2.507 ns, a neighbour-unit net
+with four antenna diodes on it; SRAM inputs up to 0.108 ns over 0.595 ns)
+and 34 over capacitance (worst 380 fF against 300 fF).
+
+=========================  ==================  ===================
+                           run 033 (first      run 037 (frozen
+                           freeze)             RTL, queue block)
+=========================  ==================  ===================
+global route, by estimate  -0.352 ns, 14 ep.   -0.732 ns, 20 ep.
+routed, sign-off's RC      -0.351 ns, 8 ep.    -0.499 ns, 21 ep.
+hold, fast corner          -0.016 ns, 4 ep.    -0.149 ns, 39 ep.
+slew / capacitance pins    19 / 31             21 / 34
+router to no violation     1 h 58 min (10      1 h 18 min (12
+                           threads)            threads)
+=========================  ==================  ===================
+
+The setup misses are few and spread over four unit pairs, the work of the
+base closure's ECO rounds; the hold misses at the fast corner sit between
+tracker registers. The base closure's first round was written for run 025's
+database (it splits one clock leaf net of that tree by name) and has to be
+written again for this one.
