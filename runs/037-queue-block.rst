@@ -159,3 +159,38 @@ base closure's ECO rounds; the hold misses at the fast corner sit between
 tracker registers. The base closure's first round was written for run 025's
 database (it splits one clock leaf net of that tree by name) and has to be
 written again for this one.
+
+Sign-off on the router's database
+---------------------------------
+
+``signoff run --only`` every check that needs no GDS, on the router's
+database before the antenna diodes (``-D final=5_2_route_drt``, three
+threads)::
+
+    PASS  placement, size, structure, crossings, grid, parasitics, corners,
+          routing, macros, power, constrained, exceptions, sdc, ir
+    FAIL  clocks       13 of 14 items passed: every clock item passes
+                       (clock-pin slew 82.9 ps at the typical corner; port
+                       skew 0.190 ns against 0.5 ns), and the pending row
+                       pianette:clocks has nothing left under it
+    open  slack        setup -0.499 ns slow (21 of 24,469 endpoints);
+                       hold -0.100 ns slow, -0.127 ns typical (7), -0.149 ns
+                       fast (39), both modes
+    open  electrical   slew 21 / 1 / 1 pins, capacitance 34 / 7 / 1 pins at
+                       the slow, typical and fast corners
+
+The pending row for the clocks is removed. Equivalence, the RTL check and
+the gate-level bench ran on the globally routed netlist (``-D
+final=5_1_grt``): 6 of 6, 7 of 7 (364 of 39,524 compare points on random
+simulation, not a proof) and 24 of 24.
+
+The project's clock report (``scripts/clock_report.tcl``, slow corner, on
+the same parasitics) gives a register insertion delay of 3.032 to 3.815 ns
+(mean 3.393 ns, spread 0.783 ns) and the SRAMs 0.064 to 0.418 ns ahead of
+the mean (mean 0.311 ns), 11 of 16 below the 0.4 ns that the clock plan
+asks; the tree's step had set them 0.403 to 0.493 ns ahead by placement
+estimates, so the routed branch wires cost up to 0.43 ns of advance.
+
+Not run: the antenna loop's end (its first round was still routing after
+more than an hour at the landing, down to 37 markers), the fill stage, the
+GDS, DRC, LVS, the antenna check and the base closure.

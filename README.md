@@ -10,15 +10,16 @@ parity. It is one flat block in IHP SG13G2 with 16 SRAMs and about 75,500
 logic cells, designed for a base revision at 115.2 MHz and a second revision at
 120 MHz that is reached by timing ECO on the routed base database.
 
-![Layout of run 033](doc/figures/layout_run033.png)
+![Layout of run 037](doc/figures/layout_run037.png)
 
-The first freeze routed with the flow's current settings (run 033, router's
-database before the antenna diodes): SRAMs in colour by unit (detection list
-orange, grid banks blue, parent table purple, accumulator green, track
-memories red), standard-cell density in grey, ports in yellow. The outer
-parts of the channels between the macros are kept free of logic, and their
-500 um mouths at the corridor are open; the parent table stands 26.88 um
-west of the corridor's middle. The frozen RTL has not been routed yet.
+The frozen RTL routed (run 037, router's database before the antenna
+diodes): SRAMs in colour by unit (detection list orange, grid banks blue,
+parent table purple, accumulator green, track memories red), standard-cell
+density in grey, ports in yellow. The outer parts of the channels between
+the macros are kept free of logic, and their 500 um mouths at the corridor
+are open; the parent table stands 26.88 um west of the corridor's middle.
+The rows of regular texture north of the table are the label queue's
+registers, placed there as a block before global placement.
 
 **Status: neither revision is signed off.** The RTL is frozen at 3fb3511.
 That freeze bounds the frame rather than a phase: the tracker's assign phase
@@ -32,13 +33,29 @@ bound (below and in `signoff/pending`). The outline of the first freeze
 (630f4a7) is now fixed in the flow (die 2698.08 x 1693.44 um, 4,569,037 um2),
 and the current RTL fills 0.561 of its core (run 035).
 
-No layout of the current RTL is routed yet. The only routed base is run 025
-of the first freeze: its sign-off run (run 028) passes LVS, the antenna
-check, equivalence, the RTL check, the gate-level bench, IR drop, the routing
-check and DRC, and the project's own checks, but misses func setup by 3.264
-ns on 1,237 endpoints and the electrical limits on 339 slew and 240
-capacitance pins at the slow corner, where its global route had ended at
--0.043 ns by the flow's own estimate. Run 032 found the cause: the flow
+The frozen RTL is now routed (run 037): the label unit's result queue is
+placed as a block beside its union-find engine before global placement, and
+the global placer times the clock gates as early as the tree will make them.
+Global route ends at -0.732 ns on 20 endpoints by the flow's estimate, the
+router is clean after pass 17 in 1 h 18 min on twelve threads, and sign-off
+run on the router's database (before the antenna diodes) passes placement,
+size, structure, crossings, grid, macros, routing, power, IR drop, corners,
+parasitics, constraints, exceptions and the clock checks (clock-pin slew
+82.9 ps at the typical corner), while setup misses by 0.499 ns on 21 of
+24,469 endpoints, hold by 0.149 ns at the fast corner on 39 (tracker to
+tracker), and the electrical limits on 21 slew and 34 capacitance pins; the
+gate-level bench (24 of 24) and equivalence pass on its globally routed
+netlist. Its antenna loop was still routing at the landing, so the fill
+stage, GDS, DRC, LVS and the antenna check have not been run on it; the
+misses are the base closure's ECO work.
+
+Run 025 of the first freeze was the earlier routed base: its sign-off run
+(run 028) passed LVS, the antenna check, equivalence, the RTL check, the
+gate-level bench, IR drop, the routing check and DRC, and the project's own
+checks, but missed func setup by 3.264 ns on 1,237 endpoints and the
+electrical limits on 339 slew and 240 capacitance pins at the slow corner,
+where its global route had ended at -0.043 ns by the flow's own estimate.
+Run 032 found the cause: the flow
 judged every wire by the platform's layer RC, which gives the routed nets
 0.69 of the capacitance that sign-off extracts at the slow corner (0.61 on
 nets over 1 mm). The flow now reads per-layer RC fitted to sign-off's
@@ -53,12 +70,11 @@ in 42 minutes on four threads at -0.352 ns by the flow's estimate, the router
 clean after pass 22 in under two hours, and routed timing with sign-off's
 parasitics at -0.351 ns on 8 endpoints, hold -0.016 ns at the fast corner,
 and 19 slew and 31 capacitance pins over their limits. The estimate now
-tells what sign-off will see. The frozen RTL does not place as well yet: its
-placement puts the label unit's union-find engine 560 um from its result
-queue, whose pop it decides in the same cycle, and global route ends at
--2.134 ns (run 035); fences to hold the two together made global placement
-diverge (run 036). The frozen RTL's synthesized and placed netlists pass the
-gate-level bench and equivalence (run 035).
+tells what sign-off will see. The frozen RTL's first placement put the label
+unit's union-find engine 560 um from its result queue, whose pop it decides
+in the same cycle, and global route ended at -2.134 ns (run 035); fences to
+hold the two together made global placement diverge (run 036), and the
+queue's block is what run 037 keeps.
 
 Timed at 8.333 ns on run 018's global route, the base misses on 324
 endpoints by up to 0.722 ns, spread over 16 unit pairs, against an ECO budget
@@ -73,35 +89,35 @@ the figures are from the commits that carry their run records.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Base clock, placed setup at slow corner | 8.68 ns, WNS within 5% of the period (-0.43 ns) | -0.250 ns at the reciprocal's first remainder stage; the label unit's table-enable path -0.03 ns (run 018: -0.556 ns) | run 025 |
-| Base clock after the tree | setup and hold met at slow and fast corners | setup +0.004 ns, hold +0.050 ns with 742 hold buffers (flow's repair, both corners; run 018 needed 1,503) | run 025 |
-| Base clock at global route | no overflow, timing nearly met | frozen RTL: no overflow, setup -2.134 ns on 812 endpoints, because the placer puts the label unit's union-find engine 560 um from its queue (run 035); first freeze with the wire RC fitted to sign-off's extraction: no overflow, setup -0.352 ns on 14 endpoints (TNS -1.9 ns), which routing and sign-off's parasitics then gave as -0.351 ns (run 033) | runs 033, 035 |
-| Base clock at sign-off | setup and hold met in every mode and corner | no routed database of the frozen RTL; the first freeze routed with the fitted RC, timed with sign-off's parasitics by `eco/report.tcl`: func setup -0.351 ns on 8 endpoints (TNS -0.772 ns), hold +0.033 ns slow and -0.016 ns fast (4 endpoints), shift the same for hold (run 033); run 025's routed base on the platform's RC: setup -3.264 ns on 1,237 endpoints (run 028), and its closure rounds did not close it (runs 029 to 031) | runs 028 to 031, 033 |
-| Detailed route | no violation | first freeze, fitted RC, default-rule clock roots: none after pass 22, 1 h 58 min on ten threads with pin access (70,162 after the first pass, 2 from pass 15 to 20); its antenna loop went from 236 nets to 3 in its first round and was stopped in its second (run 033); run 025: none after 6 h 17 min, and none after two antenna rounds (runs 025, 027); frozen RTL not routed | runs 025, 027, 033 |
-| DRC, LVS, antennas | no marker, no short or open | all three pass on run 025's routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked) | run 028 |
-| Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 033: synthesis to global route in 42 minutes on four threads, the router to no violation in 1 h 58 min on ten; the antenna loop, the fill stage and the GDS not yet timed | runs 025, 027, 033 |
+| Base clock after the tree | setup and hold met at slow and fast corners | frozen RTL with the queue block: setup -0.011 ns on 1 endpoint (an ingest register), hold +0.050 ns with 283 hold buffers (flow's repair, both corners; run 035 without the block: -1.190 ns on 48); first freeze: setup +0.004 ns, hold +0.050 ns with 742 hold buffers (run 025) | runs 025, 037 |
+| Base clock at global route | no overflow, timing nearly met | frozen RTL with the queue block: no overflow, setup -0.732 ns on 20 endpoints (TNS -5.1 ns at the endpoints) by the fitted estimate (run 037; run 035 without the block: -2.134 ns on 812); first freeze: -0.352 ns on 14, which routing and sign-off's parasitics then gave as -0.351 ns (run 033) | runs 033, 035, 037 |
+| Base clock at sign-off | setup and hold met in every mode and corner | no final database yet; the frozen RTL's router database before the antenna diodes, by `signoff run` on it: func setup -0.499 ns at the slow corner on 21 of 24,469 endpoints (TNS -4.2 ns), met at typical and fast; hold -0.100 ns slow (1 endpoint), -0.127 ns typical (7), -0.149 ns fast (39), shift the same (run 037); the first freeze routed with the fitted RC: setup -0.351 ns on 8 (run 033); run 025's routed base on the platform's RC: -3.264 ns on 1,237 (run 028), not closed by its rounds (runs 029 to 031) | runs 028 to 031, 033, 037 |
+| Detailed route | no violation | frozen RTL: none after pass 17, 1 h 18 min on twelve threads with pin access (71,129 after the first pass); its antenna loop's first round (222 nets, 352 diodes) was still routing after more than an hour at the landing (run 037); first freeze: none after pass 22 in 1 h 58 min on ten (run 033); run 025: none after 6 h 17 min, and none after two antenna rounds (runs 025, 027) | runs 025, 027, 033, 037 |
+| DRC, LVS, antennas | no marker, no short or open | all three pass on run 025's routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked); not run on the frozen RTL's layout, whose GDS is not made yet | run 028 |
+| Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 037: synthesis to global route in 38 minutes on four threads, the router to no violation in 1 h 18 min on twelve, then over an hour in the antenna loop's first round at the landing; the fill stage and the GDS not yet timed | runs 025, 027, 037 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
-| Clock slew at typical | at most 150 ps | 159.9 ps on 1 of 11,488 clock pins of the routed base with sign-off's parasitics (131.6 ps on the tree with placement estimates, run 025); the closure's first round splits that leaf net, not yet measured by sign-off | runs 028, 029 |
+| Clock slew at typical | at most 150 ps | 82.9 ps at most on the frozen RTL's router database, sign-off's clock checks pass in both modes (run 037); run 025's routed base had 159.9 ps on 1 of 11,488 clock pins (run 028) | runs 028, 037 |
 | Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload` at 71f28e2 |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
 | Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 76,112 logic cells on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 035 |
 | Utilization | 56% at 1.6:1 | 0.561 of the core fixed at the first freeze, 2682.72 x 1678.32 um (first freeze 0.559) | runs 016, 035 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
-| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | routed base, sign-off's parasitics, slow corner: 0.260 to 0.570 ns (mean 0.387 ns), 9 of 16 below 0.4 ns (after the tree on placement estimates: 0.383 to 0.561 ns, run 025) | run 028 |
+| SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | frozen RTL's router database, sign-off's parasitics, slow corner: 0.064 to 0.418 ns (mean 0.311 ns), 11 of 16 below 0.4 ns, where the tree's step had 0.403 to 0.493 ns on placement estimates (run 037, `scripts/clock_report.tcl`); run 025's routed base: 0.260 to 0.570 ns (run 028) | runs 028, 037 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
 | Bench | every run passes | 16 of 16 items pass | `make ci-function` at 71f28e2 |
-| Gate-level bench | every run from every start | 24 of 24 on the frozen RTL's synthesized and placed netlists, each from four starts; the placed netlist is equivalent to the synthesized one and to the RTL (368 of 39,524 compare points of the RTL check rest on 20,000 random cycles, not a proof) | run 035 (`signoff run --only equiv,rtl,gatesim` on its placement) |
+| Gate-level bench | every run from every start | 24 of 24 on the frozen RTL's globally routed netlist with the queue block, each from four starts, which is equivalent to the synthesized netlist and to the RTL (364 of 39,524 compare points of the RTL check rest on 20,000 random cycles, not a proof) (run 037); the same on run 035's placement | runs 035, 037 (`signoff run --only equiv,rtl,gatesim`) |
 | Coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `make ci-function` at 71f28e2 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make ci-function` at 71f28e2 |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the frozen RTL's placement: the union-find engine and its queue must
-stand together (a placement that holds them without a fence, or a register
-between the engine's decision and the queue's pop, which costs the label
-phase a cycle a detection and so needs the frame-time figures made again
-first). Then the base is built to GDS as run 033 was, its few misses go to
-the base closure's ECO rounds, and the full sign-off runs on it; then the
-120 MHz rounds, the views and their sign-off. The label phase's bound for
+is the frozen RTL's base: its route stage's antenna loop, the fill stage and
+the GDS (`make base-route base-finish base-gds`), then the base closure's ECO
+rounds on the routed database (`make eco ECO_REVISION=base`; its first round
+no longer splits run 025's clock leaf, which stays in
+`runs/029-clock-leaf-split.patch` for 948a3af, where that round ran) for 21
+setup, 39 hold and 55 electrical misses, the full sign-off of the closed
+base and its views; then the 120 MHz rounds. The label phase's bound for
 every full frame needs a change of how it reads neighbour entries.
 
 Known weaknesses, apart from the open items:
@@ -192,6 +208,17 @@ Known weaknesses, apart from the open items:
   reasoning for each. It is reasoning and 84 extra runs, not a proof.
 - The channel branch buffers made no measurable difference to global route
   (run 012). They are kept because they cost little.
+- The label queue's block is placed at fixed coordinates (centre 1500, 1200
+  um) chosen from run 035's connections, not computed from the netlist;
+  another RTL would need them chosen again. The block's comment in
+  `flow/scripts/queue_block.tcl` gives 598 um as where the queue feeds the
+  accumulator; that is the mean of the accumulator registers that feed the
+  queue (the 27 that it feeds sit at 805 um). It stays until the placement
+  stage next changes, because an edit there rebuilds every later stage.
+- The global placer's timing-driven step saw a worst slack of -9 ns in
+  every run, a neighbour bank's forward path through cells not yet sized,
+  which sets the scale of its net weights; raising their ceiling made the
+  placement worse (run 037).
 
 ## Documents
 
