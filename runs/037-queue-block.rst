@@ -189,7 +189,13 @@ the same parasitics) gives a register insertion delay of 3.032 to 3.815 ns
 (mean 3.393 ns, spread 0.783 ns) and the SRAMs 0.064 to 0.418 ns ahead of
 the mean (mean 0.311 ns), 11 of 16 below the 0.4 ns that the clock plan
 asks; the tree's step had set them 0.403 to 0.493 ns ahead by placement
-estimates, so the routed branch wires cost up to 0.43 ns of advance.
+estimates, so the routed branch wires cost up to 0.43 ns of advance. The
+clock paths show why: the group buffer ``sram_clock_buffer_3`` (buf_8)
+drives 0.495 pF to the leaf buffers of its four macros, and the leaf of the
+accumulator's sums memory switches 0.537 ns after it against 0.222 ns for
+the leaf of grid bank 7 in the same group; the branch runs round the macros'
+column, which blocks the vertical layers, while the estimate at the tree had
+the group within 0.014 ns.
 
 Not run: the antenna loop's end (its first round was still routing after
 more than an hour at the landing, down to 37 markers), the fill stage, the

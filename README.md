@@ -194,7 +194,10 @@ Known weaknesses, apart from the open items:
   only through the same resume.
 - The SRAM clock branch sets each group of four macros by its mean, so one
   macro of a group can fall outside the advance window while the group is
-  inside it (the parent table at 0.383 ns after run 025's tree).
+  inside it (the parent table at 0.383 ns after run 025's tree). Routed, the
+  group's branch net runs round the macros' column, and on run 037 it gave
+  the leaves of one group 0.32 ns apart where the tree's estimate had them
+  within 0.014 ns, which leaves 11 of 16 SRAMs below the 0.4 ns advance.
 - The kit's well rules, read from their own marker file, report 258 NW.b1
   markers inside each of the twelve paired SRAMs of run 013, between the
   macros' own NWell stripes; signoff does not check inside the kit's macros
