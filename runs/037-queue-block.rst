@@ -195,7 +195,9 @@ drives 0.495 pF to the leaf buffers of its four macros, and the leaf of the
 accumulator's sums memory switches 0.537 ns after it against 0.222 ns for
 the leaf of grid bank 7 in the same group; the branch runs round the macros'
 column, which blocks the vertical layers, while the estimate at the tree had
-the group within 0.014 ns.
+the group within 0.014 ns. The same loss shows in hold: the five worst
+hold misses at the fast corner are data inputs of track memories 1 and 2,
+which are clocked 0.127 ns ahead of the registers instead of about 0.45 ns.
 
 Not run: the antenna loop's end (its first round was still routing after
 more than an hour at the landing, down to 37 markers), the fill stage, the
