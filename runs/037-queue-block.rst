@@ -114,7 +114,13 @@ after its first pass to 36,021, 33,623, 4,411, 1,681, 885, 532, 403, 286,
 Its database before the antenna diodes (``5_2_route_drt.odb``) was written
 at 1 h 18 min into the stage. The antenna check then found 222 nets (243
 pins) over the ratio, and the loop's first round put in 352 diodes and
-routed again.
+routed again: 13,970 violations after its first pass, 37 after its twelfth,
+then one short between a signal net and a VDD strap on Metal4 and Metal2 at
+(1,896, 1,357) um, 10 um west of the east column, held from its
+twenty-second pass to its thirtieth, and 0 after the thirty-first, about 1 h
+43 min for the round. The check then found 13 nets (16 pins) still over the
+ratio; the second round put in 22 diodes and was routing at the landing
+(1,351 violations after its first pass).
 
 Timing with sign-off's parasitics
 ---------------------------------
@@ -199,6 +205,6 @@ the group within 0.014 ns. The same loss shows in hold: the five worst
 hold misses at the fast corner are data inputs of track memories 1 and 2,
 which are clocked 0.127 ns ahead of the registers instead of about 0.45 ns.
 
-Not run: the antenna loop's end (its first round was still routing after
-more than an hour at the landing, down to 37 markers), the fill stage, the
-GDS, DRC, LVS, the antenna check and the base closure.
+Not run: the antenna loop's end (its second round was routing at the
+landing), the fill stage, the GDS, DRC, LVS, the antenna check and the base
+closure.
