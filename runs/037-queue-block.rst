@@ -119,8 +119,9 @@ then one short between a signal net and a VDD strap on Metal4 and Metal2 at
 (1,896, 1,357) um, 10 um west of the east column, held from its
 twenty-second pass to its thirtieth, and 0 after the thirty-first, about 1 h
 43 min for the round. The check then found 13 nets (16 pins) still over the
-ratio; the second round put in 22 diodes and was routing at the landing
-(1,351 violations after its first pass).
+ratio; the second round put in 22 diodes (1 net left), the third 1 diode,
+and the check then found none. The antenna loop took 7,381 s (2 h 3 min)
+and the route stage 12,071 s (3 h 21 min) on twelve threads.
 
 Timing with sign-off's parasitics
 ---------------------------------
@@ -205,6 +206,6 @@ the group within 0.014 ns. The same loss shows in hold: the five worst
 hold misses at the fast corner are data inputs of track memories 1 and 2,
 which are clocked 0.127 ns ahead of the registers instead of about 0.45 ns.
 
-Not run: the antenna loop's end (its second round was routing at the
-landing), the fill stage, the GDS, DRC, LVS, the antenna check and the base
-closure.
+Not run at this record: the fill stage and the GDS (started at the landing),
+DRC, LVS, the antenna check on the GDS, the full sign-off, the views and the
+base closure.
