@@ -91,7 +91,7 @@ clock tree          4 min 38 s; default rules on 283 nets; mean register
                     picosecond
 global route        18 min; no overflow, 9,997 mm of wire; repair from
                     -1.792 to -0.732 ns on 20 endpoints (TNS at the
-                    endpoints -5.1 ns), 225 hold buffers; 38 minutes from
+                    endpoints -5.1 ns), 225 hold buffers; 34 minutes from
                     the start of synthesis
 ==================  ==========================================================
 
@@ -206,6 +206,8 @@ the group within 0.014 ns. The same loss shows in hold: the five worst
 hold misses at the fast corner are data inputs of track memories 1 and 2,
 which are clocked 0.127 ns ahead of the registers instead of about 0.45 ns.
 
-Not run at this record: the fill stage and the GDS (started at the landing),
-DRC, LVS, the antenna check on the GDS, the full sign-off, the views and the
-base closure.
+The fill stage took 6 min (397,354 fillers) and the GDS 17 s on eight
+threads: 4 h 19 min from the start of synthesis (01:01) to the GDS (05:21),
+with 6 and 12 minutes between stages. Not run at this record: DRC, LVS, the
+antenna check on the GDS and the rest of the full sign-off (started at the
+landing), the views and the base closure.

@@ -46,8 +46,9 @@ parasitics, constraints, exceptions and the clock checks (clock-pin slew
 tracker), and the electrical limits on 21 slew and 34 capacitance pins; the
 gate-level bench (24 of 24) and equivalence pass on its globally routed
 netlist. Its antenna loop ended with no net over the ratio after three
-rounds; the fill stage and the GDS were started at the landing, so DRC, LVS
-and the antenna check have not been run on it; the misses are the base
+rounds, and the base was built to its GDS in 4 h 19 min from the start of
+synthesis; its full sign-off run was started at the landing, so DRC, LVS and
+the antenna check on the GDS are not yet known; the misses are the base
 closure's ECO work.
 
 Run 025 of the first freeze was the earlier routed base: its sign-off run
@@ -95,7 +96,7 @@ the figures are from the commits that carry their run records.
 | Base clock at sign-off | setup and hold met in every mode and corner | no final database yet; the frozen RTL's router database before the antenna diodes, by `signoff run` on it: func setup -0.499 ns at the slow corner on 21 of 24,469 endpoints (TNS -4.2 ns), met at typical and fast; hold -0.100 ns slow (1 endpoint), -0.127 ns typical (7), -0.149 ns fast (39), shift the same (run 037); the first freeze routed with the fitted RC: setup -0.351 ns on 8 (run 033); run 025's routed base on the platform's RC: -3.264 ns on 1,237 (run 028), not closed by its rounds (runs 029 to 031) | runs 028 to 031, 033, 037 |
 | Detailed route | no violation | frozen RTL: none after pass 17, 1 h 18 min on twelve threads with pin access (71,129 after the first pass); its antenna loop (222 nets) needed three rounds of diodes (352, 22, 1) and 2 h 3 min, 3 h 21 min for the route stage (run 037); first freeze: none after pass 22 in 1 h 58 min on ten (run 033); run 025: none after 6 h 17 min, and none after two antenna rounds (runs 025, 027) | runs 025, 027, 033, 037 |
 | DRC, LVS, antennas | no marker, no short or open | all three pass on run 025's routed base (DRC with the kit's main rule tables; extra rule sets not run, density not checked); not run on the frozen RTL's layout, whose GDS is not made yet | run 028 |
-| Full rebuild | within about five hours | not met after three different attempts (runs 015, 024 and 025, 027); run 037: synthesis to global route in 38 minutes on four threads, the router to no violation in 1 h 18 min on twelve, then 2 h 3 min for three antenna rounds: about 4 h to the routed database; the fill stage and the GDS not yet timed | runs 025, 027, 037 |
+| Full rebuild | within about five hours | base from synthesis to GDS in 4 h 19 min (run 037: 34 minutes to global route on four threads, 3 h 21 min for the route stage on twelve, 2 h 3 min of it in three antenna rounds, 6 min for the fill stage on eight); the base closure's rounds, the views and the sign-off runs of `make signoff` not timed; runs 015, 024 and 025, 027 had missed it | runs 025, 027, 037 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
 | Clock slew at typical | at most 150 ps | 82.9 ps at most on the frozen RTL's router database, sign-off's clock checks pass in both modes (run 037); run 025's routed base had 159.9 ps on 1 of 11,488 clock pins (run 028) | runs 028, 037 |
 | Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload` at 71f28e2 |
@@ -112,8 +113,7 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the frozen RTL's base: the fill stage and the GDS (`make base-finish
-base-gds`, the earlier stages' stamps hold), then the base closure's ECO
+is the frozen RTL's base: its full sign-off run on the final database, then the base closure's ECO
 rounds on the routed database (`make eco ECO_REVISION=base`; its first round
 no longer splits run 025's clock leaf, which stays in
 `runs/029-clock-leaf-split.patch` for 948a3af, where that round ran) for 21
