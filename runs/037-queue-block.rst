@@ -211,3 +211,23 @@ threads: 4 h 19 min from the start of synthesis (01:01) to the GDS (05:21),
 with 6 and 12 minutes between stages. Not run at this record: DRC, LVS, the
 antenna check on the GDS and the rest of the full sign-off (started at the
 landing), the views and the base closure.
+
+Full sign-off run on the final database (started at the landing)
+------------------------------------------------------------------
+
+``signoff run signoff/pianette.toml`` on ``6_final`` (eight threads); at the
+landing, 25 minutes in, these had ended::
+
+    PASS  lock, design, bench, size, structure, antenna, crossings, coverage,
+          placement, equiv, grid, parasitics, corners, constrained, clocks
+          (13 of 13), exceptions, sdc, macros, gatesim (24 of 24), power,
+          mutants, routing, ir, rtl (364 of 39,524 compare points on random
+          simulation), lvs (the kit's SRAMs as black boxes)
+    OPEN  slack        setup -0.469 ns slow on 24 of 24,469 endpoints (TNS
+                       -4.668 ns); hold -0.102 ns slow (1), -0.128 ns typical
+                       (7), and at the fast corner
+    OPEN  electrical   28 slew and 38 capacitance pins at the slow corner,
+                       2 slew pins at typical
+
+DRC and the remaining checks were still running; their verdict is not
+known here.

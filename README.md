@@ -47,9 +47,12 @@ tracker), and the electrical limits on 21 slew and 34 capacitance pins; the
 gate-level bench (24 of 24) and equivalence pass on its globally routed
 netlist. Its antenna loop ended with no net over the ratio after three
 rounds, and the base was built to its GDS in 4 h 19 min from the start of
-synthesis; its full sign-off run was started at the landing, so DRC, LVS and
-the antenna check on the GDS are not yet known; the misses are the base
-closure's ECO work.
+synthesis. Its full sign-off run on the final database, started at the
+landing, had passed 25 checks 25 minutes in, among them LVS, the antenna
+check, routing, IR drop, equivalence, the RTL check and the gate-level
+bench, with setup (-0.469 ns on 24 endpoints), hold and the electrical
+limits open under their pending rows; DRC and the rest had not ended (run
+037 record). The misses are the base closure's ECO work.
 
 Run 025 of the first freeze was the earlier routed base: its sign-off run
 (run 028) passed LVS, the antenna check, equivalence, the RTL check, the
