@@ -116,13 +116,21 @@ the figures are from the commits that carry their run records.
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
-is the frozen RTL's base: its full sign-off run on the final database, then the base closure's ECO
-rounds on the routed database (`make eco ECO_REVISION=base`; its first round
-no longer splits run 025's clock leaf, which stays in
-`runs/029-clock-leaf-split.patch` for 948a3af, where that round ran) for 21
-setup, 39 hold and 55 electrical misses, the full sign-off of the closed
-base and its views; then the 120 MHz rounds. The label phase's bound for
-every full frame needs a change of how it reads neighbour entries.
+is in the RTL, before the base of 3fb3511 is closed: the assignment must give
+the greedy answer in every frame and every full frame must keep the frame
+time. Run 038 tried an assignment over sorted pair lists that is greedy in
+every frame (bench 16 of 16, 1,293 model frames against a brute-force
+greedy), but it synthesized to 142,350 logic cells and missed timing, so it
+is kept as `runs/038-sorted-list-assign.patch` (applies at e5b1b2b) and not
+landed. Removing the deadline also showed that the clustering phases alone
+put a full frame over the budget (13,279 cycles at one lane for the moved
+border-point frame), and a model study there bounds them by 3,502 + *T* +
+4 *F* cycles for an estimated 10,500 cells (`runs/038-clustering-study/`).
+After a new freeze comes a new layout of the base, its closure by the ECO
+rounds (`make eco ECO_REVISION=base`; its first round no longer splits run
+025's clock leaf, which stays in `runs/029-clock-leaf-split.patch` for
+948a3af, where that round ran), the full sign-off and the views, then the
+120 MHz rounds.
 
 Known weaknesses, apart from the open items:
 
@@ -138,6 +146,10 @@ Known weaknesses, apart from the open items:
   one lane by 8 cycles (13,184), and at three lanes, which is not built, it
   takes 7,812 cycles against 7,730, and the full-bin frame over contending
   tracks 9,098 at two lanes (reference model).
+- The resolve phase follows chains of old roots at two cycles a step. A
+  model frame whose rows of detections are relinked in a chain takes 17,295
+  cycles of resolve and 21,343 for the four clustering phases (run 038);
+  the bench holds no such frame.
 - The reference model takes the insert tail after the last transfer as a
   fixed 6 cycles (3 when the last transfer inserts nothing); behind a full
   insert queue the real tail is up to 10, and the RTL's frame counter then
