@@ -132,15 +132,47 @@ The last row is a new offender for the landed design: its resolve phase
 takes 17,295 cycles in the model, because resolve follows chains of old
 roots two cycles a step. It is not in the bench.
 
+Size study: a lean variant
+--------------------------
+
+The same algorithm was then cut down step by step and measured the same way
+(``make base-synth`` and ``signoff run --only size``). Each row holds the
+changes above it. Nothing of it was simulated. Its RTL is kept as
+``runs/038-lean-assign-rtl.patch`` (RTL only, applies at e5b1b2b), and the
+model, case generator and testbench of the trial do not match it.
+
+==========================================================  ============  ==========
+Variant                                                     Logic cells   Registers
+==========================================================  ============  ==========
+trial                                                       142,354       17,362
+list of track *t* in bank *t* mod 8, one load bus a bank,   103,380       17,186
+each bank choosing among its 8 tracks, skip reads one
+word a cycle
+no write-out buffer (a list word is taken before the next   102,233       15,775
+group's inserts reach it)
+minimum tree on cost and track only                         101,096       15,719
+no cached next entry (a track reads its word again)         95,424        14,183
+write-out select from four-input mux cells                  94,111        14,183
+minimum by 3-bit digits over five cycles                    91,087        14,098
+read phase ending in the cycle of the last check            91,074        14,098
+==========================================================  ============  ==========
+
+The leanest variant is 14,962 cells over the landed RTL. The assign unit
+drops from about 49k to about 12.8k cells (2,437 registers, the sixteen
+128:1 lookups of the taken register about 1.6k) and a lane from about 12.8k
+to 11k (1,408 of its registers hold the list). Its rounds take six cycles
+instead of three, so the typical frame's assign phase doubles to about 390
+cycles, and word 0 of a list is now read back. With the second study's
+estimate of 10,500 cells for the clustering phases the block would come to
+about 101,600 logic cells, still over the 99,000 of the limit.
+
 What follows
 ------------
 
-The trial alone adds about 66k logic cells, the second study's estimate
-another 10,500, and the size limit leaves about 23k. The next assignment must avoid the crossbar: with each
-track's list in bank *t* mod 8, a track's registers load from one bank only
-and each bank chooses among eight tracks, and a skipping track can take its
-words back to back. The lanes' lists, about 13k cells a lane, need a cheaper
-sort as well. The clustering schedule of the second study needs a
+The lean variant and the second study's estimate together are about 2,600
+cells over the size limit, with no margin. The taken lookups, the lane's
+sorted list and the clustering maps are where more must come from, and each
+saving must then be checked in the bench and at the clock. The clustering schedule of the second study needs a
 cycle-stepped model and a synthesis of its maps before RTL work. Until both
 are in, the landed RTL stays at 3fb3511, its deadline keeps every full frame
 whose clustering ends in time, and the greedy answer is lost where it cuts.

@@ -122,7 +122,7 @@ time. Run 038 tried an assignment over sorted pair lists that is greedy in
 every frame (bench 16 of 16, 1,293 model frames against a brute-force
 greedy), but it synthesized to 142,350 logic cells and missed timing, so it
 is kept as `runs/038-sorted-list-assign.patch` (applies at e5b1b2b) and not
-landed. Removing the deadline also showed that the clustering phases alone
+landed; a lean variant, not yet simulated, comes to 91,074. Removing the deadline also showed that the clustering phases alone
 put a full frame over the budget (13,279 cycles at one lane for the moved
 border-point frame), and a model study there bounds them by 3,502 + *T* +
 4 *F* cycles for an estimated 10,500 cells (`runs/038-clustering-study/`).
