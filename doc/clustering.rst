@@ -179,6 +179,14 @@ each returned neighbour entry is settled in the cycle it arrives:
   attaches the entry (attached, parent = own index) when the entry is not
   attached to a lower index already.
 
+A find of more than one step leaves the entries it passed pointing at old
+roots. After writing the root into its start entry, the engine therefore
+reads the path again from the start entry's parent and writes the root into
+each entry up to the one where the find ended, at two cycles an entry (the
+read of the next entry goes out in the cycle the write is decided). Without
+this, a row whose unions had relinked its roots into a chain was followed
+again, step by step, by every later find that entered it.
+
 A root equal to *X* is already joined, and *K* is joined once at the end. Any
 other root, find or attach is queued, and the queue is worked off one item a
 cycle when no reads are in flight. A root above *X* is written below *X*, and a
@@ -205,7 +213,8 @@ nothing to read takes one cycle. One with *b* batches and no queued items takes
 3 floor((*b* - 1) / 2) + ((*b* - 1) mod 2) + 3 cycles, so one batch takes three
 cycles and two batches take four. A non-core detection takes one cycle more,
 and any detection one more when the detection before it ended with a write.
-Each queued item adds at least one cycle, and a find two cycles a step.
+Each queued item adds at least one cycle, a find two cycles a step, and the
+walk after a find of *s* steps 2 (*s* - 1) cycles.
 
 A detection reads at most 19 entries, its 18 neighbour slots and its own entry.
 When they all have the same parity a batch holds only two of them, so the
@@ -244,6 +253,36 @@ Clusters are therefore numbered in increasing order of their lowest detection
 index. The two-root cache covers a read that was issued before the root was
 written back. The loop protection of the label phase applies, except that the
 first step from an attached entry may go up.
+
+A find writes back what it has learnt before the next detection is decided.
+When the detection is core, its own entry is written labelled with the
+cluster number, in the cycle the find ends, or in the next cycle when that one
+numbers a root. When the find took more than one step, or ended at an entry
+whose parent is a cached root, the path is read again from the first parent,
+and each unlabelled entry on it is written labelled, at three cycles an entry.
+The walk stops at the entry where the find ended, and writes that one too
+only in the cached-root case. An entry that has been written labelled ends
+every later find that reaches it, so no entry is passed twice. The parent of a
+core entry is never above it, so when its own turn comes its parent already
+holds a number and the find takes one step. Without the write-back, a chain of
+old roots left by the label phase was followed again from each of its entries.
+
+An entry read ahead before a walk labelled it keeps its old parent in the
+queue. Its find then takes one step to a labelled entry and gives the same
+number.
+
+Without finds, resolve takes one detection a cycle and sends an update at most
+every other cycle, which gives 2 *N* + 7 cycles. A find of *S* reads delays the
+next update by at most 2 *S* cycles, a late start write by one more, and each
+entry the walk writes by three. The walk writes every entry the find passed
+except a stop that was already labelled, so *S* is at most *W* + 1 for a find
+that walks *W* entries, and 1 for one that walks none. Resolve therefore takes
+at most 2 *N* + 7 + 2 *C* + 5 *W* cycles for *C* finds and *W* walked entries.
+In a table that no error has touched, the entries a find starts from and the
+entries a walk writes are different detections, so *C* + *W* is at most *N*
+and resolve at most 7 *N* + 7, 3,591 cycles for 512 detections. The worst
+frames built for it, rows of border detections each attached above a chain of
+former roots, take 2,515 cycles (model, run 039).
 
 Each numbered detection sends one update to ``u_accum``, at most one every
 other cycle. Clusters 128 and up are counted (``cnt_cluster_drop`` pulses once
@@ -291,15 +330,15 @@ Phase cycles
 The model counts every phase as the units schedule it. Cycles run from the
 start pulse to the done pulse.
 
-========  ============================  =========  =======
-Phase     Rule                          Typical    Dense
-========  ============================  =========  =======
-count     *N* + 8                       520        520
-label     sum of the times under Label  1,544      2,175
-resolve   about 2 *N* + 7               1,031      1,031
-centroid  3 *L* + 18 (2 when *L* = 0)   402        213
-total                                   3,497      3,939
-========  ============================  =========  =======
+========  ==================================  =========  =======
+Phase     Rule                                Typical    Dense
+========  ==================================  =========  =======
+count     *N* + 8                             520        520
+label     sum of the times under Label        1,544      2,175
+resolve   at most 2 *N* + 7 + 2 *C* + 5 *W*   1,031      1,031
+centroid  3 *L* + 18 (2 when *L* = 0)         402        213
+total                                         3,497      3,939
+========  ==================================  =========  =======
 
 The typical frame holds 512 detections in 128 clusters of four detections that
 are neighbours of each other and have consecutive indices, with the reset

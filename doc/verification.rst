@@ -50,7 +50,7 @@ Each run is one simulation, chosen with ``+test``. The reset runs play the
 ==========================================  ============  =================================================
 Plusargs                                    Case          What it checks
 ==========================================  ============  =================================================
-``+test=workload``                          workload      full frames of six kinds back to back with
+``+test=workload``                          workload      full frames of eight kinds back to back with
                                                           ``obj_ready`` high (see Workload), each frame's
                                                           cycles equal to the model's, prints
                                                           ``FIGURE frame_cycles`` and
@@ -67,13 +67,17 @@ Plusargs                                    Case          What it checks
 ``+test=parity``                            parity        a parity error in each per-frame memory kind, in
                                                           a cost field that only a rescan reads and in a
                                                           cluster-list word, injections at word addresses
-                                                          beyond the chosen memory
+                                                          beyond the chosen memory, a three-step find of
+                                                          the label phase ending at a flipped entry
 ``+test=review``                            review        mid-frame settings, parent-table loop, contention,
                                                           shifts below 7 and ``CORE_MIN`` 0, a two-bit
                                                           parent-table flip that keeps parity, a track held
                                                           at range 65,535 for 20 frames, a cut assign phase
-                                                          (see Cut frame)
-``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``
+                                                          (see Cut frame), rows of former roots and border
+                                                          rows whose finds resolve writes back
+``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``, then
+                                                          random rows and clumps whose label finds take
+                                                          several steps
 ``+test=registers +seed=2``                 own frames    the register map and the error flag
 ``+test=reset_clk +seed=4``                 backpressure  ``rst_n`` alone
 ``+test=reset_reg +seed=6``                 backpressure  ``reg_rst_n`` alone
@@ -206,18 +210,32 @@ Frames  Settings                        Content
                                         bin, and each of the eight that follow is a cluster of
                                         its own, so 64 tracks are born
 9       as 8                            no detection (one null transfer with ``det_last``)
-10      as 8                            contention: the same pattern in range bins 20-35
+10      as 8                            short contention: the same pattern in range bins 20-25
+                                        (48 clusters every track ranks alike), then ten
+                                        detections outside the grid
+11      as 8, ``TRACK_RULES`` 0x21      outside the grid, every track deleted (two frames,
+12      during 11                       because frame 10 leaves no room for the write)
+13-14   as 8                            the births of frame 8 again, then no detection
+15      as 8                            contention: the pattern of frame 8 in range bins 20-35
                                         (128 clusters) and 352 detections outside the grid.
                                         Every track ranks the clusters in the same order and
                                         every pair is in the gate
-11      reset values,                   outside the grid, every track deleted
+16      reset values,                   outside the grid, every track deleted
         ``TRACK_RULES`` 0x21
-12-13   reset values                    the typical frame, then the same 512 azimuth codes
+17-18   reset values                    the typical frame, then the same 512 azimuth codes
                                         further on, where the 64 tracks contend for clusters
-14      reset values,                   outside the grid, every track deleted
+19      ``BINNING`` 0x0707,             chain rows: two rows of 95 detections 64 codes apart
+        ``EPSILON`` 0x00004040,         in range, entered at the even positions from the top
+        ``CORE_MIN`` 1                  down and then at the odd ones upwards, so that the
+                                        label phase leaves each row's roots in a chain. 70
+                                        detections at the first row's positions find their bins
+                                        full and walk that chain in the label phase, and the
+                                        second row's chain is left to resolve. 126 identical
+                                        pairs make up the 128 clusters
+20      reset values,                   outside the grid, every track deleted
         ``TRACK_RULES`` 0x21
-15      reset values                    the typical frame, 64 tracks born
-16      ``BINNING`` 0x0707,             dense: an identical pair in each of bins 0-15 x
+21      reset values                    the typical frame, 64 tracks born
+22      ``BINNING`` 0x0707,             dense: an identical pair in each of bins 0-15 x
         ``EPSILON`` 0x00107F7F,         0-11, exactly ``EPSILON`` (127 fine units) from the
         ``CORE_MIN`` 18                 pairs of the next bins in range and azimuth. Each of
                                         these 384 lists at most 17 neighbours and is not
@@ -227,9 +245,9 @@ Frames  Settings                        Content
                                         phase almost every detection reads a full
                                         neighbourhood, and each copy attaches the stored
                                         detections it lists
-17      reset values,                   outside the grid, every track deleted
+23      reset values,                   outside the grid, every track deleted
         ``TRACK_RULES`` 0x21
-18-19   reset values                    star: cluster *k* has its centre *r* in range bin
+24-25   reset values                    star: cluster *k* has its centre *r* in range bin
                                         2 (*k* mod 24) and straddles the azimuth boundary
                                         *B* below bin 2 (*k* div 24) + 1. Its core detection
                                         lies at (*r*, *B* + 8) fine units, and three border
@@ -237,18 +255,56 @@ Frames  Settings                        Content
                                         24) are neighbours of the core only. The core comes
                                         last in each group of four. 64 tracks are born, then
                                         the same frame comes 512 azimuth codes further on
+26      ``BINNING`` 0x0707,             chain: for two azimuths, 48 detections at range 64
+        ``EPSILON`` 0x00004040,         *p* for *p* = 94, 92, ... 0, then 47 at *p* = 1, 3,
+        ``CORE_MIN`` 1                  ... 93, so each row is one cluster whose even entries
+                                        the label phase leaves as a chain of former roots.
+                                        Then 126 identical pairs and 70 detections outside
+                                        the grid. It follows the moved star frame's 64 tracks
 ======  ==============================  ======================================================
 
 The bench prints each frame's cycles and the model's count before the figure.
 
 In the star frames the border detections make the label and resolve phases
-long (2,313 and 1,161 cycles), so the moved star frame reaches the assign
+long (2,313 and 1,161 cycles), so the moved star frame (25) reaches the assign
 deadline after 6 of the 40 rescans that the greedy answer needs. Of its 64
 tracks, 40 are updated and 24 are cut and coast, and the frame takes 13,184
-cycles, where all 40 rescans would take it to 13,725. The contention frame
-(frame 10) is cut after 102 rescans. There 14 tracks are updated and 50 coast,
-and the frame takes 13,190 cycles, 3 fewer than the model's count because its
-last transfer lies outside the grid.
+cycles. The contention frame (15) is cut after 102 rescans. There 14 tracks
+are updated and 50 coast, and the frame takes 13,190 cycles, 3 fewer than the
+model's count because its last transfer lies outside the grid. The short
+contention frame (10) has no time limit to keep, but it is cut as well, after
+the deadline in its own count.
+
+The case generator requires the two chain frames (19 and 26) to keep the frame
+time at the case's lane count. Before the label walk and the resolve
+write-back, the model gave them 21,134 and 20,563 cycles at one lane, and the
+chain-rows frame stayed over the limit with either mend alone (16,956 with the
+label walk only, 16,800 with the write-back only). They now take 12,851 and
+12,289.
+
+Listed misses
+~~~~~~~~~~~~~
+
+Three checks of the workload are known to fail while the assign deadline is in
+the design. The case generator runs them on every make, prints each as a
+listed miss, and stops when one of them starts to hold, so that it leaves the
+list in the same change:
+
+========  ==================================================================
+Frame     Greedy answer the design misses
+========  ==================================================================
+10        track 0 gets no cluster (status 3, range 1,312); the design
+          updates it
+15        every track is updated and the first object is track 0 at range
+          3,430; the design cuts 50 tracks
+25        track 30 is updated with its moved cluster (status 2, azimuth
+          2,029); the design cuts it
+========  ==================================================================
+
+Frame 10 has ten detections outside the grid after the 60 of the contention
+pattern. Without them its last insert lies behind a burst into one bank, the
+RTL's insert tail is longer than the model's, and the deadline then falls
+7 cycles apart in the two.
 
 Cut frame
 ---------
@@ -435,13 +491,13 @@ Coverage
 --------
 
 The sign-off coverage check runs all twelve runs on the RTL and counts lines and
-branches. Its run at 71f28e2 (``make ci-function``) gives:
+branches. Its run in run 039 (``make ci-function``) gives:
 
 ==========  ========  ================
 Measure     Reached   Points
 ==========  ========  ================
-lines       98.8 %    2,572 of 2,604
-branches    97.2 %    979 of 1,007
+lines       99.4 %    2,648 of 2,664
+branches    98.2 %    1,029 of 1,048
 ==========  ========  ================
 
 Four exclusions in the sign-off configuration take out code that no legal input
@@ -452,10 +508,9 @@ its count reaches the limit of at most 15.
 
 What is still not reached:
 
-* Rare paths of the union engine and of resolve: a find that follows a second
-  pointer, ties among the lowest candidates, a union below the running root, the
-  unlink of the previous root, and a chase that meets a parity error. The cases
-  build chains of at most two links.
+* In the union engine, the unlink of the previous detection's root
+  (``union_unlinks_known``). Every root is compared with that root before it
+  reaches a union, so the branch may be unreachable; this has not been proved.
 * The test-mode reset bypass, because ``test_mode`` is held low.
 * A parity error in the assign threshold field, and the rescan that waits on a
   busy offer queue.
@@ -469,8 +524,8 @@ Mutants
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
 logic. On the current RTL the runs catch 28 of 30 and 17 of 20, against bars
-of 26 and 14. None of the five survivors changes anything at the pins or in
-the registers, so there is no better test to write for them. The same five
+of 26 and 14 (run 039). None of the five survivors changes anything at the pins
+or in the registers, so there is no better test to write for them. The same five
 survived on the RTL of the previous freeze, where each of them also passed 14
 further runs (the ``rst_n`` run replaying each of the other six cases,
 ``reset_reg`` on ``parity``, ``reset_both`` on ``review`` and three more seeds

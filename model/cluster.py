@@ -436,7 +436,8 @@ class LabelEngine:
                 self.write(state, item[1], make_entry(state["index"], 0, item[2], attached=1))
                 return
             state["chase"] = {"start": item[1], "query_only": item[2], "at": item[3],
-                              "stage": "wait", "value": frame.parent[item[3]], "root": None}
+                              "stage": "wait", "value": frame.parent[item[3]], "root": None,
+                              "first": item[3], "stop": None, "many": False}
             return
         stage = chase["stage"]
         if stage == "wait":
@@ -446,6 +447,7 @@ class LabelEngine:
             entry = read_entry(chase["value"])
             at = chase["at"]
             parent = entry["parent"]
+            chase["stop"] = at
             if not entry["good"]:
                 frame.error()
                 chase["root"] = (at, 0)
@@ -461,12 +463,34 @@ class LabelEngine:
                 chase["at"] = parent
                 chase["value"] = frame.parent[parent]
                 chase["stage"] = "wait"
+                chase["many"] = True
                 return
             chase["stage"] = "compress"
             return
+        # after a find of more than one step, the entries passed are read again and
+        # written with the root, one every two cycles
         if stage == "compress":
+            if chase["many"]:
+                chase["at"] = chase["first"]
+                chase["value"] = frame.parent[chase["first"]]
+                chase["stage"] = "walk_wait"
+            else:
+                chase["stage"] = "union"
             self.write(state, chase["start"], make_entry(chase["root"][0], 1, chase["query_only"]))
-            chase["stage"] = "union"
+            return
+        if stage == "walk_wait":
+            chase["stage"] = "walk_evaluate"
+            return
+        if stage == "walk_evaluate":
+            entry = read_entry(chase["value"])
+            at = chase["at"]
+            if entry["parent"] != chase["stop"]:
+                chase["at"] = entry["parent"]
+                chase["value"] = frame.parent[entry["parent"]]
+                chase["stage"] = "walk_wait"
+            else:
+                chase["stage"] = "union"
+            self.write(state, at, make_entry(chase["root"][0], 1, entry["query_only"]))
             return
         root, query_only = chase["root"]
         state["items"].popleft()
@@ -586,6 +610,7 @@ def resolve_phase(frame):
     queue = deque()
     in_flight = deque()
     chase = None
+    back = None
     last_message = -10
 
     def cached(index):
@@ -603,12 +628,16 @@ def resolve_phase(frame):
         cache.appendleft((root, number))
         return number
 
+    def label(index, number, flags):
+        frame.write_parent(index, make_entry(number, flags["core"], flags["query_only"],
+                                             flags["attached"], 1))
+
     while True:
         while in_flight and in_flight[0][0] <= cycle:
             queue.append(in_flight.popleft()[1:])
         port_used = False
         message = None
-        if chase is None and queue:
+        if chase is None and back is None and queue:
             index, value = queue[0]
             entry = read_entry(value)
             number = cached(index)
@@ -642,7 +671,8 @@ def resolve_phase(frame):
                     message = (index, number, True)
                 elif action == "chase":
                     at = entry["parent"]
-                    chase = {"index": index, "at": at, "value": frame.parent[at], "stage": "wait"}
+                    chase = {"index": index, "at": at, "value": frame.parent[at], "stage": "wait",
+                             "first": at, "many": False, "flags": entry}
                     port_used = True
                 elif need_message:
                     message = (index, number, False)
@@ -653,6 +683,7 @@ def resolve_phase(frame):
             at = chase["at"]
             number = None
             action = None
+            stop_written = False
             if not entry["good"]:
                 frame.error()
                 action = "assign"
@@ -663,6 +694,7 @@ def resolve_phase(frame):
                 number = entry["parent"]
             elif cached(entry["parent"]) is not None:
                 number = cached(entry["parent"])
+                stop_written = True
             elif entry["parent"] == at:
                 action = "assign"
             elif entry["parent"] > at:
@@ -674,6 +706,7 @@ def resolve_phase(frame):
                 chase["at"] = entry["parent"]
                 chase["value"] = frame.parent[entry["parent"]]
                 chase["stage"] = "wait"
+                chase["many"] = True
                 port_used = True
             elif cycle - last_message >= 2:
                 if action == "assign":
@@ -683,7 +716,45 @@ def resolve_phase(frame):
                     message = (chase["index"], number, True)
                 else:
                     message = (chase["index"], number, False)
+                # write-back: the core start entry, then the entries the find passed
+                core = chase["flags"]["core"]
+                walk = chase["many"] or stop_written
+                back = {"index": chase["index"], "flags": chase["flags"], "number": number,
+                        "at": chase["first"], "stop": at, "stop_written": stop_written,
+                        "walk": walk, "stage": None}
+                if core and action != "assign":
+                    label(chase["index"], number, chase["flags"])
+                    port_used = True
+                if core and action == "assign":
+                    back["stage"] = "start"
+                elif walk:
+                    back["stage"] = "issue"
+                else:
+                    back = None
                 chase = None
+        elif back is not None:
+            port_used = True
+            if back["stage"] == "start":
+                label(back["index"], back["number"], back["flags"])
+                if back["walk"]:
+                    back["stage"] = "issue"
+                else:
+                    back = None
+            elif back["stage"] == "issue":
+                back["value"] = frame.parent[back["at"]]
+                back["stage"] = "wait"
+            elif back["stage"] == "wait":
+                back["stage"] = "evaluate"
+                port_used = False
+            else:
+                entry = read_entry(back["value"])
+                label(back["at"], back["number"], entry)
+                if back["at"] == back["stop"] or (entry["parent"] == back["stop"]
+                                                  and not back["stop_written"]):
+                    back = None
+                else:
+                    back["at"] = entry["parent"]
+                    back["stage"] = "issue"
         if message is not None:
             last_message = cycle
             labels[message[0]] = message[1]
@@ -691,7 +762,7 @@ def resolve_phase(frame):
         if not port_used and next_read < n and len(queue) + len(in_flight) < 2:
             in_flight.append((cycle + 2, next_read, frame.parent[next_read]))
             next_read += 1
-        if next_read == n and not queue and not in_flight and chase is None:
+        if next_read == n and not queue and not in_flight and chase is None and back is None:
             finish = cycle if n else 0
             break
         cycle += 1

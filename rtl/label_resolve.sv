@@ -1,7 +1,9 @@
 // Resolve gives every detection its cluster number in index order and feeds the
 // accumulator. Own entries are read ahead into a two-entry queue. A new root gets
 // the next number and is written back labelled. The last two roots numbered are
-// kept, because a read issued before that write may still be on its way.
+// kept, because a read issued before that write may still be on its way. After a
+// find, the core start entry and every unlabelled entry the find passed are written
+// back labelled, so no entry is walked twice.
 module label_resolve (
   input  logic        clk,
   input  logic        rst_n,
@@ -25,9 +27,13 @@ module label_resolve (
   output logic        error
 );
 
-  localparam logic [1:0] CHASE_IDLE = 2'd0;
-  localparam logic [1:0] CHASE_WAIT = 2'd1;
-  localparam logic [1:0] CHASE_EVALUATE = 2'd2;
+  localparam logic [2:0] CHASE_IDLE = 3'd0;
+  localparam logic [2:0] CHASE_WAIT = 3'd1;
+  localparam logic [2:0] CHASE_EVALUATE = 3'd2;
+  localparam logic [2:0] BACK_START = 3'd3;
+  localparam logic [2:0] BACK_ISSUE = 3'd4;
+  localparam logic [2:0] BACK_WAIT = 3'd5;
+  localparam logic [2:0] BACK_EVALUATE = 3'd6;
 
   logic        active;
   logic [9:0]  next_read;
@@ -42,9 +48,27 @@ module label_resolve (
   logic        queue_push;
   logic        bypass;
 
-  logic [1:0]  chase_state;
+  logic [2:0]  chase_state;
   logic [8:0]  chase_index;
   logic [8:0]  chase_at;
+  logic [8:0]  chase_first;
+  logic [2:0]  chase_flags;
+  logic        chase_many;
+
+  logic [8:0]  back_at;
+  logic [8:0]  back_stop;
+  logic        back_stop_written;
+  logic        back_walk;
+  logic [8:0]  back_number;
+  logic        hit_parent_taken;
+  logic        chase_end;
+  logic        start_write;
+  logic        walk_needed;
+  logic        back_write;
+  logic        back_port;
+  logic [15:0] back_entry;
+  logic [8:0]  back_write_addr;
+  logic        back_done;
 
   logic [1:0]  cache_valid;
   logic [8:0]  cache_root [2];
@@ -117,6 +141,7 @@ module label_resolve (
     assign_root = 1'b0;
     follow = 1'b0;
     error = 1'b0;
+    hit_parent_taken = 1'b0;
     if (evaluate) begin
       if (^entry) begin
         error = 1'b1;
@@ -131,6 +156,7 @@ module label_resolve (
       end else if (hit_parent) begin
         message = 1'b1;
         message_number = hit_parent_number;
+        hit_parent_taken = 1'b1;
       end else if (entry[8:0] == at) begin
         assign_root = chase_state == CHASE_EVALUATE || entry[9];
         follow = !assign_root;
@@ -152,17 +178,35 @@ module label_resolve (
   assign consume = chase_state == CHASE_IDLE && head_valid && !stall;
   assign message_index = (chase_state == CHASE_EVALUATE) ? chase_index : head_index;
 
-  // the table port: label write, find step, or read ahead
+  // write-back after a find: the core start entry at once unless a root is
+  // written in the same cycle, then the entries the find passed, read again
+  assign chase_end = chase_state == CHASE_EVALUATE && message && !stall;
+  assign start_write = chase_end && chase_flags[0] && !assign_root;
+  assign walk_needed = chase_many || hit_parent_taken;
+  assign back_write = start_write || chase_state == BACK_START || chase_state == BACK_EVALUATE;
+  assign back_port = back_write || chase_state == BACK_ISSUE;
+  assign back_write_addr = (chase_state == BACK_EVALUATE) ? back_at : chase_index;
+  assign back_entry = (chase_state == BACK_EVALUATE)
+                    ? make_entry(back_number, table_rdata[9], table_rdata[10], table_rdata[11])
+                    : make_entry(start_write ? message_number : back_number, chase_flags[0],
+                                 chase_flags[1], chase_flags[2]);
+  assign back_done = back_at == back_stop || (table_rdata[8:0] == back_stop && !back_stop_written);
+
+  // the table port: label write, find step, write-back, or read ahead
   assign queued_after = queue_count + 2'(read2_valid) - 2'(consume);
-  assign read_ahead = active && !(assign_root && !stall) && !(follow && !stall) && next_read < det_count
-                   && (queued_after + 2'(read1_valid)) < 2'd2;
-  assign table_ce = (assign_root && !stall) || (follow && !stall) || read_ahead;
-  assign table_we = assign_root && !stall;
-  assign table_addr = table_we ? at : ((follow && !stall) ? entry[8:0] : next_read[8:0]);
-  assign table_write_addr = at;
+  assign read_ahead = active && !(assign_root && !stall) && !(follow && !stall) && !back_port
+                   && next_read < det_count && (queued_after + 2'(read1_valid)) < 2'd2;
+  assign table_ce = (assign_root && !stall) || (follow && !stall) || back_port || read_ahead;
+  assign table_we = (assign_root && !stall) || back_write;
+  assign table_addr = (assign_root && !stall) ? at
+                    : back_write ? back_write_addr
+                    : (chase_state == BACK_ISSUE) ? back_at
+                    : ((follow && !stall) ? entry[8:0] : next_read[8:0]);
+  assign table_write_addr = back_write ? back_write_addr : at;
   // a corrupted entry is written back as a plain core root
-  assign table_entry = ^entry ? make_entry(next_number, 1'b1, 1'b0, 1'b0)
-                              : make_entry(next_number, chase_state == CHASE_IDLE || entry[9], entry[10], entry[11]);
+  assign table_entry = back_write ? back_entry
+                     : ^entry ? make_entry(next_number, 1'b1, 1'b0, 1'b0)
+                     : make_entry(next_number, chase_state == CHASE_IDLE || entry[9], entry[10], entry[11]);
 
   assign queue_push = read2_valid && !(consume && bypass);
   assign finished = active && next_read >= det_count && queue_count == 2'd0 && !read1_valid
@@ -223,8 +267,28 @@ module label_resolve (
         CHASE_WAIT: begin
           chase_state <= CHASE_EVALUATE;
         end
+        CHASE_EVALUATE: begin
+          if (follow) begin
+            chase_state <= CHASE_WAIT;
+          end else if (chase_flags[0] && assign_root) begin
+            chase_state <= BACK_START;
+          end else if (walk_needed) begin
+            chase_state <= BACK_ISSUE;
+          end else begin
+            chase_state <= CHASE_IDLE;
+          end
+        end
+        BACK_START: begin
+          chase_state <= back_walk ? BACK_ISSUE : CHASE_IDLE;
+        end
+        BACK_ISSUE: begin
+          chase_state <= BACK_WAIT;
+        end
+        BACK_WAIT: begin
+          chase_state <= BACK_EVALUATE;
+        end
         default: begin
-          chase_state <= follow ? CHASE_WAIT : CHASE_IDLE;
+          chase_state <= back_done ? CHASE_IDLE : BACK_ISSUE;
         end
       endcase
     end
@@ -238,9 +302,25 @@ module label_resolve (
     end
     if (consume && follow) begin
       chase_index <= head_index;
+      chase_first <= head_entry[8:0];
+      chase_flags <= {head_entry[11], head_entry[10], head_entry[9]};
+      chase_many <= 1'b0;
     end
     if (follow && !stall) begin
       chase_at <= entry[8:0];
+    end
+    if (chase_state == CHASE_EVALUATE && follow) begin
+      chase_many <= 1'b1;
+    end
+    if (chase_end) begin
+      back_at <= chase_first;
+      back_stop <= chase_at;
+      back_stop_written <= hit_parent_taken;
+      back_walk <= walk_needed;
+      back_number <= message_number;
+    end
+    if (chase_state == BACK_EVALUATE) begin
+      back_at <= table_rdata[8:0];
     end
     if (assign_root && !stall) begin
       cache_root[1] <= cache_root[0];

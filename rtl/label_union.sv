@@ -53,6 +53,8 @@ module label_union (
   localparam logic [2:0] CHASE_EVALUATE = 3'd2;
   localparam logic [2:0] CHASE_COMPRESS = 3'd3;
   localparam logic [2:0] CHASE_UNION = 3'd4;
+  localparam logic [2:0] CHASE_WALK_WAIT = 3'd5;
+  localparam logic [2:0] CHASE_WALK_EVALUATE = 3'd6;
   localparam logic [4:0] OWN_LANE = 5'd18;
 
   typedef struct packed {
@@ -140,6 +142,9 @@ module label_union (
   logic [8:0]  chase_at;
   logic [8:0]  chase_root;
   logic        chase_root_query_only;
+  logic [8:0]  chase_first;
+  logic [8:0]  chase_stop;
+  logic        chase_many;
 
   logic        busy;
   logic        in_flight;
@@ -548,6 +553,15 @@ module label_union (
           write = 1'b1;
           write_addr = chase_start;
           write_entry = make_entry(chase_root, 1'b1, chase_start_query_only, 1'b0);
+          read = chase_many;
+          read_addr = chase_first;
+        end
+        CHASE_WALK_EVALUATE: begin
+          write = 1'b1;
+          write_addr = chase_at;
+          write_entry = make_entry(chase_root, 1'b1, table_rdata[10], 1'b0);
+          read = table_rdata[8:0] != chase_stop;
+          read_addr = table_rdata[8:0];
         end
         CHASE_UNION: begin
           item_pop = 1'b1;
@@ -645,7 +659,13 @@ module label_union (
             chase_state <= read ? CHASE_WAIT : CHASE_COMPRESS;
           end
           CHASE_COMPRESS: begin
-            chase_state <= CHASE_UNION;
+            chase_state <= chase_many ? CHASE_WALK_WAIT : CHASE_UNION;
+          end
+          CHASE_WALK_WAIT: begin
+            chase_state <= CHASE_WALK_EVALUATE;
+          end
+          CHASE_WALK_EVALUATE: begin
+            chase_state <= read ? CHASE_WALK_WAIT : CHASE_UNION;
           end
           default: begin
             chase_state <= CHASE_IDLE;
@@ -699,6 +719,18 @@ module label_union (
       chase_start <= item.index;
       chase_start_query_only <= item.query_only;
       chase_at <= item.parent;
+      chase_first <= item.parent;
+      chase_many <= 1'b0;
+    end
+    if (do_item && chase_state == CHASE_EVALUATE) begin
+      chase_stop <= chase_at;
+      chase_many <= chase_many || read;
+    end
+    if (do_item && chase_state == CHASE_COMPRESS) begin
+      chase_at <= chase_first;
+    end
+    if (do_item && chase_state == CHASE_WALK_EVALUATE) begin
+      chase_at <= table_rdata[8:0];
     end
     if (do_item && chase_state == CHASE_EVALUATE) begin
       chase_at <= table_rdata[8:0];

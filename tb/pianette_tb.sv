@@ -51,8 +51,8 @@ module pianette_tb;
   localparam int  INSERT_TAIL_ABOVE = 4;
 
   // Case file depths, count word included
-  localparam int DET_DEPTH    = 8193;
-  localparam int OBJ_DEPTH    = 2049;
+  localparam int DET_DEPTH    = 16385;
+  localparam int OBJ_DEPTH    = 4097;
   localparam int TABLE_DEPTH  = 1025;
   localparam int FRAME_LIMIT  = 2048;
   localparam int OWN_DEPTH    = 1024;
