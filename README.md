@@ -33,6 +33,15 @@ bound (below and in `signoff/pending`). The outline of the first freeze
 (630f4a7) is now fixed in the flow (die 2698.08 x 1693.44 um, 4,569,037 um2),
 and the current RTL fills 0.561 of its core (run 035).
 
+Main now carries two mends of the clustering phases after the freeze, which
+are not laid out yet (run 039): a find of the label phase writes the root into
+every entry it passed, and resolve writes the cluster number back after each
+find, so a chain of former roots is walked once. Full frames whose rows leave
+such chains took up to 21,134 cycles at one lane and now keep the frame time
+(12,851 and 12,289). The assignment's mend is not landed: a greedy
+assignment over sorted pair lists with a bound on its phase passes the bench
+but needs 90,611 logic cells, which fill 0.616 of the fixed core (run 039).
+
 The frozen RTL is now routed (run 037): the label unit's result queue is
 placed as a block beside its union-find engine before global placement, and
 the global placer times the clock gates as early as the tree will make them.
@@ -102,35 +111,41 @@ the figures are from the commits that carry their run records.
 | Full rebuild | within about five hours | base from synthesis to GDS in 4 h 19 min (run 037: 34 minutes to global route on four threads, 3 h 21 min for the route stage on twelve, 2 h 3 min of it in three antenna rounds, 6 min for the fill stage on eight); the base closure's rounds, the views and the sign-off runs of `make signoff` not timed; runs 015, 024 and 025, 027 had missed it | runs 025, 027, 037 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
 | Clock slew at typical | at most 150 ps | 82.9 ps at most on the frozen RTL's router database, sign-off's clock checks pass in both modes (run 037); run 025's routed base had 159.9 ps on 1 of 11,488 clock pins (run 028) | runs 028, 037 |
-| Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload` at 71f28e2 |
+| Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, rows that leave chains of former roots 12,851 and 12,289, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload`, run 039 |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 76,112 logic cells on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 035 |
-| Utilization | 56% at 1.6:1 | 0.561 of the core fixed at the first freeze, 2682.72 x 1678.32 um (first freeze 0.559) | runs 016, 035 |
+| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 76,327 logic cells on main with run 039's clustering mends, 76,112 on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 035, 039 |
+| Utilization | 56% at 1.6:1 | 0.562 of the core fixed at the first freeze, 2682.72 x 1678.32 um, on main (frozen RTL 0.561, first freeze 0.559); the lean greedy assignment would fill 0.616 | runs 016, 035, 039 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
 | SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | frozen RTL's router database, sign-off's parasitics, slow corner: 0.064 to 0.418 ns (mean 0.311 ns), 11 of 16 below 0.4 ns, where the tree's step had 0.403 to 0.493 ns on placement estimates (run 037, `scripts/clock_report.tcl`); run 025's routed base: 0.260 to 0.570 ns (run 028) | runs 028, 037 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
-| Bench | every run passes | 16 of 16 items pass | `make ci-function` at 71f28e2 |
+| Bench | every run passes | 16 of 16 items pass | `make ci-function`, run 039 |
 | Gate-level bench | every run from every start | 24 of 24 on the frozen RTL's globally routed netlist with the queue block, each from four starts, which is equivalent to the synthesized netlist and to the RTL (364 of 39,524 compare points of the RTL check rest on 20,000 random cycles, not a proof) (run 037); the same on run 035's placement | runs 035, 037 (`signoff run --only equiv,rtl,gatesim`) |
-| Coverage | 90% of lines and branches | 98.8% of lines, 97.2% of branches | `make ci-function` at 71f28e2 |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make ci-function` at 71f28e2 |
+| Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | `make ci-function`, run 039 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make ci-function`, run 039 |
 | Early sign-off | constraints, budgets, exceptions | passes | `signoff --early` in CI |
 
 Every open item stands in `signoff/pending` with its figure. The next work
 is in the RTL, before the base of 3fb3511 is closed: the assignment must give
 the greedy answer in every frame and every full frame must keep the frame
-time. Run 038 tried an assignment over sorted pair lists that is greedy in
-every frame (bench 16 of 16, 1,293 model frames against a brute-force
-greedy), but it synthesized to 142,350 logic cells and missed timing, so it
-is kept as `runs/038-sorted-list-assign.patch` (applies at e5b1b2b) and not
-landed; a lean variant, not yet simulated, comes to 91,074. Removing the deadline also showed that the clustering phases alone
-put a full frame over the budget (13,279 cycles at one lane for the moved
-border-point frame), and a model study there bounds them by 3,502 + *T* +
-4 *F* cycles for an estimated 10,500 cells (`runs/038-clustering-study/`).
-After a new freeze comes a new layout of the base, its closure by the ECO
-rounds (`make eco ECO_REVISION=base`; its first round no longer splits run
-025's clock leaf, which stays in `runs/029-clock-leaf-split.patch` for
-948a3af, where that round ran), the full sign-off and the views, then the
-120 MHz rounds.
+time. The workload case lists the three frames where the deadline loses the
+greedy answer as listed misses (verification page). Run 039 made run 038's
+lean sorted-list assignment real: RTL, model and cases agree cycle for cycle,
+the bench passes, and the model equals a brute-force greedy on 1,293 frame
+runs. Its assign phase is bounded by 3,541 cycles and took up to 2,210 in a
+constructed frame, above the roughly 1,000 that a full frame leaves, and its
+logic fills 0.616 of the core that the outline fixes, where the flow's
+floorplan check allows 0.56 +/- 0.01. It is kept as
+`runs/039-lean-assign.patch` (applies at 01febd5, with its documents; `make
+cases` afterwards) and not landed. Either the outline is derived again at the
+next freeze, which the locked die area (4,569,037 um2 at most) does not
+allow, or area is found elsewhere in the design. The label phase still has no
+bound for frames whose query-only and non-core detections read full
+neighbourhoods; run 038's clustering study needs flip-flop maps of about
+10,500 cells for it, which meet the same limit. After a new freeze comes a
+new layout of the base, its closure by the ECO rounds (`make eco
+ECO_REVISION=base`; its first round no longer splits run 025's clock leaf,
+which stays in `runs/029-clock-leaf-split.patch` for 948a3af, where that
+round ran), the full sign-off and the views, then the 120 MHz rounds.
 
 Known weaknesses, apart from the open items:
 
@@ -139,35 +154,34 @@ Known weaknesses, apart from the open items:
   born in that frame, so under heavy contention, or after long clustering
   phases, the assignment differs from the greedy one (the workload's
   contention frame: 102 rescans, then 50 of its 64 tracks cut; the moved
-  border-point frame: 6 rescans, 24 cut). The frame does not say that it was
-  cut; a cut track reads as coasting.
+  border-point frame: 6 rescans, 24 cut; the short contention frame of 70
+  detections, which has no time limit, is cut too). The frame does not say
+  that it was cut; a cut track reads as coasting. The workload lists these
+  three frames as misses.
 - The label phase has no bound within the frame time. Besides the dense
   frame listed in `signoff/pending`, the full-bin frame keeps the budget at
   one lane by 8 cycles (13,184), and at three lanes, which is not built, it
   takes 7,812 cycles against 7,730, and the full-bin frame over contending
-  tracks 9,098 at two lanes (reference model).
-- The resolve phase follows chains of old roots at two cycles a step. A
-  model frame whose rows of detections are relinked in a chain takes 17,295
-  cycles of resolve and 21,343 for the four clustering phases (run 038);
-  the bench holds no such frame.
-- The reference model takes the insert tail after the last transfer as a
-  fixed 6 cycles (3 when the last transfer inserts nothing); behind a full
-  insert queue the real tail is up to 10, and the RTL's frame counter then
-  runs up to 4 cycles ahead of the model's. A frame that reaches the assign
-  deadline in those cycles would differ between model and RTL; no bench
-  frame does.
-- The sign-off tool's mutant check once failed to start a bench run ("Text
-  file busy" from prlimit) in a `make test` on a loaded machine; the same
-  commit passed on a rerun.
-
-- The flow's wire RC is fitted to one routed database (run 025) and carries
-  its mix of layers and neighbours: on its nets over 1 mm the fit is within
-  0.4% in total but each net lies between 0.91 and 1.11 of sign-off's
-  capacitance (10th to 90th percentile). A base whose wiring differs much
-  would need the fit made again on it (`scripts/layer_rc_fit.py`). The
-  flow's placement stage re-reads the platform's values in its detailed
-  placement step, which times nothing.
-
+  tracks 9,098 at two lanes (reference model). Full frames whose query-only
+  cores alternate between two blocks of bins, so that almost every entry
+  they read starts a one-step find, take up to 9,908 cycles of label and
+  20,552 in all at one lane (model, run 039); the find walk does not help
+  them.
+- Resolve is bounded by 2 *N* + 7 + 2 *C* + 5 *W* cycles (*C* finds, *W*
+  entries written by walks), at most 3,591 for 512 detections; rows of
+  border detections attached above a chain of former roots take 2,515
+  (model, run 039), where the typical frame takes 1,031.
+- The reference model keeps only bits 17:16 of the second-bit field of
+  `INJECT`, where the register and the interface page have 21:16, so for a
+  second bit of 4 or more the model flips another bit than the RTL. The
+  review case's two-bit flip of a parent entry (second bit 4) differs in
+  this way; both frames are invalid, so the bench does not see it (found in
+  run 039, not mended).
+- The unit timing of the label unit's union engine, synthesized alone and
+  repaired without wires at 8.68 ns, fell from +1.84 ns to +0.09 ns with the
+  find walk, on a path the walk does not touch (the item queue's write
+  enable from the copies' entries); the flow has not placed the new RTL
+  beyond global placement in CI.
 - Synthesis merges the nine per-bank copies of the grid hand-over select in
   the neighbour unit into one register, although the RTL keeps them apart
   (run 010). The paths it feeds meet timing after the tree.
