@@ -68,7 +68,8 @@ Plusargs                                    Case          What it checks
                                                           a cost field that only a rescan reads and in a
                                                           cluster-list word, injections at word addresses
                                                           beyond the chosen memory, a three-step find of
-                                                          the label phase ending at a flipped entry
+                                                          the label phase ending at a flipped entry, a
+                                                          two-bit flip whose second bit is 20
 ``+test=review``                            review        mid-frame settings, parent-table loop, contention,
                                                           shifts below 7 and ``CORE_MIN`` 0, a two-bit
                                                           parent-table flip that keeps parity, a track held

@@ -860,6 +860,15 @@ def case_parity(lanes):
             case.inject.append((number, where_word(1, 1), word))
         case.chain_flips.append(number)
 
+    # frame 32: a two-bit flip of detection-list word 2 (range bit 0 and Doppler bit 4, second
+    # bit 20), which keeps its parity, so the frame is valid with the moved detection. Frame 31
+    # carries the reset settings back.
+    settings = case.add_frame(close_frame(outside_records(160)))
+    case.write_during(settings, [(address, data) for address, data in RESET_SETTINGS
+                                 if address in (BINNING, EPSILON, CORE_MIN)])
+    case.wide_flip = case.add_frame(frames[1])
+    case.inject.append((case.wide_flip, where_word(2), inject_word(9, 0, 20)))
+
     def check(case):
         results = case.results
         for number, result in enumerate(results[:11]):
@@ -886,6 +895,9 @@ def case_parity(lanes):
         clean = results[case.chain_flips[2]]
         expect(clean["valid"] and clean["labels"] == [0] * 9 + [1, 1, 0], case,
                "chain frame labels %s" % clean["labels"])
+        wide = results[case.wide_flip]
+        expect(wide["valid"] and wide["errors"]["inject_landed"], case,
+               "frame %d: two-bit flip with second bit 20" % case.wide_flip)
     case.checks.append(check)
     return case
 

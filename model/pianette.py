@@ -45,7 +45,7 @@ SETTINGS = {
     NOISE: (0x0000FFFF, 0x1004),
     TRACK_RULES: (0x000000FF, 0x23),
 }
-INJECT_FIELDS = 0x83033F0F
+INJECT_FIELDS = 0x833F3F0F
 INJECT_WHERE_FIELDS = 0x000F13FF
 
 # Frame-control overheads in clk cycles: last transfer to ingest_done, one

@@ -125,9 +125,13 @@ stays in the landed RTL.
 Found on the way
 ----------------
 
-The reference model keeps bits 17:16 of the second-bit field of ``INJECT``
-where the RTL and the interface page have 21:16. Not mended in this run; the
-README lists it.
+The reference model kept bits 17:16 of the second-bit field of ``INJECT``
+where the RTL and the interface page have 21:16, so for a second bit of 4 or
+more it flipped another bit. The parity case now ends with a two-bit flip of a
+detection-list word at bits 0 and 20, which keeps the word's parity: the bench
+fails on it with the old field (frame 32, object word 245 differs, because the
+model saw a single flip and an invalid frame) and passes with the model's field
+widened to 21:16.
 
 Synthesized alone and repaired without wires at 8.68 ns, the union engine
 went from +1.84 ns to +0.09 ns on the item queue's write enable, a path the

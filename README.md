@@ -171,12 +171,6 @@ Known weaknesses, apart from the open items:
   entries written by walks), at most 3,591 for 512 detections; rows of
   border detections attached above a chain of former roots take 2,515
   (model, run 039), where the typical frame takes 1,031.
-- The reference model keeps only bits 17:16 of the second-bit field of
-  `INJECT`, where the register and the interface page have 21:16, so for a
-  second bit of 4 or more the model flips another bit than the RTL. The
-  review case's two-bit flip of a parent entry (second bit 4) differs in
-  this way; both frames are invalid, so the bench does not see it (found in
-  run 039, not mended).
 - The unit timing of the label unit's union engine, synthesized alone and
   repaired without wires at 8.68 ns, fell from +1.84 ns to +0.09 ns with the
   find walk, on a path the walk does not touch (the item queue's write
