@@ -60,10 +60,12 @@ Plan review
      - Resolve needed two parent-table accesses per detection with trees of
        depth three.
      - minor
-     - A completed find writes the root back. Resolve cycles are taken from the
-       model's worst depth.
-     - model budget report, bench run ``workload``
-     - closed: resolve takes 1,032 cycles, worst depth 1
+     - A completed find writes the root back into every entry it passed, in
+       the label phase and in resolve, so no chain is walked twice. Resolve
+       is bounded by 2 *N* + 7 + 2 *C* + 5 *W* cycles (clustering section).
+     - model budget report, bench run ``workload`` (typical and chain frames)
+     - closed: resolve takes 1,032 cycles in the typical frame and 1,150 in
+       the chain frame (run 039)
    * - 6
      - An empty frame could not be sent, and a 513th detection wrapped the
        index and overwrote detection 0.
