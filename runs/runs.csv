@@ -36,3 +36,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 037,2026-12-29,"GDS (4 h 19 min from synthesis); detailed route, no violation after pass 17; antenna loop: 222 nets, three rounds (352, 22, 1 diodes) to none, 2 h 3 min; route stage 3 h 21 min (frozen RTL 3fb3511, flow 58c0da6)",-0.499,-4.200,-0.149,0,"71,129 after the first pass, 39 after pass 10, 3 from pass 13 to 15, 0 after pass 17 (1 h 18 min on twelve threads with pin access)",4502463,76112,"label queue's registers placed as a block 258 um north of the parent table and clock gates early in the global placer's timing view (five trials from run 035's floorplan: 035 -1.190 ns after the tree's repair, both changes -0.011 ns); global route -0.732 ns on 20 endpoints by the fitted estimate; slack with sign-off's parasitics on the router's checkpoint (21 setup endpoints, TNS -4.2 ns; hold -0.149 ns fast on 39, tracker to tracker); 21 slew and 34 capacitance pins (OpenSTA, both corners); 34 minutes from synthesis to global route on four threads"
 038,2026-12-29,synthesis (trial RTL: runs/038-sorted-list-assign.patch at e5b1b2b),,,,,,,142350,"greedy assignment over sorted pair lists: bench 16 of 16, 1,293 model frames equal to a brute-force greedy, assign 394 cycles for 64 tracks ranking 128 clusters alike, 3,172 for the worst list construction; 142,350 logic cells against 99,000 and the assign unit -0.85 ns alone without wires, so not landed; a lean variant of it (runs/038-lean-assign-rtl.patch, not simulated) 91,074; clustering phases studied in the model only (bound 3,502 + T + 4F cycles, about 10,500 cells estimated)"
 039,2026-12-30,"synthesis and CI global placement (main after 01febd5: label find walk, resolve write-back)",,,,,,4502463,76327,"chain frames 21,134 and 20,563 cycles at one lane before, 12,851 and 12,289 after (model = bench); resolve at most 2N + 7 + 2C + 5W; utilization 0.562; the lean greedy assignment (runs/039-lean-assign.patch) passes the bench at 90,611 logic cells but fills 0.616 of the fixed core (FLW-0902), assign phase at most 3,541 cycles, so not landed; the assign deadline stays, its three greedy misses listed in the workload"
+040,2026-12-30,"synthesis, flat and by unit (main at ead08e2; the lean patch)",,,,,,4502463,76327,"logic fills 0.5622 of the fixed core, the lean assignment 0.6145 (+240,542 um2); five cycle-exact savings (runs/040-area-savings.patch, bench 16 of 16) bring main to 0.5524 and the lean RTL to 0.6063; about 0.02 of the core can be found, against 0.076 to 0.081 for the lean assignment and a label bound"

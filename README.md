@@ -138,7 +138,10 @@ floorplan check allows 0.56 +/- 0.01. It is kept as
 `runs/039-lean-assign.patch` (applies at 01febd5, with its documents; `make
 cases` afterwards) and not landed. Either the outline is derived again at the
 next freeze, which the locked die area (4,569,037 um2 at most) does not
-allow, or area is found elsewhere in the design. The label phase still has no
+allow, or area is found elsewhere in the design: run 040 finds about 0.02 of
+the core in savings that keep every cycle (five of them built, bench 16 of 16,
+kept as `runs/040-area-savings.patch`), against 0.076 to 0.081 that the lean
+assignment and a label bound need together. The label phase still has no
 bound for frames whose query-only and non-core detections read full
 neighbourhoods; run 038's clustering study needs flip-flop maps of about
 10,500 cells for it, which meet the same limit. After a new freeze comes a
