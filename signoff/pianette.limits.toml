@@ -103,8 +103,15 @@ figure = "bench_gating_lanes"
 min = 1
 max = 3
 
-# Outline, fixed at RTL freeze: die 2698.08 x 1693.44 um, from 56% utilization
-# at 1.6:1 on the synthesized netlist of the frozen RTL.
+# Outline, fixed at RTL freeze from 56% utilization at 1.6:1 on the synthesized
+# netlist of the frozen RTL. The first freeze gave die 2698.08 x 1693.44 um
+# (4,569,037 um2). The greedy assignment within the frame time and the bounded
+# clustering phases need more logic and a new freeze, whose outline follows its
+# netlist by the same rule. The figure bounds it at what the size bar gives:
+# the 16 SRAMs (1,371,865 um2), the 76,333 logic cells of main at 053edf1
+# (1,159,419 um2) and 22,667 more at 16.5 um2 each, the mean of the cells that
+# the trial greedy assignment adds, over 0.56, at 1.6:1 with the first
+# freeze's margins (die 2896.48 x 1815.82 um).
 [[goal]]
 figure = "die_area_um2"
-max = 4569037
+max = 5259470
