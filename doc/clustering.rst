@@ -223,6 +223,24 @@ follows a write. A core query-only detection can add an attach for each of its
 18 neighbours. Every non-core entry in the grid is attached at most once in a
 frame, because later detections have higher indices.
 
+Long label phases
+~~~~~~~~~~~~~~~~~
+
+The label phase has no bound that keeps every full frame within the frame
+time. Two kinds of frame make it long. In the first, non-core and query-only
+detections read all their neighbour entries: the workload's dense frame
+(query-only copies that each list 18 non-core neighbours) takes 5,690 cycles,
+and its query-core frame (384 query-only singles beside non-core pairs) 2,670.
+In the second, stale entries force finds. Each time a detection joins a lower
+root to a large cluster, the cluster's root is written below it, and every
+entry of the cluster that was compressed before now points to a former root.
+A query-only detection that then lists 18 such entries starts a find for each,
+about five cycles an entry. The stale-reader frame of the case generator's model
+check, found by a search over such orders (run 041), takes 23,149 cycles. A schedule with flag
+maps of the core and attached detections removes the first kind (run 041), but
+it needs about 26,000 more logic cells, and neither schedule bounds the
+second.
+
 Loop protection
 ~~~~~~~~~~~~~~~
 
@@ -258,10 +276,11 @@ A find writes back what it has learnt before the next detection is decided.
 When the detection is core, its own entry is written labelled with the
 cluster number, in the cycle the find ends, or in the next cycle when that one
 numbers a root. When the find took more than one step, or ended at an entry
-whose parent is a cached root, the path is read again from the first parent,
-and each unlabelled entry on it is written labelled, at three cycles an entry.
-The walk stops at the entry where the find ended, and writes that one too
-only in the cached-root case. An entry that has been written labelled ends
+whose parent is a cached root, each unlabelled entry on its path is written
+labelled. The find keeps the first 16 entries it passes (index and flags), and
+these are written one a cycle. A longer path is then read again from its 17th
+entry, at three cycles an entry. The walk stops at the entry where the find
+ended, and writes that one too only in the cached-root case. An entry that has been written labelled ends
 every later find that reaches it, so no entry is passed twice. The parent of a
 core entry is never above it, so when its own turn comes its parent already
 holds a number and the find takes one step. Without the write-back, a chain of
@@ -273,16 +292,18 @@ number.
 
 Without finds, resolve takes one detection a cycle and sends an update at most
 every other cycle, which gives 2 *N* + 7 cycles. A find of *S* reads delays the
-next update by at most 2 *S* cycles, a late start write by one more, and each
-entry the walk writes by three. The walk writes every entry the find passed
-except a stop that was already labelled, so *S* is at most *W* + 1 for a find
-that walks *W* entries, and 1 for one that walks none. Resolve therefore takes
-at most 2 *N* + 7 + 2 *C* + 5 *W* cycles for *C* finds and *W* walked entries.
-In a table that no error has touched, the entries a find starts from and the
-entries a walk writes are different detections, so *C* + *W* is at most *N*
-and resolve at most 7 *N* + 7, 3,591 cycles for 512 detections. The worst
-frames built for it, rows of border detections each attached above a chain of
-former roots, take 2,515 cycles (model, run 039).
+next update by at most 2 *S* cycles, a late start write by one more, each
+entry the walk writes from the kept path by one, and each entry it reads again
+by three. The walk writes every entry the find passed except a stop that was
+already labelled, so *S* is at most *W* + 1 for a find that walks *W* entries,
+and 1 for one that walks none. Resolve therefore takes at most
+2 *N* + 7 + 2 *C* + 3 *W* + 2 *R* cycles for *C* finds, *W* walked entries and
+*R* of them read again. In a table that no error has touched, the entries a
+find starts from and the entries a walk writes are different detections, so
+*C* + *W* is at most *N* and resolve at most 7 *N* + 7, 3,591 cycles for 512
+detections, which only walks of more than 16 entries approach. The end-chain
+frame of the case generator's model check, four rows of 96 whose border ends are attached below chains of
+47 former roots, takes 2,024 cycles (model, run 041).
 
 Each numbered detection sends one update to ``u_accum``, at most one every
 other cycle. Clusters 128 and up are counted (``cnt_cluster_drop`` pulses once
@@ -335,7 +356,7 @@ Phase     Rule                                Typical    Dense
 ========  ==================================  =========  =======
 count     *N* + 8                             520        520
 label     sum of the times under Label        1,544      2,175
-resolve   at most 2 *N* + 7 + 2 *C* + 5 *W*   1,031      1,031
+resolve   see Resolve                         1,031      1,031
 centroid  3 *L* + 18 (2 when *L* = 0)         402        213
 total                                         3,497      3,939
 ========  ==================================  =========  =======

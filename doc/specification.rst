@@ -66,7 +66,12 @@ entries that query-only and non-core detections read, so frames with many
 detections in full bins take longer. In the reference model a full frame with
 384 detections in full bins takes 13,184 cycles at one lane (9,090 at two; 7,812
 at three, over the requirement), and one whose 128 query-only detections
-each list 18 neighbours takes 16,471, over the requirement. The reference model counts every phase for a given
+each list 18 neighbours takes 16,471, over the requirement. So do a frame
+whose 384 query-only singles each attach a pair (13,373), one whose border
+detections are attached below chains of 47 former roots, which resolve walks
+(13,556), and one whose query-only detections read entries that point to
+former roots and start a find for each (34,154, run 041). The last two are
+checked in the model only. The reference model counts every phase for a given
 frame, and the testbench compares each frame of its workload run, which holds
 these kinds of full frame, with the model. Ingest of the next frame opens when
 the trailer has been taken and the grid is clear, so each frame has its whole

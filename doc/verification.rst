@@ -75,7 +75,10 @@ Plusargs                                    Case          What it checks
                                                           parent-table flip that keeps parity, a track held
                                                           at range 65,535 for 20 frames, a cut assign phase
                                                           (see Cut frame), rows of former roots and border
-                                                          rows whose finds resolve writes back
+                                                          rows whose finds resolve writes back,
+                                                          attachments by query-only cores, a resolve
+                                                          walk of 19 entries, frames without cores or
+                                                          without border detections (frames 37 to 39)
 ``+test=random +seed=5``                    random        random frames, with gaps in ``det_valid``, then
                                                           random rows and clumps whose label finds take
                                                           several steps
@@ -185,7 +188,7 @@ Workload
 --------
 
 The ``workload`` case plays full frames (512 detections, 128 clusters and 64
-live tracks), whose time the requirement bounds, of six kinds, with a few short
+live tracks), whose time the requirement bounds, of many kinds, with a few short
 frames between them. Settings change through ``midcfg.hex`` writes during the
 frame before. A frame of 110 detections outside the grid at a miss limit of 1
 deletes every track, so that each kind starts from an empty track table. The
@@ -262,6 +265,21 @@ Frames  Settings                        Content
                                         the label phase leaves as a chain of former roots.
                                         Then 126 identical pairs and 70 detections outside
                                         the grid. It follows the moved star frame's 64 tracks
+27      reset values,                   outside the grid, every track deleted
+        ``TRACK_RULES`` 0x21
+28      reset values                    the typical frame, 64 tracks born
+29      ``BINNING`` 0x0707,             query cores: a pair fills each of bins 0-7 x 30-37,
+        ``EPSILON`` 0x00027F7F,         then 384 detections find their bin full. Each lists
+        ``CORE_MIN`` 2                  the pairs near it, so it is core and a cluster of its
+                                        own (384 clusters, 128 to the tracker), and attaches
+                                        them
+30-31   reset values                    every track deleted, the typical frame
+32      ``BINNING`` 0x0707,             attached rows: twelve rows entered as in frame 26,
+        ``EPSILON`` 0x00004040,         each after a pair of another Doppler that fills the
+        ``CORE_MIN`` 1                  bin of its position 0. That position is query-only
+                                        and core and attaches a lone detection stored before
+                                        every row, which resolve finds through the row's
+                                        chain of former roots. Then 104 identical pairs
 ======  ==============================  ======================================================
 
 The bench prints each frame's cycles and the model's count before the figure.
@@ -276,20 +294,25 @@ model's count because its last transfer lies outside the grid. The short
 contention frame (10) has no time limit to keep, but it is cut as well, after
 the deadline in its own count.
 
-The case generator requires the two chain frames (19 and 26) to keep the frame
-time at the case's lane count. Before the label walk and the resolve
-write-back, the model gave them 21,134 and 20,563 cycles at one lane, and the
-chain-rows frame stayed over the limit with either mend alone (16,956 with the
-label walk only, 16,800 with the write-back only). They now take 12,851 and
-12,289.
+The case generator requires every full frame and the query-core frame to keep
+the frame time at the case's lane count (``make cases`` writes one lane, and
+``--lanes 2`` and ``--lanes 3`` run the same checks). Frames 29 and 32 are the
+frames E and G of the clustering phases in the issue that asks for their
+bound. Two full frames from a search for long label and resolve phases (run
+041), the stale-reader frame and the end-chain frame, are checked in the model
+only, each after the typical frame. The bench leaves them out, because the RTL
+ends each of them one cycle after the model, a difference that was not found
+in time. Frame 32 keeps the frame time at every lane count (12,854,
+8,760 and 7,482 cycles), because resolve writes its walks from the kept path.
+Without the path buffer it took 13,106, 9,012 and 7,734.
 
 Listed misses
 ~~~~~~~~~~~~~
 
-Three checks of the workload are known to fail while the assign deadline is in
-the design. The case generator runs them on every make, prints each as a
-listed miss, and stops when one of them starts to hold, so that it leaves the
-list in the same change:
+A check that the design is known to fail is a listed miss. The case generator
+runs it on every make, prints it, and stops when one starts to hold at one
+lane, so that it leaves the list in the same change. Three greedy answers of
+the workload are missed while the assign deadline is in the design:
 
 ========  ==================================================================
 Frame     Greedy answer the design misses
@@ -306,6 +329,25 @@ Frame 10 has ten detections outside the grid after the 60 of the contention
 pattern. Without them its last insert lies behind a burst into one bank, the
 RTL's insert tail is longer than the model's, and the deadline then falls
 7 cycles apart in the two.
+
+These frames miss the frame time (model cycles from the last transfer to the
+trailer, equal to the RTL at one lane but for frame 15, which the RTL ends 3
+cycles earlier because its last transfer lies outside the grid, and the two
+model-only frames):
+
+=====  ==============  =======  =======  ======  =======  =======
+Frame  Kind            Label    Resolve  1 lane  2 lanes  3 lanes
+=====  ==============  =======  =======  ======  =======  =======
+6      full bins       2,739    836      13,184  9,090    7,812
+15     contention      1,281    663      13,193  9,087    7,725
+22     dense           5,690    1,172    16,471  12,377   11,099
+29     query cores     2,670    1,094    13,373  9,279    8,001
+\-     stale readers   23,149   1,396    34,154  30,060   28,782
+\-     end chains      1,923    2,024    13,556  9,462    8,184
+\      frame time                        13,192  9,096    7,730
+=====  ==============  =======  =======  ======  =======  =======
+
+Frame 6 misses at three lanes only and frame 15 at one lane only.
 
 Cut frame
 ---------

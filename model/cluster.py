@@ -7,6 +7,8 @@ from collections import deque
 MASK64 = (1 << 64) - 1
 GRID_BINS = 48
 FIFO_DEPTH = 4
+# entries a resolve find keeps for its write-back
+PATH_BUFFER = 16
 CLUSTER_LIST = 128
 
 # memory numbers for injection
@@ -672,7 +674,7 @@ def resolve_phase(frame):
                 elif action == "chase":
                     at = entry["parent"]
                     chase = {"index": index, "at": at, "value": frame.parent[at], "stage": "wait",
-                             "first": at, "many": False, "flags": entry}
+                             "first": at, "many": False, "flags": entry, "path": []}
                     port_used = True
                 elif need_message:
                     message = (index, number, False)
@@ -703,6 +705,7 @@ def resolve_phase(frame):
             else:
                 action = "follow"
             if action == "follow":
+                chase["path"].append((at, entry))
                 chase["at"] = entry["parent"]
                 chase["value"] = frame.parent[entry["parent"]]
                 chase["stage"] = "wait"
@@ -719,9 +722,11 @@ def resolve_phase(frame):
                 # write-back: the core start entry, then the entries the find passed
                 core = chase["flags"]["core"]
                 walk = chase["many"] or stop_written
+                path = chase["path"] + ([(at, entry)] if stop_written else [])
                 back = {"index": chase["index"], "flags": chase["flags"], "number": number,
                         "at": chase["first"], "stop": at, "stop_written": stop_written,
-                        "walk": walk, "stage": None}
+                        "walk": walk, "stage": None, "buffer": path[:PATH_BUFFER],
+                        "rest": path[PATH_BUFFER][0] if len(path) > PATH_BUFFER else None}
                 if core and action != "assign":
                     label(chase["index"], number, chase["flags"])
                     port_used = True
@@ -740,6 +745,14 @@ def resolve_phase(frame):
                     back["stage"] = "issue"
                 else:
                     back = None
+            elif back["stage"] == "issue" and back["buffer"]:
+                written, flags = back["buffer"].pop(0)
+                label(written, back["number"], flags)
+                if not back["buffer"]:
+                    if back["rest"] is None:
+                        back = None
+                    else:
+                        back["at"] = back["rest"]
             elif back["stage"] == "issue":
                 back["value"] = frame.parent[back["at"]]
                 back["stage"] = "wait"

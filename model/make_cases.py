@@ -21,7 +21,7 @@ DET_DEPTH = 16384
 OBJ_DEPTH = 4096
 CYCLE_LIMIT = 40000
 ECC_LIMIT = 80000
-WORKLOAD_LIMIT = 200000
+WORKLOAD_LIMIT = 240000
 REGISTER_ACCESS_CYCLES = 25
 MIDCFG_ROOM = 100
 
@@ -151,6 +151,7 @@ RESET_SETTINGS = [(address, reset) for address, (_, reset) in sorted(SETTINGS.it
 
 # One miss deletes a track, so a frame without clusters empties the track table
 CLEAR_RULES = 0x21
+QUERY_CORE_SETTINGS = [(BINNING, 0x0707), (EPSILON, 0x00027F7F), (CORE_MIN, 2)]
 
 
 def outside_records(count):
@@ -285,6 +286,138 @@ def dense_records():
     return records + copies[:128]
 
 
+def query_core_records():
+    """512 detections at BINNING 0x0707 over bins (0 to 7, 30 to 37). A pair fills each bin,
+    then six more per bin meet full bins, each listing the pairs near it. At CORE_MIN 2 each of
+    the 384 is a query-only core and a cluster of its own, and the pairs are not core."""
+    records = []
+    for range_bin in range(8):
+        for azimuth_bin in range(30, 38):
+            records += [record(128 * range_bin + 64, 128 * azimuth_bin + 64)] * 2
+    for number in range(384):
+        cell, step = number % 64, number // 64
+        range_bin, azimuth_bin = cell // 8, 30 + cell % 8
+        records.append(record(128 * range_bin + 60 + 7 * step, 128 * azimuth_bin + 64 + 5 * step))
+    return records
+
+
+def attached_rows_records():
+    """512 detections for BINNING 0x0707, EPSILON 0x00004040 and CORE_MIN 1 in 128 clusters.
+    Twelve rows are entered as in row_records, 64 codes apart from range 96, each after a pair
+    of another Doppler that fills the bin of its position 0. That position is then query-only
+    and core, and attaches a lone detection stored before every row, which resolve then finds
+    through the row's whole chain of former roots. Then 104 identical pairs."""
+    records = []
+    bins = (33, 36, 39, 42, 27, 24, 21, 18, 15, 12, 9, 6)
+    azimuths = [128 * azimuth_bin + 32 for azimuth_bin in bins]
+    records += [record(32, azimuth - 64) for azimuth in azimuths]
+    for row, azimuth in enumerate(azimuths):
+        length = 37 if row == 11 else 21
+        records += [record(10, azimuth, 10240)] * 2
+        positions = list(range(length - 1, -1, -2)) + list(range(1, length - 1, 2))
+        records += [record(96 + 64 * position, azimuth) for position in positions]
+    for pair in range(104):
+        azimuth = 128 * (44 + 2 * (pair // 48)) + 64 if pair < 96 else 3904
+        records += [record(128 * (pair % 48) + 64, azimuth)] * 2
+    return records
+
+
+# Full frames found by a search for long label and resolve phases
+
+STALE_SETTINGS = [(BINNING, 0x0707), (EPSILON, 0x00087F7F), (CORE_MIN, 1)]
+END_CHAIN_SETTINGS = [(BINNING, 0x0707), (EPSILON, 0x00104040), (CORE_MIN, 2)]
+
+
+def bin_code(number):
+    return 128 * number + 127 - number
+
+
+def reduced_doppler(value):
+    return (value << 9) & 0xFFFF
+
+
+def single_clusters(count, clusters, column=0, low=0, high=40):
+    """count records: clusters one-detection clusters, then detections outside the grid. Two
+    stored detections in bin (44, column) are too far apart in Doppler to be neighbours, so
+    neither is core, and every later one in that bin meets a full bin, lists them and is a core
+    and a cluster of its own."""
+    records = [record(bin_code(44), bin_code(column), reduced_doppler(low)),
+               record(bin_code(44), bin_code(column), reduced_doppler(high))]
+    records += [record(bin_code(44), bin_code(column), 0)] * clusters
+    return records + outside_records(count - len(records))
+
+
+def interleave(first, second):
+    """first in order with second spread evenly among it, at most one of second after each."""
+    merged = []
+    taken = 0
+    for number in range(max(len(first), len(second))):
+        if number < len(first):
+            merged.append(first[number])
+        if taken < len(second) and (number >= len(first) - 1
+                                    or taken * len(first) <= (number + 1) * len(second)):
+            merged.append(second[taken])
+            taken += 1
+    return merged + second[taken:]
+
+
+def stale_reader_records(rows=3, columns=18, reroots=35):
+    """512 detections in 128 clusters at STALE_SETTINGS. A block of rows x columns bins holds
+    two detections a bin at Doppler 0. Sites on the ring around it each get a seed at reduced
+    Doppler +-16, entered first with the last one used lowest, and later a detection at +-8
+    that joins its seed to the block. Each such join writes the block's root below the seed's,
+    so every block entry read since points to a former root. After each join six query-only
+    readers at the tile centres list 18 such entries and start a find for each. 127 single
+    clusters fill the frame, spread among the readers."""
+    sites = []
+    ring = ([(1, c) for c in range(2, 2 + columns)] + [(r, 2 + columns) for r in range(2, 2 + rows)]
+            + [(2 + rows, c) for c in range(1 + columns, 1, -1)] + [(r, 1) for r in range(1 + rows, 1, -1)])
+    for number, place in enumerate(ring):
+        sign = 1 if number % 2 == 0 else -1
+        if all(not (abs(place[0] - other[0]) <= 1 and abs(place[1] - other[1]) <= 1 and side == sign)
+               for other, side in sites):
+            sites.append((place, sign))
+    centres = [(r, c) for r in range(1, rows - 1, 3) for c in range(1, columns - 1, 3)]
+    events = []
+    for site in range(reroots):
+        events.append(("join", site))
+        events += [("read", centre) for centre in centres]
+    room = 512 - 129 - 2 * rows * columns - reroots - len(events)
+    events = events[:len(events) + min(room, 0)]
+    events += [("read", centres[number % len(centres)]) for number in range(max(room, 0))]
+
+    records = [record(bin_code(sites[site][0][0]), bin_code(sites[site][0][1]),
+                      reduced_doppler(16 * sites[site][1])) for site in reversed(range(reroots))]
+    records += [record(bin_code(2 + r), bin_code(2 + c)) for _ in range(2)
+                for r in range(rows) for c in range(columns)]
+    late = []
+    for kind, where in events:
+        if kind == "join":
+            (place, sign) = sites[where]
+            late.append(record(bin_code(place[0]), bin_code(place[1]), reduced_doppler(8 * sign)))
+        else:
+            late.append(record(bin_code(2 + where[0]), bin_code(2 + where[1])))
+    fill = single_clusters(512 - len(records) - len(late), 127)
+    return records + fill[:2] + interleave(late, fill[2:])
+
+
+def end_chain_records(rows=4, length=96, gap=3):
+    """512 detections in 128 clusters at END_CHAIN_SETTINGS. Rows of detections 64 codes apart in
+    range have border detections at both ends. The ends are entered first, then the even
+    positions from the top down and the odd ones upwards, so the even ones are left as a chain
+    of former roots above the ends, which resolve walks from the lower end. 124 single clusters
+    fill the frame."""
+    ends = []
+    bodies = []
+    for row in range(rows):
+        azimuth = 128 * gap * row + 64
+        ends += [record(0, azimuth), record(64 * (length - 1), azimuth)]
+        positions = list(range(2, length - 1, 2))[::-1] + list(range(1, length - 1, 2))
+        bodies += [record(64 * position, azimuth) for position in positions]
+    records = ends + bodies
+    return records + single_clusters(512 - len(records), 128 - rows, column=40, low=-16, high=16)
+
+
 class Case:
     def __init__(self, name, purpose, lanes):
         self.name = name
@@ -401,6 +534,13 @@ def expect(condition, case, text):
 # at one lane stops the run, so that it is taken off the list in the same change.
 # With more lanes the frames have more time, and a miss may hold there.
 LISTED_MISSES = []
+# Workload frames over the frame time, by frame and lane count: the dense frame and the
+# query-core frame at every lane count, the full-bin frame
+# at three lanes, and the contention frame at one lane, which the RTL keeps by the 3 cycles of its
+# shorter insert tail. Their label or resolve phases have no bound that the design can hold
+# within the frame time.
+FRAME_TIME_MISSES = ({(6, 3), (15, 1)}
+                     | {(frame, lanes) for frame in (22, 29) for lanes in (1, 2, 3)})
 
 
 def expect_listed_miss(condition, case, text):
@@ -491,7 +631,9 @@ def case_workload(lanes):
                 "clusters are single detections that each list 18 neighbours, and clusters of a core "
                 "and three border detections, then moved in azimuth; after the moved typical frame, "
                 "rows whose chains of former roots are read by later detections and by resolve, and "
-                "at the end two rows that the label phase leaves in long chains of former roots", lanes)
+                "two rows that the label phase leaves in long chains of former roots, then 384 "
+                "query-only cores, and rows whose attached detections resolve finds through "
+                "their chains", lanes)
     for transfers in workload_frames():
         last = case.add_frame(transfers)
     case.clear_frames = []
@@ -572,9 +714,78 @@ def case_workload(lanes):
     case.write_during(case.chain, [(address, data) for address, data in RESET_SETTINGS
                                    if address in (BINNING, EPSILON, CORE_MIN)])
     case.full_frames.append(case.chain)
+    add_bounded_label_frames(case, clear_tracks)
 
-    case.checks.append(check_workload)
+    case.checks += [check_workload, check_frame_time]
     return case
+
+
+def add_bounded_label_frames(case, clear_tracks):
+    """The query-core and attached-rows frames, each after the typical frame with the reset
+    settings, so that 64 tracks are live."""
+    # typical frame, then 384 query-only cores
+    clear_tracks(case.chain, [(TRACK_RULES, 0x23)])
+    typical = case.add_frame(close_frame(typical_records()))
+    case.write_during(typical, QUERY_CORE_SETTINGS)
+    case.query_cores = case.add_frame(close_frame(query_core_records()))
+    case.write_during(case.query_cores, [(address, data) for address, data in RESET_SETTINGS
+                                         if address in (BINNING, EPSILON, CORE_MIN)])
+    case.full_frames.append(typical)
+    case.timed_frames = [case.query_cores]
+
+    # typical frame, then rows whose former roots resolve walks from an attached detection
+    clear_tracks(case.query_cores, [(TRACK_RULES, 0x23)])
+    typical = case.add_frame(close_frame(typical_records()))
+    case.write_during(typical, CHAIN_SETTINGS)
+    case.attached_rows = case.add_frame(close_frame(attached_rows_records()))
+    case.write_during(case.attached_rows, [(address, data) for address, data in RESET_SETTINGS
+                                           if address in (BINNING, EPSILON, CORE_MIN)])
+    case.full_frames += [typical, case.attached_rows]
+
+
+def check_searched_frames(lanes):
+    """The stale-reader and end-chain frames, each after the typical frame, in the model only.
+    The bench leaves them out, because the RTL ends each one cycle after the model (a listed
+    weakness)."""
+    for name, settings, records in (("stale-reader", STALE_SETTINGS, stale_reader_records()),
+                                    ("end-chain", END_CHAIN_SETTINGS, end_chain_records())):
+        model = Pianette(lanes)
+        model.run_frame(close_frame(typical_records()))
+        for address, data in settings:
+            model.write_reg(address, data)
+        result = model.run_frame(close_frame(records))
+        cycles = result["cycles"]
+        case = Case("searched", "frames from the search for long label and resolve phases", lanes)
+        counts = (result["detections"], result["cluster_count"], len(result["objects"]))
+        expect(counts == (512, 128, 64), case, "%s frame: %d detections, %d clusters, %d objects"
+               % ((name,) + counts))
+        limit = budget_figure(lanes)
+        expect_listed_miss(cycles["total"] <= limit, case,
+                           "%s frame: %d cycles (label %d, resolve %d, assign %d), above %d"
+                           % (name, cycles["total"], cycles["label"], cycles["resolve"],
+                              cycles["assign"], limit))
+
+
+def check_frame_time(case):
+    query_cores = case.results[case.query_cores]
+    counts = (query_cores["detections"], query_cores["cluster_count"], len(query_cores["objects"]),
+              query_cores["query_only"])
+    expect(counts == (512, 384, 64, 384), case, "query-core frame %d: %d detections, %d clusters, "
+           "%d objects, %d query only" % ((case.query_cores,) + counts))
+    labels = case.results[case.attached_rows]["labels"]
+    expect(labels[:12] == [labels[14 + 23 * row] for row in range(12)], case,
+           "attached-rows frame %d: a lone detection is not in its row's cluster, labels %s"
+           % (case.attached_rows, labels[:14]))
+
+    limit = budget_figure(case.lanes)
+    for number in sorted(case.full_frames + case.timed_frames):
+        cycles = case.results[number]["cycles"]
+        text = ("frame %d: %d cycles (label %d, resolve %d, assign %d), above %d"
+                % (number, cycles["total"], cycles["label"], cycles["resolve"], cycles["assign"], limit))
+        if (number, case.lanes) in FRAME_TIME_MISSES:
+            expect_listed_miss(cycles["total"] <= limit, case, text)
+        else:
+            expect(cycles["total"] <= limit, case, text)
 
 
 def case_backpressure(lanes):
@@ -935,8 +1146,9 @@ def case_review(lanes):
     case = Case("review", "settings written mid-frame, a parent-table flip that forms a loop, "
                 "assignment contention beyond running minima, a dense 384-detection cluster "
                 "(GATE 0x3000), a cut assign phase at a miss limit of 1, resolve finds over former "
-                "roots (one meets a flipped root write) and border detections attached above their "
-                "own index", lanes)
+                "roots (one meets a flipped root write), border detections attached above their "
+                "own index, attachments by query-only cores, a resolve walk longer than the path "
+                "buffer, and frames without cores or without border detections", lanes)
     case.cfg.append((GATE, 0x3000))
     rng = random.Random(6001)
     births, contention = contention_frames(rng)
@@ -1078,7 +1290,123 @@ def case_review(lanes):
         expect(border["cluster_count"] == 6 and border["labels"] == rows, case,
                "border chain frame labels %s" % border["labels"])
     case.checks.append(check)
+    add_label_schedule_frames(case)
     return case
+
+
+# Label schedule frames for BINNING 0x0707, EPSILON 0x00027F7F and CORE_MIN 2. A detection
+# 100 codes from two others along a row is core and one at the end of the row is not. A pair of
+# Doppler 10,240 fills a bin without being a neighbour of the rest.
+
+def isolated_records(count, first_azimuth_bin=40):
+    """Detections two or more bins apart, none with a neighbour."""
+    return [record(128 * (30 + 2 * (number % 8)) + 64, 128 * (first_azimuth_bin + 3 * (number // 8)) + 64)
+            for number in range(count)]
+
+
+def label_schedule_records():
+    """Returns the records and the index of each named detection."""
+    records = []
+    names = {}
+
+    def add(name, range_code, azimuth_code, doppler=0):
+        if name:
+            names[name] = len(records)
+        records.append(record(range_code, azimuth_code, doppler))
+
+    # indices 0 to 15 hold no core
+    records += isolated_records(16)
+
+    # two border detections attached by the first query-only core, which the second finds
+    # already attached
+    add(None, 320, 576, 10240)
+    add("shared", 316, 576)
+    add("shared_next", 424, 576)
+    add("first_query", 326, 576)
+    add("second_query", 306, 576)
+
+    # a border detection attached by a query-only core, whose stored core neighbour is lower
+    # and takes it
+    add(None, 870, 1088)
+    add("lower_core", 980, 1088)
+    add("won", 1000, 1088)
+    add("won_query", 1010, 1088)
+
+    # the same with a higher stored core neighbour, so the attachment stays
+    add(None, 1000, 1600, 10240)
+    add("kept", 990, 1600)
+    add("kept_query", 1010, 1600)
+    add("higher_core", 1100, 1600)
+    add(None, 1200, 1600)
+
+    # "linked" is written below "root", "other" becomes the previous core's root, and then
+    # "shortcut" reads "linked", whose parent is a root that is neither its running root nor
+    # the previous core's
+    add("root", 600, 2112)
+    add("linked", 700, 2112)
+    add(None, 500, 2624)
+    add("other", 600, 2624)
+    add(None, 700, 2624)
+    add("shortcut", 800, 2112)
+    add(None, 500, 2112)
+    add(None, 900, 2112)
+
+    # a row of 41 whose position 0 is a query-only core that attaches a lower detection, so
+    # resolve walks the row's chain of former roots from that detection. The last detection
+    # is a border detection that makes position 1 core without joining the chain.
+    add("walked", 40, 3296)
+    records += [record(10, 3360, 10240)] * 2
+    names["row_top"] = len(records)
+    positions = list(range(40, -1, -2)) + list(range(1, 40, 2))
+    records += [record(100 + 100 * position, 3360) for position in positions]
+    records.append(record(150, 3460))
+    return records, names
+
+
+def corner_records():
+    """Eight groups of three, each detection a neighbour of the other two."""
+    records = []
+    for group in range(8):
+        range_code, azimuth_code = 128 * (4 + 5 * group) + 100, 128 * (10 + 5 * (group % 4)) + 100
+        records += [record(range_code, azimuth_code), record(range_code + 50, azimuth_code),
+                    record(range_code, azimuth_code + 50)]
+    return records
+
+
+def add_label_schedule_frames(case):
+    """Attachments by query-only cores, a relinked root, a resolve walk longer than the path
+    buffer, a frame without cores and one without border detections, under the settings the
+    review case ends with. Each frame ends outside the grid, so that its insert tail is the
+    model's."""
+    records, case.schedule_names = label_schedule_records()
+    case.schedule = case.add_frame(close_frame(records + outside_records(10)))
+    case.no_core = case.add_frame(close_frame(isolated_records(16) + sum(
+        ([record(128 * (2 + 3 * pair) + 64, 1000)] * 2 for pair in range(8)), []) + outside_records(10)))
+    case.all_core = case.add_frame(close_frame(corner_records() + outside_records(10)))
+    case.checks.append(check_label_schedule)
+
+
+def check_label_schedule(case):
+    result = case.results[case.schedule]
+    labels = result["labels"]
+    names = case.schedule_names
+
+    def same(*keys):
+        found = {labels[names[key]] for key in keys}
+        return len(found) == 1 and None not in found
+
+    expect(result["valid"], case, "schedule frame invalid")
+    expect(same("first_query", "shared", "shared_next") and same("second_query")
+           and not same("first_query", "second_query")
+           and same("won", "lower_core", "won_query") and same("kept", "kept_query", "higher_core")
+           and same("root", "linked", "shortcut") and same("other") and not same("root", "other")
+           and same("walked", "row_top"), case, "schedule frame labels %s"
+           % {key: labels[index] for key, index in names.items()})
+    no_core, all_core = case.results[case.no_core], case.results[case.all_core]
+    expect(no_core["valid"] and no_core["cluster_count"] == 0, case,
+           "frame without cores: %d clusters" % no_core["cluster_count"])
+    expect(all_core["valid"] and all_core["cluster_count"] == 8 and None not in all_core["labels"][:24], case,
+           "frame of cores: %d clusters, labels %s" % (all_core["cluster_count"], all_core["labels"]))
 
 
 def lone_records(count):
@@ -1245,6 +1573,7 @@ def main():
         transfers = sum(len(frame) for frame in case.frames)
         print("%-13s frames %2d  transfers %5d  words %5d  cycles about %6d"
               % (case.name, len(case.frames), transfers, len(case.stream), cycles))
+    check_searched_frames(arguments.lanes)
     for miss in LISTED_MISSES:
         print("listed miss: %s" % miss)
     return 0

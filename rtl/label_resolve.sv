@@ -3,7 +3,9 @@
 // the next number and is written back labelled. The last two roots numbered are
 // kept, because a read issued before that write may still be on its way. After a
 // find, the core start entry and every unlabelled entry the find passed are written
-// back labelled, so no entry is walked twice.
+// back labelled, so no entry is walked twice. The find keeps the first 16 entries
+// it passes, which are written back one a cycle, and a longer path is read again
+// from its 17th entry.
 module label_resolve (
   input  logic        clk,
   input  logic        rst_n,
@@ -34,6 +36,8 @@ module label_resolve (
   localparam logic [2:0] BACK_ISSUE = 3'd4;
   localparam logic [2:0] BACK_WAIT = 3'd5;
   localparam logic [2:0] BACK_EVALUATE = 3'd6;
+  localparam logic [2:0] BACK_BUFFER = 3'd7;
+  localparam int         PATH_BUFFER = 16;
 
   logic        active;
   logic [9:0]  next_read;
@@ -69,6 +73,16 @@ module label_resolve (
   logic [15:0] back_entry;
   logic [8:0]  back_write_addr;
   logic        back_done;
+
+  // entries passed by the find
+  logic [8:0]  path_index [PATH_BUFFER];
+  logic [2:0]  path_flags [PATH_BUFFER];
+  logic [4:0]  path_count;
+  logic [3:0]  path_read;
+  logic [8:0]  path_rest;
+  logic        path_rest_valid;
+  logic        path_append;
+  logic        path_last;
 
   logic [1:0]  cache_valid;
   logic [8:0]  cache_root [2];
@@ -183,14 +197,23 @@ module label_resolve (
   assign chase_end = chase_state == CHASE_EVALUATE && message && !stall;
   assign start_write = chase_end && chase_flags[0] && !assign_root;
   assign walk_needed = chase_many || hit_parent_taken;
-  assign back_write = start_write || chase_state == BACK_START || chase_state == BACK_EVALUATE;
+  assign back_write = start_write || chase_state == BACK_START || chase_state == BACK_EVALUATE
+                   || chase_state == BACK_BUFFER;
   assign back_port = back_write || chase_state == BACK_ISSUE;
-  assign back_write_addr = (chase_state == BACK_EVALUATE) ? back_at : chase_index;
+  assign back_write_addr = (chase_state == BACK_EVALUATE) ? back_at
+                         : (chase_state == BACK_BUFFER) ? path_index[path_read] : chase_index;
   assign back_entry = (chase_state == BACK_EVALUATE)
                     ? make_entry(back_number, table_rdata[9], table_rdata[10], table_rdata[11])
+                    : (chase_state == BACK_BUFFER)
+                    ? make_entry(back_number, path_flags[path_read][0], path_flags[path_read][1],
+                                 path_flags[path_read][2])
                     : make_entry(start_write ? message_number : back_number, chase_flags[0],
                                  chase_flags[1], chase_flags[2]);
   assign back_done = back_at == back_stop || (table_rdata[8:0] == back_stop && !back_stop_written);
+
+  // every step of the find is kept, and the stop too when its parent was a cached root
+  assign path_append = chase_state == CHASE_EVALUATE && (follow || (chase_end && hit_parent_taken));
+  assign path_last = 5'(path_read) + 5'd1 == path_count;
 
   // the table port: label write, find step, write-back, or read ahead
   assign queued_after = queue_count + 2'(read2_valid) - 2'(consume);
@@ -273,13 +296,18 @@ module label_resolve (
           end else if (chase_flags[0] && assign_root) begin
             chase_state <= BACK_START;
           end else if (walk_needed) begin
-            chase_state <= BACK_ISSUE;
+            chase_state <= BACK_BUFFER;
           end else begin
             chase_state <= CHASE_IDLE;
           end
         end
         BACK_START: begin
-          chase_state <= back_walk ? BACK_ISSUE : CHASE_IDLE;
+          chase_state <= back_walk ? BACK_BUFFER : CHASE_IDLE;
+        end
+        BACK_BUFFER: begin
+          if (path_last) begin
+            chase_state <= path_rest_valid ? BACK_ISSUE : CHASE_IDLE;
+          end
         end
         BACK_ISSUE: begin
           chase_state <= BACK_WAIT;
@@ -321,6 +349,29 @@ module label_resolve (
     end
     if (chase_state == BACK_EVALUATE) begin
       back_at <= table_rdata[8:0];
+    end
+    if (chase_state == BACK_BUFFER && path_last) begin
+      back_at <= path_rest;
+    end
+
+    if (consume && follow) begin
+      path_count <= 5'd0;
+      path_rest_valid <= 1'b0;
+    end
+    if (path_append) begin
+      if (path_count < 5'(PATH_BUFFER)) begin
+        path_index[path_count[3:0]] <= chase_at;
+        path_flags[path_count[3:0]] <= table_rdata[11:9];
+        path_count <= path_count + 5'd1;
+      end else if (!path_rest_valid) begin
+        path_rest <= chase_at;
+        path_rest_valid <= 1'b1;
+      end
+    end
+    if (chase_end) begin
+      path_read <= 4'd0;
+    end else if (chase_state == BACK_BUFFER) begin
+      path_read <= path_read + 4'd1;
     end
     if (assign_root && !stall) begin
       cache_root[1] <= cache_root[0];
