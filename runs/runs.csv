@@ -37,3 +37,4 @@ run,date,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,cells,no
 038,2026-12-29,synthesis (trial RTL: runs/038-sorted-list-assign.patch at e5b1b2b),,,,,,,142350,"greedy assignment over sorted pair lists: bench 16 of 16, 1,293 model frames equal to a brute-force greedy, assign 394 cycles for 64 tracks ranking 128 clusters alike, 3,172 for the worst list construction; 142,350 logic cells against 99,000 and the assign unit -0.85 ns alone without wires, so not landed; a lean variant of it (runs/038-lean-assign-rtl.patch, not simulated) 91,074; clustering phases studied in the model only (bound 3,502 + T + 4F cycles, about 10,500 cells estimated)"
 039,2026-12-30,"synthesis and CI global placement (main after 01febd5: label find walk, resolve write-back)",,,,,,4502463,76327,"chain frames 21,134 and 20,563 cycles at one lane before, 12,851 and 12,289 after (model = bench); resolve at most 2N + 7 + 2C + 5W; utilization 0.562; the lean greedy assignment (runs/039-lean-assign.patch) passes the bench at 90,611 logic cells but fills 0.616 of the fixed core (FLW-0902), assign phase at most 3,541 cycles, so not landed; the assign deadline stays, its three greedy misses listed in the workload"
 040,2026-12-30,"synthesis, flat and by unit (main at ead08e2; the lean patch)",,,,,,4502463,76327,"logic fills 0.5622 of the fixed core, the lean assignment 0.6145 (+240,542 um2); five cycle-exact savings (runs/040-area-savings.patch, bench 16 of 16) bring main to 0.5524 and the lean RTL to 0.6063; about 0.02 of the core can be found, against 0.076 to 0.081 for the lean assignment and a label bound"
+041,2026-12-30,"global route (trial: the sorted-list assignment on main with an outline from its netlist, runs/041-lean-assign.patch)",-3.587,-2416.8,,0,,4983964,91283,"landed: resolve keeps 16 passed entries and writes them one a cycle (issue frame G 7,734 to 7,482 cycles at three lanes); trial assignment: 91,283 logic cells, die 2838.72 x 1780.38 um within the locked area, WNS -7.061 ns placed (round counter through the digit minimum into the filter), -3.080 after the tree, -3.587 after global route, no overflow, so not frozen; trial label schedule with core and attached maps (runs/041-label-maps.patch): bench 16 of 16, dense frame label 5,690 to 911, but the label unit 7,651 to 34,038 cells; a searched full frame takes 23,149 cycles of label in either schedule"

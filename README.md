@@ -33,14 +33,33 @@ bound (below and in `signoff/pending`). The outline of the first freeze
 (630f4a7) is now fixed in the flow (die 2698.08 x 1693.44 um, 4,569,037 um2),
 and the current RTL fills 0.561 of its core (run 035).
 
-Main now carries two mends of the clustering phases after the freeze, which
-are not laid out yet (run 039): a find of the label phase writes the root into
-every entry it passed, and resolve writes the cluster number back after each
-find, so a chain of former roots is walked once. Full frames whose rows leave
-such chains took up to 21,134 cycles at one lane and now keep the frame time
-(12,851 and 12,289). The assignment's mend is not landed: a greedy
-assignment over sorted pair lists with a bound on its phase passes the bench
-but needs 90,611 logic cells, which fill 0.616 of the fixed core (run 039).
+Main now carries three mends of the clustering phases after the freeze,
+which are not laid out yet (runs 039 and 041): a find of the label phase
+writes the root into every entry it passed, resolve writes the cluster number
+back after each find, so a chain of former roots is walked once, and resolve
+keeps the first 16 entries a find passes and writes them back one a cycle.
+Full frames whose rows leave such chains keep the frame time (12,827 and
+12,285 cycles at one lane), and so does a full frame whose border detections
+resolve finds through twelve such chains (7,482 cycles at three lanes, 7,734
+before the path buffer).
+
+Run 041 tried the two remaining mends and froze neither. The greedy
+assignment over sorted pair lists, brought onto main with an outline derived
+from its netlist (91,283 logic cells, die 2838.72 x 1780.38 um, under the
+locked 5,259,470 um2), passes the bench, but its round logic misses the clock
+by 7.06 ns at placement and by 3.59 ns after global route's repair (no
+overflow): about 45 gates from the round counter through the minimum over the
+list heads into the filter's target register. A label schedule with flag maps
+of the core and attached detections and a second pass for border detections,
+built in RTL and cycle-exact with its model (bench 16 of 16), brings the
+workload's dense, query-core, full-bin and star frames within the frame time,
+but grows the label unit from 7,651 to 34,038 cells. A search for long frames
+found a full frame whose label phase takes 23,149 cycles in either schedule:
+each time a detection moves a large cluster's root below a lower one, every
+entry compressed before points to a former root, and query-only detections
+that list 18 of them start a find for each. Both trials are kept as patches
+(`runs/041-lean-assign.patch` at this landing, `runs/041-label-maps.patch`
+at 053edf1).
 
 The frozen RTL is now routed (run 037): the label unit's result queue is
 placed as a block beside its union-find engine before global placement, and
@@ -111,14 +130,14 @@ the figures are from the commits that carry their run records.
 | Full rebuild | within about five hours | base from synthesis to GDS in 4 h 19 min (run 037: 34 minutes to global route on four threads, 3 h 21 min for the route stage on twelve, 2 h 3 min of it in three antenna rounds, 6 min for the fill stage on eight); the base closure's rounds, the views and the sign-off runs of `make signoff` not timed; runs 015, 024 and 025, 027 had missed it | runs 025, 027, 037 |
 | 120 MHz revision by ECO | 8.333 ns, within 5% of instances | not built; the routed base before its closure at 8.333 ns: WNS -3.611 ns, TNS -1,500.3 ns, 1,912 endpoints (run 018's global route: -0.722 ns, 324 endpoints); the closure's round recipe on that database at 8.333 ns, by estimate only: -0.516 ns with 1,653 instances touched (1.6%) | runs 018, 028, 030 |
 | Clock slew at typical | at most 150 ps | 82.9 ps at most on the frozen RTL's router database, sign-off's clock checks pass in both modes (run 037); run 025's routed base had 159.9 ps on 1 of 11,488 clock pins (run 028) | runs 028, 037 |
-| Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 16,471 cycles, the worst workload frame: a full frame whose 128 query-only detections each list 18 neighbours (label phase 5,690 cycles), over the budget; the other full frames meet it: tracks that rank the clusters alike 13,190 (assign phase cut by the frame deadline), border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, rows that leave chains of former roots 12,851 and 12,289, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every frame equal to the model | bench `workload`, run 039 |
+| Frame time | every full frame within 5,000 + 8,192 / lanes = 13,192 cycles at one lane | 34,154 cycles in the model for a searched frame whose query-only detections read stale entries (label phase 23,149 cycles), and 13,556 for one whose border ends lie below chains of 47 former roots (resolve 2,024), both checked in the model only; in the workload, over the budget: 128 query-only detections that each list 18 neighbours 16,471 (label 5,690), 384 query-only singles 13,373 (label 2,670), tracks that rank the clusters alike 13,193 in the model (13,190 in the RTL, assign phase cut by the frame deadline); the other full frames meet it: border-point clusters moved over live tracks 13,184 (cut), 384 detections in full bins 13,184, rows that leave chains of former roots 12,854, 12,827 and 12,285, typical frame moved by 512 azimuth codes 12,828, typical 12,187; every workload frame equal to the model | bench `workload`, run 041 |
 | Gating lanes | 1 to 3, nearest 33,000 cells | 1 | run 020 |
-| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 76,327 logic cells on main with run 039's clustering mends, 76,112 on the frozen RTL (first freeze 75,502, split by unit in run 022); no function was cut | runs 016, 022, 035, 039 |
-| Utilization | 56% at 1.6:1 | 0.562 of the core fixed at the first freeze, 2682.72 x 1678.32 um, on main (frozen RTL 0.561, first freeze 0.559); the lean greedy assignment would fill 0.616 | runs 016, 035, 039 |
+| Cells | about 75,500 logic cells, corrected from the first estimate of 33,000 (locked bar 1.5 x 66,000 = 99,000) | 76,327 logic cells on main with run 039's clustering mends, 76,112 on the frozen RTL (first freeze 75,502, split by unit in run 022); the sorted-list assignment 91,283 (run 041); no function was cut | runs 016, 022, 035, 039, 041 |
+| Utilization | 56% at 1.6:1 | 0.562 of the core fixed at the first freeze, 2682.72 x 1678.32 um, on main (frozen RTL 0.561, first freeze 0.559); the sorted-list assignment 0.560 of the core derived from its netlist, 2823.36 x 1765.26 um (run 041) | runs 016, 035, 039, 041 |
 | Scan | six chains within 5% | 6 chains of 1,914 or 1,915; all six flushed on run 017's netlist after the tree, every chain ending on a flip-flop with a reset | run 017, CI |
 | SRAM clock branch | 0.4 to 0.6 ns ahead of the registers | frozen RTL's router database, sign-off's parasitics, slow corner: 0.064 to 0.418 ns (mean 0.311 ns), 11 of 16 below 0.4 ns, where the tree's step had 0.403 to 0.493 ns on placement estimates (run 037, `scripts/clock_report.tcl`); run 025's routed base: 0.260 to 0.570 ns (run 028) | runs 028, 037 |
 | IR drop | at most 3% per rail, grid sized for 2.8% | 0.07% on VDD, 0.06% on VSS (static, workload activity, 630 feed points a rail) | run 013, full sign-off run |
-| Bench | every run passes | 16 of 16 items pass | `make ci-function`, run 039 |
+| Bench | every run passes | 16 of 16 items pass | `make ci-function`, run 041 |
 | Gate-level bench | every run from every start | 24 of 24 on the frozen RTL's globally routed netlist with the queue block, each from four starts, which is equivalent to the synthesized netlist and to the RTL (364 of 39,524 compare points of the RTL check rest on 20,000 random cycles, not a proof) (run 037); the same on run 035's placement | runs 035, 037 (`signoff run --only equiv,rtl,gatesim`) |
 | Coverage | 90% of lines and branches | 99.4% of lines, 98.2% of branches | `make ci-function`, run 039 |
 | Mutants | 85% of 30, 70% of 20 in control | 28 of 30, 17 of 20; five survivors listed below | `make ci-function`, run 039 |
@@ -128,27 +147,17 @@ Every open item stands in `signoff/pending` with its figure. The next work
 is in the RTL, before the base of 3fb3511 is closed: the assignment must give
 the greedy answer in every frame and every full frame must keep the frame
 time. The workload case lists the three frames where the deadline loses the
-greedy answer as listed misses (verification page). Run 039 made run 038's
-lean sorted-list assignment real: RTL, model and cases agree cycle for cycle,
-the bench passes, and the model equals a brute-force greedy on 1,293 frame
-runs. Its assign phase is bounded by 3,541 cycles and took up to 2,210 in a
-constructed frame, above the roughly 1,000 that a full frame leaves, and its
-logic fills 0.616 of the core that the outline fixes, where the flow's
-floorplan check allows 0.56 +/- 0.01. It is kept as
-`runs/039-lean-assign.patch` (applies at 01febd5, with its documents; `make
-cases` afterwards) and not landed. Either the outline is derived again at the
-next freeze, which the locked die area (4,569,037 um2 at most) does not
-allow, or area is found elsewhere in the design: run 040 finds about 0.02 of
-the core in savings that keep every cycle (five of them built, bench 16 of 16,
-kept as `runs/040-area-savings.patch`), against 0.076 to 0.081 that the lean
-assignment and a label bound need together. The label phase still has no
-bound for frames whose query-only and non-core detections read full
-neighbourhoods; run 038's clustering study needs flip-flop maps of about
-10,500 cells for it, which meet the same limit. After a new freeze comes a
-new layout of the base, its closure by the ECO rounds (`make eco
-ECO_REVISION=base`; its first round no longer splits run 025's clock leaf,
-which stays in `runs/029-clock-leaf-split.patch` for 948a3af, where that
-round ran), the full sign-off and the views, then the 120 MHz rounds.
+greedy answer and the six where a clustering phase exceeds the frame time as
+listed misses (verification page). The sorted-list assignment needs its
+round split over more cycles before it can be frozen (run 041), and a bound
+on the label phase needs both a cheaper way to learn a neighbour's kind than
+18 lookups of a 512-bit map a cycle and a cure for stale entries, which no
+schedule built so far has. The outline is derived again at the next freeze,
+within the locked die area. After that freeze comes a new layout of the base,
+its closure by the ECO rounds (`make eco ECO_REVISION=base`; its first round
+no longer splits run 025's clock leaf, which stays in
+`runs/029-clock-leaf-split.patch` for 948a3af, where that round ran), the full
+sign-off and the views, then the 120 MHz rounds.
 
 Known weaknesses, apart from the open items:
 
@@ -161,19 +170,25 @@ Known weaknesses, apart from the open items:
   detections, which has no time limit, is cut too). The frame does not say
   that it was cut; a cut track reads as coasting. The workload lists these
   three frames as misses.
-- The label phase has no bound within the frame time. Besides the dense
-  frame listed in `signoff/pending`, the full-bin frame keeps the budget at
-  one lane by 8 cycles (13,184), and at three lanes, which is not built, it
-  takes 7,812 cycles against 7,730, and the full-bin frame over contending
-  tracks 9,098 at two lanes (reference model). Full frames whose query-only
+- The label phase has no bound within the frame time. Besides the frames
+  listed in `signoff/pending`, the full-bin frame keeps the budget at one
+  lane by 8 cycles (13,184), and at three lanes, which is not built, it takes
+  7,812 cycles against 7,730, and the full-bin frame over contending tracks
+  9,098 at two lanes (reference model). Full frames whose query-only
   cores alternate between two blocks of bins, so that almost every entry
   they read starts a one-step find, take up to 9,908 cycles of label and
   20,552 in all at one lane (model, run 039); the find walk does not help
   them.
-- Resolve is bounded by 2 *N* + 7 + 2 *C* + 5 *W* cycles (*C* finds, *W*
-  entries written by walks), at most 3,591 for 512 detections; rows of
-  border detections attached above a chain of former roots take 2,515
-  (model, run 039), where the typical frame takes 1,031.
+- Resolve is bounded by 2 *N* + 7 + 2 *C* + 3 *W* + 2 *R* cycles (*C* finds,
+  *W* entries written by walks, *R* of them read again beyond the 16 a find
+  keeps), at most 3,591 for 512 detections; the workload's end-chain frame,
+  whose border ends are attached below chains of 47 former roots, takes 2,024
+  (model, run 041), where the typical frame takes 1,031.
+- The stale-reader frame was found by a search over event orders that had
+  not converged (run 041), so longer label phases are likely.
+- On the two searched frames (stale readers, end chains) the RTL ends the
+  frame one cycle after the model. The cause was not found in this run, so
+  both are checked in the model only and stay out of the bench.
 - The unit timing of the label unit's union engine, synthesized alone and
   repaired without wires at 8.68 ns, fell from +1.84 ns to +0.09 ns with the
   find walk, on a path the walk does not touch (the item queue's write
